@@ -600,6 +600,14 @@ width is derived like the tile's outline. The top's cells after synthesis (about
 allowance, and five hold buffers on each SRAM input, fill 58% of 7.1 um beside the stack. With the
 macro halos and the SRAM width this gives 17.7 um.
 
+The downward ring path from the controller to tile 0 has four pipeline stages, placed as rows of
+flops at four fifths, three fifths, two fifths and one fifth of the way from tile 0 to the foot of the
+SRAM stack, beside tiles 10, 8, 5 and 2. Each stage's valid register takes its reset from a register
+beside it that the leaf of that tile feeds. A leaf lies as many register stages behind the reset
+synchronizer as the top's own leaf, so each copy equals the top's core reset in every cycle, and no
+reset net spans the strip within one cycle. The first placed run had the top's core reset reach the
+last stage across 1.5 mm and missed setup by 74.6 ps there.
+
 =============================================  ================================
 item                                           value
 =============================================  ================================

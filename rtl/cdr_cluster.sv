@@ -35,6 +35,7 @@ module cdr_cluster (
   logic        core_reset_ring_sync_n;
   logic [15:0] tile_reset_n;
   logic        core_reset_n;
+  logic [3:0]  ring_stage_reset_n;
 
   // tile chains, link l enters tile l from the south and link l+1 leaves it to the north
   logic [16:0]  ring_valid;
@@ -114,8 +115,9 @@ module cdr_cluster (
   cdr_reset_tree u_reset_tree (
     .clk_core     (clk_core),
     .reset_n      (core_reset_sync_n),
-    .tile_reset_n (tile_reset_n),
-    .core_reset_n (core_reset_n)
+    .tile_reset_n       (tile_reset_n),
+    .core_reset_n       (core_reset_n),
+    .ring_stage_reset_n (ring_stage_reset_n)
   );
 
   // south end of the column
@@ -189,6 +191,7 @@ module cdr_cluster (
     .ring_reset_sync_n      (ring_reset_sync_n),
     .core_reset_ring_sync_n (core_reset_ring_sync_n),
     .core_reset_n           (core_reset_n),
+    .ring_stage_reset_n     (ring_stage_reset_n),
     .ring_req_valid         (ring_req_valid),
     .ring_req_write         (ring_req_write),
     .ring_req_addr          (ring_req_addr),

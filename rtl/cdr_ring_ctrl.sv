@@ -4,6 +4,7 @@ module cdr_ring_ctrl (
   input  logic        ring_reset_sync_n,
   input  logic        core_reset_ring_sync_n,
   input  logic        core_reset_n,
+  input  logic [3:0]  ring_stage_reset_n,
   input  logic        ring_req_valid,
   input  logic        ring_req_write,
   input  logic [15:0] ring_req_addr,
@@ -106,6 +107,7 @@ module cdr_ring_ctrl (
   cdr_ring_master u_master (
     .clk_core             (clk_core),
     .reset_n              (core_reset_n),
+    .stage_reset_n        (ring_stage_reset_n),
     .request_sync         (request_sync),
     .hold_sync            (hold_sync),
     .request_write        (request_write),

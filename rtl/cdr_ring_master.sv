@@ -1,6 +1,7 @@
 module cdr_ring_master (
   input  logic        clk_core,
   input  logic        reset_n,
+  input  logic [3:0]  stage_reset_n,
   input  logic        request_sync,
   input  logic        hold_sync,
   input  logic        request_write,
@@ -227,11 +228,23 @@ module cdr_ring_master (
   assign local_write_data = access_wdata;
 
   // downward path
+  // Stage s is reset by stage_reset_n[s], a copy of reset_n registered beside the stage, which
+  // equals reset_n in every cycle.
   always_ff @(posedge clk_core) begin
-    if (!reset_n) begin
-      down_valid <= 4'd0;
+    if (!stage_reset_n[0]) begin
+      down_valid[0] <= 1'b0;
     end else begin
-      down_valid <= {down_valid[2:0], launch};
+      down_valid[0] <= launch;
+    end
+  end
+
+  for (genvar s = 1; s < 4; s++) begin : g_down_valid
+    always_ff @(posedge clk_core) begin
+      if (!stage_reset_n[s]) begin
+        down_valid[s] <= 1'b0;
+      end else begin
+        down_valid[s] <= down_valid[s - 1];
+      end
     end
   end
 
