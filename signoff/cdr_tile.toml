@@ -20,6 +20,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout"
 
+[[allow]]
+what = "unread_input"
+names = ["mon_in_lock[0]", "test_mode"]
+reason = "each monitor segment shifts the lock vector down by one and puts its own lock bit on top, so bit 0 of the incoming vector leaves the chain here (interface, Monitor chain); test_mode acts only on the top's reset synchronizers, and the tile keeps the port so that every tile and the top share one test interface"
+
 # tile port budgets, derived from the cluster's in the constraints document
 [[timing.port]]
 name = "*"
