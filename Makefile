@@ -86,8 +86,9 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/stage_report.
 
 # global and detailed routing
 route: $(BUILD_DIR)/5_route.odb
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/stage_report.tcl $(SDC_FILE) $(SETTINGS)
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/stage_report.tcl flow/cell_report.tcl flow/slice_check.tcl $(SDC_FILE) $(SETTINGS)
 	$(TIME) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_route.log
+	sed -n '/GRT-0096/,/GRT-0018/p' $(BUILD_DIR)/logs/5_route.log > $(BUILD_DIR)/reports/5_route_groute.txt
 
 # fill, netlist, parasitics and final reports
 final: $(BUILD_DIR)/6_final.odb

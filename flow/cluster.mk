@@ -8,7 +8,9 @@ CLUSTER_OPENROAD_COMMAND = openroad -no_init -no_splash -exit -threads $(CLUSTER
 CLUSTER_OPENROAD = $(CLUSTER_ENV) $(CLUSTER_TIME) $(CLUSTER_OPENROAD_COMMAND)
 CLUSTER_RTL = $(shell sed -e 's/\s*\/\/.*//' -e '/^-/d' -e '/^\s*$$/d' $(CLUSTER_FILE_LISTS) 2>/dev/null)
 CLUSTER_SETTINGS = flow/asap7.tcl flow/load.tcl flow/cluster/load.tcl flow/settings/cdr_cluster.tcl flow/settings/cdr_cluster.mk
-CLUSTER_VIEWS = $(TILE_VIEWS)/cdr_tile.lef $(TILE_VIEWS)/cdr_tile_ss.lib $(TILE_VIEWS)/cdr_tile_ff.lib
+# The tile's views and layout are the tile flow's products. Named by absolute path they match
+# none of the tile's rules, so this file reads them and never rebuilds them.
+CLUSTER_VIEWS = $(addprefix $(abspath $(TILE_VIEWS))/,cdr_tile.lef cdr_tile_ss.lib cdr_tile_ff.lib)
 CLUSTER_CONSTRAINTS = $(CLUSTER_SDC) constraints/cdr_cluster.sdc
 
 .PHONY: cluster cluster_views cluster_synth cluster_scan cluster_floorplan cluster_pdn \
@@ -22,10 +24,10 @@ $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports $(CLUSTER_BUILD)/views:
 # stand-in tile views from the tile's database before routing, one corner a session
 STAND_IN_VIEWS = $(CLUSTER_BUILD)/views/cdr_tile.lef $(CLUSTER_BUILD)/views/cdr_tile_ss.lib
 cluster_views: $(STAND_IN_VIEWS) $(CLUSTER_BUILD)/views/cdr_tile_ff.lib
-$(STAND_IN_VIEWS) &: $(TILE_BUILD)/$(TILE_VIEW_SOURCE).odb flow/cluster/views.tcl constraints/cdr_tile_views.sdc constraints/cdr_tile.sdc | $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/views
+$(STAND_IN_VIEWS) &: $(abspath $(TILE_BUILD))/$(TILE_VIEW_SOURCE).odb flow/cluster/views.tcl constraints/cdr_tile_views.sdc constraints/cdr_tile.sdc | $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/views
 	$(CLUSTER_ENV) VIEW_CORNER=ss $(CLUSTER_OPENROAD_COMMAND) flow/cluster/views.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/0_views_ss.log
 
-$(CLUSTER_BUILD)/views/cdr_tile_ff.lib: $(TILE_BUILD)/$(TILE_VIEW_SOURCE).odb flow/cluster/views.tcl constraints/cdr_tile_views.sdc constraints/cdr_tile.sdc | $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/views
+$(CLUSTER_BUILD)/views/cdr_tile_ff.lib: $(abspath $(TILE_BUILD))/$(TILE_VIEW_SOURCE).odb flow/cluster/views.tcl constraints/cdr_tile_views.sdc constraints/cdr_tile.sdc | $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/views
 	$(CLUSTER_ENV) VIEW_CORNER=ff $(CLUSTER_OPENROAD_COMMAND) flow/cluster/views.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/0_views_ff.log
 
 # synthesis of the top, tiles and SRAMs as black boxes
@@ -57,12 +59,12 @@ $(CLUSTER_BUILD)/2_3_pdn.odb: $(CLUSTER_BUILD)/2_2_floorplan.odb flow/cluster/pd
 # ring stages, global placement, scan-enable tree and chains 8 and 9
 cluster_global: $(CLUSTER_BUILD)/3_1_global.odb
 $(CLUSTER_BUILD)/3_1_global.odb: $(CLUSTER_BUILD)/2_3_pdn.odb flow/cluster/global_place.tcl flow/cluster/ring_stages.tcl \
-  flow/scan_enable_tree.tcl flow/cluster/scan_stitch.tcl $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
+  flow/scan_enable_tree.tcl flow/cluster/scan_stitch.tcl flow/cluster/port_buffers.tcl $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
 	$(CLUSTER_OPENROAD) flow/cluster/global_place.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/3_1_global.log
 
 # repair, detailed placement and reports
 cluster_place: $(CLUSTER_BUILD)/3_place.odb
-$(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/3_1_global.odb flow/cluster/detail_place.tcl flow/cluster/cell_report.tcl \
+$(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/3_1_global.odb flow/cluster/detail_place.tcl flow/cluster/flow_exceptions.tcl flow/cluster/cell_report.tcl \
   flow/cluster/timing_report.tcl $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
 	$(CLUSTER_OPENROAD) flow/cluster/detail_place.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/3_place.log
 
@@ -122,7 +124,7 @@ $(CLUSTER_BUILD)/6_final.spef: $(CLUSTER_BUILD)/6_final.odb flow/cluster/final_r
 
 # layout stream with the platform's layer map and cell layouts, and the tile's layout
 CLUSTER_PLATFORM = $(FLOW_HOME)/platforms/asap7
-TILE_GDS ?= $(TILE_BUILD)/6_final.gds
+TILE_GDS ?= $(abspath $(TILE_BUILD))/6_final.gds
 cluster_gds: $(CLUSTER_BUILD)/6_final.gds
 $(CLUSTER_BUILD)/6_final.gds: $(CLUSTER_BUILD)/6_final.def $(TILE_GDS) flow/cluster/stream_gds.py
 	$(CLUSTER_TIME) $(PYTHON) flow/cluster/stream_gds.py --def $< --tech $(CLUSTER_PLATFORM)/KLayout/asap7.lyt \

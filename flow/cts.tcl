@@ -28,7 +28,7 @@ estimate_parasitics -placement
 
 # timing repair, setup at ss and hold at ff
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Hold is repaired with the kit's delay cells alone, which the dont-use list bars with the other
 # fractional drives. The 640 input registers hold about 60 ps past the mean clock at ff, and

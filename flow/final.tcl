@@ -7,7 +7,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # fill
-filler_placement $fill_cells
+# The filler beside a cell must carry that cell's threshold implant, so every flavour of the
+# fill cells is offered.
+set fill_masters {}
+foreach flavour {L R SL} {
+  lappend fill_masters {*}[string map [list _75t_L _75t_$flavour] $fill_cells]
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
@@ -15,7 +21,7 @@ check_placement -verbose
 # netlist are written first.
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $build/6_final.v
+write_verilog -remove_cells [concat $fill_masters $tap_cell] $build/6_final.v
 
 # parasitics
 # The kit has one set of extraction rules, so both corners read the same SPEF.

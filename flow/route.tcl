@@ -18,9 +18,10 @@ global_route -verbose -congestion_report_file $build/reports/5_route_congestion.
 estimate_parasitics -global_routing
 report_stage 5_1_groute
 
-# hold repair with routed wires, delay cells alone as after the tree
+# repair with routed wires, hold with delay cells alone as after the tree
 hold_slice_map_cells $build/slice_map.csv
 global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 set_dont_use [get_lib_cells {BUF*}]
 repair_timing -hold -hold_margin $hold_margin
@@ -36,5 +37,19 @@ report_stage 5_2_groute_repaired
 # detailed route
 detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
 global_connect
+
+# markers left by the router
+set markers 0
+set drc [open $build/reports/5_route_drc.rpt]
+while {[gets $drc line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+}
+close $drc
+set summary [open $build/reports/5_route_summary.txt w]
+puts $summary [format "%-34s %10d" "router markers" $markers]
+close $summary
+puts "router markers: $markers"
 
 write_db $build/5_route.odb

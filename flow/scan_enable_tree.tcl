@@ -84,9 +84,10 @@ foreach {limit master_name} {24 BUFx4f_ASAP7_75t_L 8 BUFx8_ASAP7_75t_L 1000 BUFx
   set next_items {}
   set index 0
   foreach cluster [bisect $level_items $limit] {
+    # A net named like an instance breaks the SPEF: its nodes are read as that instance's pins.
     set name scan_enable_${level}_$index
     set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm Y] connect $net
     foreach item $cluster {
       set iterm [lindex $item 0]

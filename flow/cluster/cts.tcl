@@ -57,10 +57,11 @@ detailed_placement
 estimate_parasitics -placement
 
 # The register tree starts at the trunk root, so the tap gets buffers in series until the
-# top's mean arrival meets the tiles' registers. The trunk has more wire than the register
-# tree, so the two corners call for different chains, and the length that leaves the smaller
-# of the two offsets is taken. Each buffer delays every register alike, so the arrival at the
-# tap's input measures the chain: the first buffer gives the step at each corner.
+# top's mean arrival lies at the settings' offset from the tiles' registers. The trunk has
+# more wire than the register tree and changes less between corners, so the chain length that
+# comes closest to both targets is taken. Each buffer delays every register alike, so the
+# arrival at the tap's input measures the chain. The first buffer also sharpens the slew at
+# the tap, so the step per buffer is taken from the second.
 proc delay_tap {count} {
   global block dbu row_height delay_buffer chain
   for {set index 0} {$index < $count} {incr index} {
@@ -68,7 +69,7 @@ proc delay_tap {count} {
     lassign [$tap getLocation] tap_x tap_y
     insert_buffer -buffer_cell $delay_buffer -net [[[$tap findITerm A] getNet] getName] -load_pins [get_pins clk_core_tap/A] \
       -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu + ($chain + 1) * $row_height}]] \
-      -buffer_name clk_core_delay_$chain -net_name clk_core_delay_$chain
+      -buffer_name clk_core_delay_$chain -net_name clk_core_delay_${chain}_net
     incr chain
   }
   estimate_parasitics -placement
@@ -77,27 +78,37 @@ set clocks [clock_table $build/reports/4_cts_balance.txt]
 set chain 0
 foreach corner {ss ff} {
   lassign [dict get $clocks $corner] register_mean tile_registers
-  set gap($corner) [expr {$tile_registers - $register_mean}]
+  set gap($corner) [expr {$tile_registers - $register_mean - [dict get $balance_target $corner]}]
   set tap_start($corner) [pin_arrival clk_core_tap/A $corner]
 }
 if {max($gap(ss), $gap(ff)) > $balance_tolerance} {
-  delay_tap 1
-  foreach corner {ss ff} {
-    set step($corner) [expr {[pin_arrival clk_core_tap/A $corner] - $tap_start($corner)}]
+  foreach count {1 2} {
+    delay_tap 1
+    foreach corner {ss ff} {
+      set delay($corner,$count) [expr {[pin_arrival clk_core_tap/A $corner] - $tap_start($corner)}]
+    }
   }
-  set best 1
-  for {set count 0} {$count <= 40} {incr count} {
-    set worst [expr {max(abs($gap(ss) - $count * $step(ss)), abs($gap(ff) - $count * $step(ff)))}]
-    set best_worst [expr {max(abs($gap(ss) - $best * $step(ss)), abs($gap(ff) - $best * $step(ff)))}]
-    if {$count > 0 && $worst < $best_worst} {
+  proc miss {count} {
+    upvar gap gap delay delay
+    set worst 0.0
+    foreach corner {ss ff} {
+      set step [expr {$delay($corner,2) - $delay($corner,1)}]
+      set chain_delay [expr {$delay($corner,2) + ($count - 2) * $step}]
+      set worst [expr {max($worst, abs($gap($corner) - $chain_delay))}]
+    }
+    return $worst
+  }
+  set best 2
+  for {set count 3} {$count <= 40} {incr count} {
+    if {[miss $count] < [miss $best]} {
       set best $count
     }
   }
-  delay_tap [expr {$best - 1}]
+  delay_tap [expr {$best - 2}]
 }
 foreach corner {ss ff} {
-  set delay [expr {[pin_arrival clk_core_tap/A $corner] - $tap_start($corner)}]
-  puts [format "balance at %s: %d delay buffers, %.1f ps for a gap of %.1f ps" $corner $chain $delay $gap($corner)]
+  set chain_delay [expr {[pin_arrival clk_core_tap/A $corner] - $tap_start($corner)}]
+  puts [format "balance at %s: %d delay buffers, %.1f ps for %.1f ps" $corner $chain $chain_delay $gap($corner)]
 }
 detailed_placement
 set_dont_touch [get_nets clk_core_delay_*]
@@ -111,16 +122,22 @@ report_cluster_stage 4_1_tree
 write_db $build/4_1_tree.odb
 
 # timing repair, setup at ss and hold at ff
-repair_design
+repair_all_nets -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100
 
 # Hold is repaired with the kit's delay cells alone, which the dont-use list bars with the
 # other fractional drives.
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 set_dont_use [get_lib_cells {BUF*}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+# The first pass leaves the clk_ring paths, which need 300 ps each, part repaired (RSZ-0064).
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 unset_dont_use [get_lib_cells {BUF*}]
 set_dont_use $dont_use_cells
+
+# Hold repair puts delay cells in front of wide nets as well, whose slew plain buffers then
+# restore.
+repair_all_nets -max_wire_length $max_wire_length
 global_connect
 
 # legalization

@@ -3,12 +3,13 @@ source flow/cluster/cell_report.tcl
 source flow/cluster/timing_report.tcl
 read_db $build/3_1_global.odb
 read_sdc $::env(SDC_FILE)
+source flow/cluster/flow_exceptions.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 # electrical repair with placed wires
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_all_nets -max_wire_length $max_wire_length
 
 # legalization
 global_connect

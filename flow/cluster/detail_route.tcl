@@ -2,7 +2,8 @@ source flow/cluster/load.tcl
 read_db $build/5_1_groute.odb
 
 # detailed route
-detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1 \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 global_connect
 write_db $build/5_route.odb
 
@@ -11,8 +12,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Extraction drops the router's patches from the database, so the final database, the DEF and
-# the netlist are written here, before it.
+# final database, DEF and netlist
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $build/6_final.v

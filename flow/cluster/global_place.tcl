@@ -42,6 +42,7 @@ foreach net $emptied {
 puts "scan enable: $tile_pins tile pins on the port net, [llength $emptied] tree buffers left without loads removed"
 
 source flow/cluster/scan_stitch.tcl
+source flow/cluster/port_buffers.tcl
 
 # cells added since the power grid join the supplies
 global_connect

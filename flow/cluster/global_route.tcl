@@ -8,7 +8,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/cluster/flow_exceptions.tcl
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 
 # global route, which stops on any overflow
@@ -17,5 +16,19 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 global_route -verbose -congestion_report_file $build/reports/5_1_groute_congestion.rpt
 estimate_parasitics -global_routing
 report_cluster_stage 5_1_groute
+
+# repair with the routed parasitics, the changed nets routed again
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
+set_dont_use [get_lib_cells {BUF*}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+unset_dont_use [get_lib_cells {BUF*}]
+set_dont_use $dont_use_cells
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $build/reports/5_2_groute_congestion.rpt
+estimate_parasitics -global_routing
+report_cluster_stage 5_2_groute
 
 write_db $build/5_1_groute.odb

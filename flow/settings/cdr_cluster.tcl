@@ -66,6 +66,9 @@ set trunk_column_step 2.0
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10
+# Offset of the tiles' registers from the top's mean, in ps. Balanced at SS, the DSP inputs
+# held by -5.5 ps at FF, and 60 ps at SS cost the bus inputs of tile 0 their setup.
+set balance_target {ss -30 ff 0}
 set hold_margin 10
 
 # routing

@@ -27,6 +27,8 @@ set place_density 0.65
 set scan_chains 8
 
 # clock tree and repair
-# Hold is repaired 10 ps past zero at ff, since the tile's hold reads a few ps worse in the
-# cluster's flat timing than alone.
+# Setup is repaired 15 ps past zero at ss, since about 20 ps went between the tree and the
+# extracted layout. Hold is repaired 10 ps past zero at ff, since the tile's hold reads a few
+# ps worse in the cluster's flat timing than alone.
+set setup_margin 15
 set hold_margin 10

@@ -14,7 +14,7 @@ whose inputs changed. `LEVEL` selects the settings in `flow/settings/LEVEL.mk` a
 | `floorplan` | `floorplan.tcl`, `pins.tcl` | `2_2_floorplan.odb` |
 | `pdn` | `pdn.tcl` | `2_3_pdn.odb` |
 | `slices` | `floorplan_facts.tcl`, `slice_map.py`, `place_registers.tcl` | `slice_map.csv`, `2_4_slices.odb` |
-| `global` | `global_place.tcl`, `scan_enable_tree.tcl`, `scan_stitch.tcl` | `3_1_global.odb`, `scan_chains.txt` |
+| `global` | `global_place.tcl`, `port_buffers.tcl`, `scan_enable_tree.tcl`, `scan_stitch.tcl` | `3_1_global.odb`, `scan_chains.txt` |
 | `place` | `detail_place.tcl` | `3_place.odb`, `reports/3_place_*.txt` |
 | `image` | `write_def.tcl`, `layout_image.py` | `reports/3_place.png` |
 | `route_estimate` | `route_estimate.tcl` | `reports/3_place_groute.txt` |
@@ -54,7 +54,15 @@ of a rail that lies on the die edge.
 Pins are found by name. Symbol `k`'s samples are on M4 and its decisions on M6 within band
 `k` of the west edge, `pi_code` between symbols 31 and 32. Every south input has its north
 output at the same x on M5, the bus over the west part of the width and the ring, monitor and
-scan pins at the east end. M5 and M6 pins keep clear of the supply straps.
+scan pins at the east end. M5 and M6 pins keep clear of the supply straps. The first M5 strap
+pair stands 1.8 um in from the west edge, so that the M4 pads of its via stacks stay clear of
+the west M4 pins.
+
+Every port meets a buffer at its pin before global placement: an input drives only its buffer,
+and an output is driven only by its own, unless a buffer or inverter already stands there (the
+bus outputs). The scan ports get theirs once the chains are stitched, and `clk_core` and
+`scan_en` get trees. The nets that the flow adds are named apart from their instances, since
+the SPEF reader takes a node of a net named like an instance for a pin of that instance.
 
 ## Slice map
 
@@ -73,7 +81,7 @@ The tree is built from `clk_core` on the east edge with LVT buffers (`BUFx12f` a
 `BUFx8` and `BUFx4` below), estimated with M5's resistance. The tree builder balances the branch
 behind the lane's clock gate against the free branch with delay buffers. The SDC is then read
 again with `::clock_tree_built` set, so that the port budgets count from the mean arrival of the
-built tree, and setup is repaired before hold.
+built tree, and setup is repaired before hold, with 15 ps of margin (`setup_margin`).
 
 Every input register of a symbol takes its data straight from its pin, and the tile's -20 ps
 minimum input delay leaves each about 60 ps short of hold at FF. Hold is therefore repaired
@@ -85,8 +93,9 @@ checked again after each legalization.
 ## Routing and final stage
 
 The clock is routed on M4 to M6 and the signals on M2 to M6. Global routing must end without
-overflow. Hold is repaired once more with the global-route parasitics before detailed routing,
-and the router's markers are written to `reports/5_route_drc.rpt`. The final stage fills every
+overflow, and its congestion tables go to `reports/5_route_groute.txt`. Setup and hold are
+repaired once more with the global-route parasitics before detailed routing. The router's
+markers are written to `reports/5_route_drc.rpt` and counted in `reports/5_route_summary.txt`. The final stage fills every
 row with decap and filler cells, writes the database, DEF and netlist, and only then extracts
 the parasitics, because extraction drops the router's patches from the database. The kit has one
 set of extraction rules, so both corners read the same SPEF.
