@@ -22,7 +22,7 @@ CLUSTER_DBS ?= $(sort $(wildcard build/cdr_cluster/2_2_*.odb build/cdr_cluster/2
 CLUSTER_DB ?= $(lastword $(CLUSTER_DBS))
 CLUSTER_CTS_DB ?= $(lastword $(sort $(wildcard build/cdr_cluster/[4-6]_*.odb)))
 CLUSTER_CHAINS ?= build/cdr_cluster/scan_chains.txt
-TILE_VIEW ?= build/cdr_cluster/views/cdr_tile_ss.lib
+TILE_VIEW ?= build/cdr_tile/views/cdr_tile_ss.lib
 
 TILE_NETLIST := $(CHECKS)/netlist/cdr_tile_$(basename $(notdir $(TILE_DB))).v
 CLUSTER_NETLIST := $(CHECKS)/netlist/cdr_cluster_$(basename $(notdir $(CLUSTER_DB))).v

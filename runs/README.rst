@@ -21,4 +21,25 @@ tile-rt-7        1df617a  cdr_tile     detailed route  +10.0 (GR)  0        +9.2
 cluster-place-2  d2df2c5  cdr_cluster  placement       -74.6       -92.2    not run                     1,042 (top)  cluster-backend-1.rst
 cluster-cts-2    d2df2c5  cdr_cluster  clock tree      -79.4       -951.9   -307.1                                   cluster-backend-1.rst
 tile-rt-8        8b89750  cdr_tile     detailed route  -4.5 (GR)   -4.5     +7.6 (GR)  0         0                   tile-backend-1.rst
+cluster-place-3  da034ad  cdr_cluster  placement       +5.9        0        not run                     1,022 (top)  cluster-place-3.rst
 ===============  =======  ===========  ==============  ==========  =======  =========  ========  =====  ===========  =======================
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 757b5a7. Its last changes each answered a placed timing
+report:
+
+==========  ==================================================  ===============================
+commit      change                                              report
+==========  ==================================================  ===============================
+9d4a393     served ring writes land one edge after the edge     tile-place-1, -12.2 ps at the
+            that registers the served packet                    ring stop
+d2df2c5     the error engines' count compare is made on the     cluster-place-1, -62.3 ps at the
+            next values and registered                          SRAM address pins
+757b5a7     each downward ring stage takes its reset from a     cluster-place-2, -74.6 ps from
+            register beside it                                  the core reset
+==========  ==================================================  ===============================
+
+Line and branch coverage of both benches is judged in CI (``signoff run --only coverage``). A later
+RTL change needs a reason from a report, a review or a failing test, and is listed here.

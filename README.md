@@ -32,7 +32,7 @@ SIGNOFF PASS exists at either level (see Status).
 | tile setup at SS and hold at FF after the clock tree | not negative | +35.0 ps and +9.0 ps | 1df617a | tile-backend-1, cts-4 |
 | tile setup and hold at global route | not negative | +10.0 ps and +9.2 ps | 1df617a | tile-backend-1, rt-7 |
 | tile detailed routing | no router marker | 0 markers after 5 iterations (setup -4.5 ps and hold +7.6 ps at global route) | 8b89750 | tile-backend-1, rt-8 |
-| cluster own logic placed setup slack at SS | no worse than -50 ps at placement | -74.6 ps (open) | d2df2c5 | cluster-backend-1 |
+| cluster own logic placed setup slack at SS | no worse than -50 ps at placement | +5.9 ps (stand-in tile views) | da034ad | cluster-place-3 |
 | tile utilization | 58% | 55.4% placed, 61.3% after the clock tree (open) | 1df617a | tile-backend-1, cts-4 |
 | channels between tiles | at most 10 um | 2.43 um | d2df2c5 | cluster-backend-1 |
 | scripted registers from their sites | at most 1 um | 0.000 um after the clock tree | ff57f4b | scripts/check_slice_sites.py |
@@ -52,7 +52,10 @@ are estimates.
 Closed:
 - Specification, interface, constraints and design review (doc/), with every review row naming the run
   or check that covers it.
-- RTL of both levels at full size, with `DETECTORS` = 64 set from the first synthesis.
+- RTL of both levels at full size, with `DETECTORS` = 64 set from the first synthesis. RTL freeze is
+  declared at commit 757b5a7, after the last change that a placed timing report called for (the ring
+  stages' own resets, which took the cluster's own logic from -74.6 to +5.9 ps); runs/README.rst lists
+  the last changes and their reports.
 - The Python reference model and self-checking benches of both levels, passing against the model
   (tile 12 runs, cluster 10 runs), with the three figures that the locked goals read; coverage and
   mutants pass at both levels and run in CI.
@@ -67,8 +70,6 @@ Open:
   whole `signoff` run at both levels, whose misses will stand in signoff/pending.
 - Tile utilization 61.3% after the clock tree against 58% (signoff/pending): the outline needs a larger
   growth allowance.
-- Cluster placed slack -74.6 ps (signoff/pending): the reset of the ring's downward path spans the strip
-  in one cycle.
 - Skew between tiles and flat timing across the hierarchy: the scripts exist and fail for want of a
   routed cluster.
 - The flow names a port buffer and its net alike, which Icarus rejects in a written netlist; the checks
