@@ -22,6 +22,7 @@ cluster-place-2  d2df2c5  cdr_cluster  placement       -74.6       -92.2    not 
 cluster-cts-2    d2df2c5  cdr_cluster  clock tree      -79.4       -951.9   -307.1                                   cluster-backend-1.rst
 tile-rt-8        8b89750  cdr_tile     detailed route  -4.5 (GR)   -4.5     +7.6 (GR)  0         0                   tile-backend-1.rst
 cluster-place-3  da034ad  cdr_cluster  placement       +5.9        0        not run                     1,022 (top)  cluster-place-3.rst
+tile-final-1     da034ad  cdr_tile     sign-off        +25.7       0        +7.3       0         0      2,412        tile-final-1.rst
 ===============  =======  ===========  ==============  ==========  =======  =========  ========  =====  ===========  =======================
 
 RTL freeze

@@ -8,16 +8,17 @@ returns a 7-bit Gray-coded phase interpolator code every cycle, 7 cycles after t
 the east (`cdr_cluster`) holds the register ring controller on its own 100 MHz host clock, lock and
 status collection, and the eye and error histogram engines of one monitored lane in six 256x32 SRAMs.
 
-![placed tile](runs/cdr_tile_place.png)
+![placed tile](runs/cdr_tile_place.png) ![routed tile](runs/cdr_tile_routed.png)
 
-The placed tile (run tile-place-2): input, slicer and detector registers in bit-slice columns at the
-west edge (red, orange, yellow), vote tree at the centre of its groups (green), loop filter at
-mid-height (magenta), the pass-through bus band at the north edge (cyan).
+The placed tile (run tile-place-2, left): input, slicer and detector registers in bit-slice columns at
+the west edge (red, orange, yellow), vote tree at the centre of its groups (green), loop filter at
+mid-height (magenta), the pass-through bus band at the north edge (cyan). The routed tile (run
+tile-final-1, right), from its GDS.
 
-**Not signed off.** Both levels are placed. The tile has a clock tree and is detail-routed with no
-router marker, its timing on the routed wires not yet read; the cluster has its floorplan on the routing grid and a first
-clock tree. GDS, hand-off views and the `signoff` runs of every check are not reached yet, so no
-SIGNOFF PASS exists at either level (see Status).
+**Not signed off.** The tile is routed, streamed to GDS with its hand-off views, and its full `signoff`
+run gives SIGNOFF PASS (run tile-final-1). The cluster is placed with the routed tile's views, and its
+clock tree, routing, GDS and sign-off are not finished, so the design as a whole is not signed off
+(see Status).
 
 ## Targets and results
 
@@ -31,17 +32,20 @@ SIGNOFF PASS exists at either level (see Status).
 | tile placed setup slack at SS, ideal clock | no worse than -50 ps at placement | +64.7 ps | 9d4a393 | tile-place-2 |
 | tile setup at SS and hold at FF after the clock tree | not negative | +35.0 ps and +9.0 ps | 1df617a | tile-backend-1, cts-4 |
 | tile setup and hold at global route | not negative | +10.0 ps and +9.2 ps | 1df617a | tile-backend-1, rt-7 |
-| tile detailed routing | no router marker | 0 markers after 5 iterations (setup -4.5 ps and hold +7.6 ps at global route) | 8b89750 | tile-backend-1, rt-8 |
+| tile detailed routing | no router marker | 0 markers after 8 iterations | da034ad | tile-final-1 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | da034ad | tile-final-1 |
+| tile setup and hold, func and shift, routed | slack not negative at SS and FF | +25.7 ps and +7.3 ps | da034ad | tile-final-1 |
+| tile power, bench workload | | 11.58 mW | da034ad | tile-final-1 |
 | cluster own logic placed setup slack at SS | no worse than -50 ps at placement | +5.9 ps (stand-in tile views) | da034ad | cluster-place-3 |
-| tile utilization | 58% | 55.4% placed, 61.3% after the clock tree (open) | 1df617a | tile-backend-1, cts-4 |
+| tile utilization | 58% | 55.4% placed (tile-place-2), 63.2% routed (open) | da034ad | tile-final-1 |
 | channels between tiles | at most 10 um | 2.43 um | d2df2c5 | cluster-backend-1 |
-| scripted registers from their sites | at most 1 um | 0.000 um after the clock tree | ff57f4b | scripts/check_slice_sites.py |
-| SLVT share | at most 25% of cells | 1.5% tile, 3.6% top | ff57f4b | scripts/check_vt_share.py |
+| scripted registers from their sites | at most 1 um | none beyond 1 um in the routed tile | da034ad | tile-final-1, scripts/check_slice_sites.py |
+| SLVT share | at most 25% of cells | 1.47% routed tile (tile-final-1, da034ad); 3.6% placed top (ff57f4b) | | scripts/check_vt_share.py |
 | tile bench coverage | 90% of lines and branches | 100% and 98.9% | 9d4a393 | signoff coverage |
 | cluster bench coverage | 90% of lines and branches | 99.1% and 98.9% | 4f321f2 | signoff coverage |
 | mutants caught, tile and cluster | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 at each level | 4f321f2 | signoff mutants |
-| setup and hold in every mode, SS and FF, routed | slack not negative | not reached | | |
-| static IR drop | 0.8% tile, 2.2% cluster | not reached | | |
+| cluster setup and hold in every mode, SS and FF, routed | slack not negative | not reached | | |
+| static IR drop | 0.8% tile, 2.2% cluster | 0.66% tile; cluster not reached | da034ad | tile-final-1 |
 
 Run records are in runs/ (the table in runs/README.rst). Bench, coverage and mutant figures come from
 `signoff run --only ...` at the commit named. Timing and power that rest on the SRAM's typical-only view
@@ -60,20 +64,20 @@ Closed:
   (tile 12 runs, cluster 10 runs), with the three figures that the locked goals read; coverage and
   mutants pass at both levels and run in CI.
 - Constraints of both levels in `func` and `shift`; early sign-off passes at both levels.
-- The tile flow through global routing, and the cluster flow through placement, with scan replacement
-  and stitching by location, the slice-map register placement and the floorplan target check.
+- The tile flow to GDS and hand-off views (abstract LEF, Liberty at SS and FF, each corner in its own
+  session), with scan replacement and stitching by location and the slice-map register placement;
+  the tile's full `signoff` run gives SIGNOFF PASS, and its own checks pass on the routed tile.
+- The cluster flow through placement, with the routed tile's views.
 - The project's own checks (scan shift through all 10 chains of the cluster, four-state reset, SLVT
   share, slice sites, channel widths), each refusing a bad input.
 
 Open:
-- Tile timing on routed wires, fill, GDS and views; the cluster's clock tree repair, routing, GDS and views; the
-  whole `signoff` run at both levels, whose misses will stand in signoff/pending.
-- Tile utilization 61.3% after the clock tree against 58% (signoff/pending): the outline needs a larger
-  growth allowance.
+- The cluster's clock tree repair, routing, GDS and views, and its whole `signoff` run, whose misses
+  will stand in signoff/pending.
+- Tile utilization 63.2% routed against 58% (signoff/pending): the outline needs a larger growth
+  allowance.
 - Skew between tiles and flat timing across the hierarchy: the scripts exist and fail for want of a
   routed cluster.
-- The flow names a port buffer and its net alike, which Icarus rejects in a written netlist; the checks
-  rename the nets in their own copy.
 - Four-state and scan simulations use the platform's RVT models renamed for the other flavours.
 
 ## Building and testing
