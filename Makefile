@@ -105,9 +105,9 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/stream_gds.py
 	  $(foreach flavour,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
 	  --top $(TOP) --output $@ 2>&1 | tee $(BUILD_DIR)/logs/6_gds.log
 
-# timing views at each corner, one session a corner, and the abstract with the slow one
+# timing views at SS, TT and FF, one session a corner, and the abstract with the slow one
 VIEWS := $(BUILD_DIR)/views
-views: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP).lef
+views: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_tt.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP).lef
 $(VIEWS)/$(TOP)_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl constraints/$(LEVEL)_views.sdc
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_views_$*.log
 $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_ss.lib ;

@@ -14,7 +14,7 @@ model = ["sim/fakeram7_256x32.sv"]
 name = "cdr_tile"
 lef = "build/cdr_tile/views/cdr_tile.lef"
 gds = "build/cdr_tile/6_final.gds"
-lib = { slow = "build/cdr_tile/views/cdr_tile_ss.lib", fast = "build/cdr_tile/views/cdr_tile_ff.lib" }
+lib = { slow = "build/cdr_tile/views/cdr_tile_ss.lib", typical = "build/cdr_tile/views/cdr_tile_tt.lib", fast = "build/cdr_tile/views/cdr_tile_ff.lib" }
 
 [[mode]]
 name = "func"
