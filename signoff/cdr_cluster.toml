@@ -1,5 +1,7 @@
 include = "signoff/cdr_cluster.limits.toml"
 design = "designs/cdr_cluster.json"
+# 10,240 DSP input delays make each timing session of the flat cluster take about 15 minutes
+patience = 4
 
 [files]
 synth = "build/cdr_cluster/1_synth.v"
