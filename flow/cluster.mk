@@ -6,6 +6,7 @@ CLUSTER_ENV = THREADS=$(CLUSTER_THREADS) LEVEL=cdr_cluster TOP=$(CLUSTER_TOP) BU
 CLUSTER_TIME = /usr/bin/time -f '%e s, %M kB' -o $(CLUSTER_BUILD)/logs/$(basename $(notdir $@)).time
 CLUSTER_OPENROAD_COMMAND = openroad -no_init -no_splash -exit -threads $(CLUSTER_THREADS)
 CLUSTER_OPENROAD = $(CLUSTER_ENV) $(CLUSTER_TIME) $(CLUSTER_OPENROAD_COMMAND)
+CLUSTER_ODB_PYTHON = openroad -python -no_splash -exit
 CLUSTER_RTL = $(shell sed -e 's/\s*\/\/.*//' -e '/^-/d' -e '/^\s*$$/d' $(CLUSTER_FILE_LISTS) 2>/dev/null)
 CLUSTER_SETTINGS = flow/asap7.tcl flow/load.tcl flow/cluster/load.tcl flow/settings/cdr_cluster.tcl flow/settings/cdr_cluster.mk
 # The tile's views and layout are the tile flow's products. Named by absolute path they match
@@ -15,7 +16,7 @@ CLUSTER_CONSTRAINTS = $(CLUSTER_SDC) constraints/cdr_cluster.sdc
 
 .PHONY: cluster cluster_views cluster_synth cluster_scan cluster_floorplan cluster_pdn \
   cluster_global cluster_place cluster_image cluster_faults cluster_clean cluster_cts cluster_groute cluster_route \
-  cluster_final cluster_gds cluster_top_views cluster_signoff
+  cluster_final cluster_gds cluster_top_views cluster_bump_sources cluster_signoff
 cluster: cluster_place cluster_image
 
 $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports $(CLUSTER_BUILD)/views:
@@ -142,6 +143,11 @@ $(CLUSTER_OWN_VIEWS) &: $(CLUSTER_BUILD)/6_final.spef flow/cluster/top_views.tcl
 $(CLUSTER_BUILD)/views/$(CLUSTER_TOP)_ff.lib: $(CLUSTER_BUILD)/6_final.spef flow/cluster/top_views.tcl $(CLUSTER_CONSTRAINTS) constraints/cdr_cluster_func.sdc
 	$(CLUSTER_ENV) VIEW_CORNER=ff $(CLUSTER_OPENROAD_COMMAND) flow/cluster/top_views.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_views_ff.log
 
+# the sign-off's supply feed points, on the M9 straps under the bump sites
+cluster_bump_sources: signoff/cdr_cluster_bumps.toml
+signoff/cdr_cluster_bumps.toml: $(CLUSTER_BUILD)/2_3_pdn.odb flow/cluster/bump_sources.py
+	$(CLUSTER_ODB_PYTHON) flow/cluster/bump_sources.py $< $(CLUSTER_BUILD)/reports/2_3_bumps.csv $@
+
 # full sign-off run
-cluster_signoff: $(CLUSTER_BUILD)/6_final.gds $(CLUSTER_BUILD)/6_final.odb
+cluster_signoff: $(CLUSTER_BUILD)/6_final.gds $(CLUSTER_BUILD)/6_final.odb signoff/cdr_cluster_bumps.toml
 	signoff run signoff/cdr_cluster.toml -j $(CLUSTER_THREADS) --out $(CLUSTER_BUILD)/signoff_full

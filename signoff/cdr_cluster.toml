@@ -1,4 +1,4 @@
-include = "signoff/cdr_cluster.limits.toml"
+include = ["signoff/cdr_cluster.limits.toml", "signoff/cdr_cluster_bumps.toml"]
 design = "designs/cdr_cluster.json"
 # 10,240 DSP input delays make each timing session of the flat cluster take about 15 minutes
 patience = 4
