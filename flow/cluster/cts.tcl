@@ -26,30 +26,56 @@ set_dont_touch [get_cells clk_trunk_*]
 clock_tree_synthesis -clk_nets [list clk_core_registers [[[$block findBTerm clk_ring] getNet] getName]] \
   -root_buf $trunk_buffer -buf_list $tree_buffers -sink_clustering_enable -repair_clock_nets
 
-# Each SRAM clock pin joins the leaf net of the nearest register of its own bank, which
-# launches its inputs and captures its outputs.
+# Each SRAM clock pin is driven by two buffers of its own, which copy the last two levels of
+# the register tree: one beside the branch buffer above the leaf buffer nearest to the pin,
+# of the branch buffer's type and on its input net, and one beside the pin, of the leaf
+# buffer's type. Hung on a leaf net, the pin and its wire slowed that leaf, and three SRAMs on
+# one leaf were clocked up to 348 ps after the top's mean at SS. With a single buffer fed from
+# the leaf buffer's input net, the long feed still left them up to 136 ps late.
+set leaf_buffers {}
+foreach register_pin $register_pins {
+  foreach iterm [[$register_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getInst] ni $leaf_buffers} {
+      lappend leaf_buffers [$iterm getInst]
+    }
+  }
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+set sram_index 0
 foreach sram_pin $sram_pins {
-  set bank [regsub {\.u_sram\.u_macro$} [[$sram_pin getInst] getName] {}]
   lassign [pin_centre $sram_pin] x y
   set nearest {}
   set distance 0
-  foreach register_pin $register_pins {
-    if {[string first "$bank." [[$register_pin getInst] getName]] != 0} {
-      continue
-    }
-    lassign [pin_centre $register_pin] register_x register_y
-    set length [expr {abs($register_x - $x) + abs($register_y - $y)}]
+  foreach leaf_buffer $leaf_buffers {
+    lassign [pin_centre [$leaf_buffer findITerm A]] buffer_x buffer_y
+    set length [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
     if {$nearest eq "" || $length < $distance} {
-      set nearest $register_pin
+      set nearest $leaf_buffer
       set distance $length
     }
   }
-  if {$nearest eq ""} {
-    error "no register of $bank for its SRAM's clock"
-  }
-  $sram_pin connect [$nearest getNet]
-  puts [format "SRAM %s clock on %s, beside %s, %.1f um away" [[$sram_pin getInst] getName] \
-    [[$nearest getNet] getName] [[$nearest getInst] getName] [expr {double($distance) / $dbu}]]
+  set branch [net_driver [[$nearest findITerm A] getNet]]
+  set feed_net [[$branch findITerm A] getNet]
+  lassign [$branch getLocation] branch_x branch_y
+  set sram_name [[$sram_pin getInst] getName]
+  $sram_pin connect $feed_net
+  insert_buffer -buffer_cell [[$nearest getMaster] getName] -net [$feed_net getName] -load_pins [get_pins $sram_name/clk] \
+    -location [list [expr {double($x) / $dbu - 2 * $macro_halo}] [expr {double($y) / $dbu}]] \
+    -buffer_name clk_sram_leaf_$sram_index -net_name clk_sram_leaf_${sram_index}_net
+  set leaf [net_driver [$sram_pin getNet]]
+  insert_buffer -buffer_cell [[$branch getMaster] getName] -net [$feed_net getName] -load_pins [get_pins [$leaf getName]/A] \
+    -location [list [expr {double($branch_x) / $dbu}] [expr {double($branch_y) / $dbu + $row_height}]] \
+    -buffer_name clk_sram_branch_$sram_index -net_name clk_sram_branch_${sram_index}_net
+  puts [format "SRAM %s clock through %s and %s, beside %s, %.1f um from the pin" $sram_name \
+    [[net_driver [[$leaf findITerm A] getNet]] getName] [$leaf getName] [$branch getName] [expr {double($distance) / $dbu}]]
+  incr sram_index
 }
 set_propagated_clock [all_clocks]
 global_connect
