@@ -32,6 +32,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_ctrl.u_host.hold_reg", "u_ring_ctrl.u_host.request_reg", "u_ring_ctrl.u_master.acknowledge_reg", "u_ring_ctrl.u_master.core_ready_reg"]
+reason = "four-phase request and acknowledge between clk_ring and clk_core, each level through a two-stage cdr_sync (specification, Ring controller)"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_ring_n"]
+to = ["u_ring_reset_sync.u_stage1", "u_ring_reset_sync.u_stage2"]
+reason = "host reset, asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_reset_ring_sync.u_stage1", "u_core_reset_ring_sync.u_stage2", "u_core_reset_sync.u_stage1", "u_core_reset_sync.u_stage2"]
+reason = "core reset, asserted asynchronously and released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_ctrl.u_host.request_write_reg", "u_ring_ctrl.u_host.request_address[*]_reg", "u_ring_ctrl.u_host.request_wdata[*]_reg"]
+reason = "request word, held by the host side while request is high and captured on the core side only in Idle with the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_ctrl.u_master.response_rdata[*]_reg", "u_ring_ctrl.u_master.response_error_reg"]
+reason = "response word, held by the core side while acknowledge is high and captured on the host side with the synchronized acknowledge"
+
 # ports that the locked limits leave out, and the locked budgets in shift mode
 [[timing.port]]
 name = "*"

@@ -1,6 +1,18 @@
 source flow/cluster/load.tcl
 read_db $build/5_1_groute.odb
 
+# An output's port buffer leaves the port's old net, which keeps the port's name, on the
+# driver's side. A written netlist would join that net with the port and give the port two
+# drivers, so the net is renamed.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set twin [$block findNet [$bterm getName]]
+  if {$twin ne "NULL" && [$twin getId] != [[$bterm getNet] getId]} {
+    $twin rename [$bterm getName]_driver
+    puts "net [$bterm getName] renamed [$bterm getName]_driver, apart from its port"
+  }
+}
+
 # detailed route
 detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1 \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
