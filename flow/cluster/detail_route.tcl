@@ -14,8 +14,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # detailed route
-detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1 \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
 global_connect
 write_db $build/5_route.odb
 

@@ -4,7 +4,14 @@ set liberty_corners $corner
 source flow/cluster/load.tcl
 read_db $build/6_final.odb
 set ::clock_tree_built 1
+# The level above drives every port with its own cells, so the views go without the SDC's
+# driving cells, which write_timing_model would count into every arc. set_drive does not
+# replace a driving cell, so the command is set aside while the SDC is read.
+rename ::set_driving_cell ::set_driving_cell_kept
+proc ::set_driving_cell {args} {}
 read_sdc constraints/cdr_cluster_func.sdc
+rename ::set_driving_cell {}
+rename ::set_driving_cell_kept ::set_driving_cell
 read_spef $build/6_final.spef
 
 file mkdir $build/views
@@ -15,7 +22,4 @@ if {$corner eq "ss"} {
   file copy -force $build/6_final.spef $build/views/$top.spef
 }
 
-# The level above drives every port with its own cells, so the view goes without the SDC's
-# driving cells, which a resistance of zero replaces.
-set_drive 0 [all_inputs]
 write_timing_model -library_name ${top}_$corner -cell_name $top $build/views/${top}_$corner.lib
