@@ -11,9 +11,12 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 # global route, which stops on any overflow
+# Nets are routed in plain order. Ordered by slack, every extra iteration updated the timer
+# and took about a minute, against 24 s for all ten without it, and the strip's layers are
+# under a fifth full.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -verbose -congestion_report_file $build/reports/5_1_groute_congestion.rpt
+global_route -verbose -critical_nets_percentage 0 -congestion_report_file $build/reports/5_1_groute_congestion.rpt
 estimate_parasitics -global_routing
 report_cluster_stage 5_1_groute
 
@@ -37,7 +40,7 @@ unset_dont_use [get_lib_cells {BUF*}]
 set_dont_use $dont_use_cells
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $build/reports/5_2_groute_congestion.rpt
+global_route -end_incremental -critical_nets_percentage 0 -congestion_report_file $build/reports/5_2_groute_congestion.rpt
 estimate_parasitics -global_routing
 report_cluster_stage 5_2_groute
 
