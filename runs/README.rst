@@ -23,6 +23,9 @@ cluster-cts-2    d2df2c5  cdr_cluster  clock tree      -79.4       -951.9   -307
 tile-rt-8        8b89750  cdr_tile     detailed route  -4.5 (GR)   -4.5     +7.6 (GR)  0         0                   tile-backend-1.rst
 cluster-place-3  da034ad  cdr_cluster  placement       +5.9        0        not run                     1,022 (top)  cluster-place-3.rst
 tile-final-1     da034ad  cdr_tile     sign-off        +25.7       0        +7.3       0         0      2,412        tile-final-1.rst
+cluster-place-4  5ad1760  cdr_cluster  placement       -5.8        -10.0    not run                     1,026 (top)  cluster-backend-2.rst
+cluster-cts-3    5ad1760  cdr_cluster  clock tree      -23.9       -32.1    +5.7                        1,261 (top)  cluster-backend-2.rst
+cluster-gr-3     5ad1760  cdr_cluster  global route    -17.0 (GR)  -40.3    -20.9 (GR) 0                            cluster-backend-2.rst
 ===============  =======  ===========  ==============  ==========  =======  =========  ========  =====  ===========  =======================
 
 RTL freeze

@@ -16,8 +16,8 @@ mid-height (magenta), the pass-through bus band at the north edge (cyan). The ro
 tile-final-1, right), from its GDS.
 
 **Not signed off.** The tile is routed, streamed to GDS with its hand-off views, and its full `signoff`
-run gives SIGNOFF PASS (run tile-final-1). The cluster is placed with the routed tile's views, and its
-clock tree, routing, GDS and sign-off are not finished, so the design as a whole is not signed off
+run gives SIGNOFF PASS (run tile-final-1). The cluster has its clock tree and global route with the routed
+tile's views, and its detailed routing, GDS and sign-off are not finished, so the design as a whole is not signed off
 (see Status).
 
 ## Targets and results
@@ -39,6 +39,8 @@ clock tree, routing, GDS and sign-off are not finished, so the design as a whole
 | cluster own logic placed setup slack at SS | no worse than -50 ps at placement | +5.9 ps (stand-in tile views) | da034ad | cluster-place-3 |
 | tile utilization | 58% | 55.4% placed (tile-place-2), 63.2% routed (open) | da034ad | tile-final-1 |
 | channels between tiles | at most 10 um | 2.43 um | d2df2c5 | cluster-backend-1 |
+| cluster setup and hold after the clock tree (flow SDC) | not negative | -23.9 ps and +5.7 ps (open) | 5ad1760 | cluster-backend-2, cluster-cts-3 |
+| cluster global route | no overflow | 0, setup -17.0 ps at tile 0's bus inputs after repair (open) | 5ad1760 | cluster-backend-2, cluster-gr-3 |
 | scripted registers from their sites | at most 1 um | none beyond 1 um in the routed tile | da034ad | tile-final-1, scripts/check_slice_sites.py |
 | SLVT share | at most 25% of cells | 1.47% routed tile (tile-final-1, da034ad); 3.6% placed top (ff57f4b) | | scripts/check_vt_share.py |
 | tile bench coverage | 90% of lines and branches | 100% and 98.9% | 9d4a393 | signoff coverage |
@@ -67,13 +69,15 @@ Closed:
 - The tile flow to GDS and hand-off views (abstract LEF, Liberty at SS and FF, each corner in its own
   session), with scan replacement and stitching by location and the slice-map register placement;
   the tile's full `signoff` run gives SIGNOFF PASS, and its own checks pass on the routed tile.
-- The cluster flow through placement, with the routed tile's views.
+- The cluster flow through placement, clock tree and global route with the routed tile's views; its
+  crossings are listed by scheme and pass on the tree database.
 - The project's own checks (scan shift through all 10 chains of the cluster, four-state reset, SLVT
   share, slice sites, channel widths), each refusing a bad input.
 
 Open:
-- The cluster's clock tree repair, routing, GDS and views, and its whole `signoff` run, whose misses
-  will stand in signoff/pending.
+- The cluster's detailed routing, GDS and views, and its whole `signoff` run, whose misses will stand
+  in signoff/pending. After global route, setup misses by 17 ps at tile 0's bus inputs, because the
+  tiles' registers lie 44 ps before the top's mean at SS (runs/cluster-backend-2.rst).
 - Tile utilization 63.2% routed against 58% (signoff/pending): the outline needs a larger growth
   allowance.
 - Skew between tiles and flat timing across the hierarchy: the scripts exist and fail for want of a
