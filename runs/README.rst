@@ -25,7 +25,7 @@ cluster-place-3  da034ad  cdr_cluster  placement       +5.9        0        not 
 tile-final-1     da034ad  cdr_tile     sign-off        +25.7       0        +7.3       0         0      2,412        tile-final-1.rst
 cluster-place-4  5ad1760  cdr_cluster  placement       -5.8        -10.0    not run                     1,026 (top)  cluster-backend-2.rst
 cluster-cts-3    5ad1760  cdr_cluster  clock tree      -23.9       -32.1    +5.7                        1,261 (top)  cluster-backend-2.rst
-cluster-gr-3     5ad1760  cdr_cluster  global route    -17.0 (GR)  -40.3    -20.9 (GR) 0                            cluster-backend-2.rst
+cluster-gr-3     5ad1760  cdr_cluster  global route    -44.5 (GR)  -309.3   -2.6 (GR)  0                            cluster-backend-2.rst
 ===============  =======  ===========  ==============  ==========  =======  =========  ========  =====  ===========  =======================
 
 RTL freeze

@@ -1,20 +1,21 @@
 Cluster with the routed tile's views: placement, clock tree and global route
 ============================================================================
 
-Commits 5ad1760 to the global-route commit that follows it, ``make cluster_place cluster_cts`` and the
+Commit 5ad1760 for placement and the tree, and the global-route script of the commits that follow it, ``make cluster_place cluster_cts`` and the
 global-route stage at 6 threads, from an empty build folder, with the routed tile's views (SS, TT and
 FF, each written in a session of its own). Setup is at SS and hold at FF, with 5% OCV and the
 specification's uncertainty, on the flow SDC.
 
-==============================  =========  ==========  ========  ==========
-stage                           setup, ps  hold, ps    overflow  runtime, s
-==============================  =========  ==========  ========  ==========
-placement, ideal clocks         -5.8       not run     -         241
-clock tree, before repair       -138.7     -292.7      -         
-clock tree, repaired            -23.9      +5.7        -         2,285
-global route, before repair     -41.7      -20.9       0         
-global route, setup repaired    -17.0      not read    0         
-==============================  =========  ==========  ========  ==========
+================================  =========  ==========  ========  ==========
+stage                             setup, ps  hold, ps    overflow  runtime, s
+================================  =========  ==========  ========  ==========
+placement, ideal clocks           -5.8       not run     -         241
+clock tree, before repair         -138.7     -292.7      -         
+clock tree, repaired              -23.9      +5.7        -         2,285
+global route, before repair       -41.7      -20.9       0         
+global route, setup repaired      -17.0      not read    0         
+global route, repaired, rerouted  -44.5      -2.6        0         4,006
+================================  =========  ==========  ========  ==========
 
 Clock tree
 ----------
@@ -39,7 +40,20 @@ iterations before its overflow cleared, because each iteration updated the timer
 took 42 seconds, with no overflow and the layers at most 19% used (M3). Two attempts at this stage
 were stopped from outside before they wrote a database, and are not recorded further.
 
-After setup repair at global route, three endpoints still fail, all at tile 0's ``bus_in_data``::
+The stage took 67 minutes, about 45 of them in hold repair inside the incremental router, where
+each inserted delay cell rerouted its nets. After repair and rerouting, setup at SS was -44.5 ps
+(TNS -309.3 ps) and hold at FF -2.6 ps. By class::
+
+    paths             WNS, ps      TNS, ps    failing
+    top to top          -12.0       -108.1         39
+    top to tile         -44.5       -135.0          4
+    tile to top         > 200          0.0          0
+    tile to tile        > 200          0.0          0
+    test controls       -19.2        -66.2          5
+
+The test-control rows are ``scan_en`` paths at the flow's 1 ns clock, which no sign-off mode times,
+since both modes hold ``scan_en`` by case analysis. The worst endpoints are tile 0's
+``bus_in_data`` pins, as already after setup repair, when three endpoints were left::
 
     Startpoint: bus_in_data[25] (input port clocked by clk_core)
     Endpoint: g_lane[0].u_tile (rising edge-triggered flip-flop clocked by clk_core)
@@ -50,7 +64,7 @@ After setup repair at global route, three endpoints still fail, all at tile 0's 
                                 -24.2   slack (VIOLATED)
 
 The port budget counts from a register near the top's mean arrival, and the tiles' registers lie
-44 ps before that mean at SS after global route (36.9 ps after the tree), while the tile's own
+47 ps before that mean at SS after global route (36.9 ps after the tree), while the tile's own
 budget for ``bus_in_data`` assumed its registers at the mean. The tap's target offset of -30 ps at
 SS was chosen because, balanced at SS, the DSP inputs missed hold by 5.5 ps at FF. Both ends can be
 met only with a smaller difference between the corners in the trunk, or a later clock at tile 0
@@ -66,8 +80,21 @@ port. The detailed-route stage now renames such a net before the final database 
 found 92 crossings without an entry, which are now listed by scheme (synchronizer, reset, qualified),
 after which crossings passed 7 of 7 items.
 
+Probe runs on stand-in views
+----------------------------
+
+The same stages ran beside these on stand-in tile views from the tile's clock-tree database, in a
+folder of their own. They found three things that this run's scripts do not yet carry. Hold repair
+put 528 delay cells on the west-port nets, which have no row between port and tile pin, so the cells
+stood in the strip and their wires crossed the tiles (2,368 gcells over capacity at global route);
+with the routed tile's views this run put none there. Repairing the ``scan_en`` tree at global route
+at 1 ns (-81 ps) stopped the router (GRT-0228). The register tree spread the top's registers over
+161 ps at SS, and tree options moved that by no more than 20 ps. The detailed route of the probe
+took over 40 minutes for its first iteration and was stopped in its second (3,567 markers).
+
 Not reached
 -----------
 
-Detailed routing, fill, extraction, the GDS, the cluster's views, the cluster's ``signoff`` run, and
-the skew and flat timing checks that need the routed cluster.
+Detailed routing was started on this database and had not ended when the session's work landed.
+Fill, extraction, the GDS, the cluster's views, the cluster's ``signoff`` run, and the skew and flat
+timing checks that need the routed cluster were not reached.

@@ -40,7 +40,7 @@ tile's views, and its detailed routing, GDS and sign-off are not finished, so th
 | tile utilization | 58% | 55.4% placed (tile-place-2), 63.2% routed (open) | da034ad | tile-final-1 |
 | channels between tiles | at most 10 um | 2.43 um | d2df2c5 | cluster-backend-1 |
 | cluster setup and hold after the clock tree (flow SDC) | not negative | -23.9 ps and +5.7 ps (open) | 5ad1760 | cluster-backend-2, cluster-cts-3 |
-| cluster global route | no overflow | 0, setup -17.0 ps at tile 0's bus inputs after repair (open) | 5ad1760 | cluster-backend-2, cluster-gr-3 |
+| cluster global route | no overflow | 0; after repair setup -44.5 ps at tile 0's bus inputs and hold -2.6 ps (open) | 5ad1760 | cluster-backend-2, cluster-gr-3 |
 | scripted registers from their sites | at most 1 um | none beyond 1 um in the routed tile | da034ad | tile-final-1, scripts/check_slice_sites.py |
 | SLVT share | at most 25% of cells | 1.47% routed tile (tile-final-1, da034ad); 3.6% placed top (ff57f4b) | | scripts/check_vt_share.py |
 | tile bench coverage | 90% of lines and branches | 100% and 98.9% | 9d4a393 | signoff coverage |
@@ -76,8 +76,8 @@ Closed:
 
 Open:
 - The cluster's detailed routing, GDS and views, and its whole `signoff` run, whose misses will stand
-  in signoff/pending. After global route, setup misses by 17 ps at tile 0's bus inputs, because the
-  tiles' registers lie 44 ps before the top's mean at SS (runs/cluster-backend-2.rst).
+  in signoff/pending. After global route, setup misses by 44.5 ps at tile 0's bus inputs, because the
+  tiles' registers lie 47 ps before the top's mean at SS (runs/cluster-backend-2.rst).
 - Tile utilization 63.2% routed against 58% (signoff/pending): the outline needs a larger growth
   allowance.
 - Skew between tiles and flat timing across the hierarchy: the scripts exist and fail for want of a
