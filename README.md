@@ -36,7 +36,7 @@ tile's views, and its detailed routing, GDS and sign-off are not finished, so th
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | da034ad | tile-final-1 |
 | tile setup and hold, func and shift, routed | slack not negative at SS and FF | +25.7 ps and +7.3 ps | da034ad | tile-final-1 |
 | tile power, bench workload | | 11.58 mW | da034ad | tile-final-1 |
-| cluster own logic placed setup slack at SS | no worse than -50 ps at placement | +5.9 ps (stand-in tile views) | da034ad | cluster-place-3 |
+| cluster own logic placed setup slack at SS | no worse than -50 ps at placement | +5.9 ps (stand-in tile views); -5.8 ps with the routed tile's views (5ad1760, cluster-place-4) | da034ad | cluster-place-3 |
 | tile utilization | 58% | 55.4% placed (tile-place-2), 63.2% routed (open) | da034ad | tile-final-1 |
 | channels between tiles | at most 10 um | 2.43 um | d2df2c5 | cluster-backend-1 |
 | cluster setup and hold after the clock tree (flow SDC) | not negative | -23.9 ps and +5.7 ps (open) | 5ad1760 | cluster-backend-2, cluster-cts-3 |
@@ -66,8 +66,8 @@ Closed:
   (tile 12 runs, cluster 10 runs), with the three figures that the locked goals read; coverage and
   mutants pass at both levels and run in CI.
 - Constraints of both levels in `func` and `shift`; early sign-off passes at both levels.
-- The tile flow to GDS and hand-off views (abstract LEF, Liberty at SS and FF, each corner in its own
-  session), with scan replacement and stitching by location and the slice-map register placement;
+- The tile flow to GDS and hand-off views (abstract LEF, Liberty at SS, TT and FF, each corner in its
+  own session), with scan replacement and stitching by location and the slice-map register placement;
   the tile's full `signoff` run gives SIGNOFF PASS, and its own checks pass on the routed tile.
 - The cluster flow through placement, clock tree and global route with the routed tile's views; its
   crossings are listed by scheme and pass on the tree database.
