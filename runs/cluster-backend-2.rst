@@ -90,7 +90,12 @@ stood in the strip and their wires crossed the tiles (2,368 gcells over capacity
 with the routed tile's views this run put none there. Repairing the ``scan_en`` tree at global route
 at 1 ns (-81 ps) stopped the router (GRT-0228). The register tree spread the top's registers over
 161 ps at SS, and tree options moved that by no more than 20 ps. The detailed route of the probe
-took over 40 minutes for its first iteration and was stopped in its second (3,567 markers).
+took over 40 minutes for its first iteration and was stopped in its second (4,412 markers after the
+first, 2,039 after the second). The router reported every SRAM signal pin off the M4 track grid
+(DRT-0418 and DRT-0419): the pins lie 12 nm above the SRAM's origin modulo 48 nm, and at the stack
+pitch of 42.12 um each SRAM sits 18 nm further off. SRAM origins that lie on both the row and the
+track grid repeat every 2.16 um, so a stack pitch of 43.2 um would put all 450 pins on tracks. That
+floorplan change is not made yet.
 
 Not reached
 -----------
