@@ -98,7 +98,11 @@ cluster_faults: $(CLUSTER_BUILD)/1_synth.v $(CLUSTER_BUILD)/2_1_scan.odb $(CLUST
 	ln -sfn $(abspath $(CLUSTER_BUILD)/2_1_scan.odb) $(CLUSTER_FAULTS)/off_track/2_1_scan.odb
 	! $(CLUSTER_ENV) BUILD_DIR=$(CLUSTER_FAULTS)/off_track TILE_GRID=0.27 $(CLUSTER_OPENROAD_COMMAND) flow/cluster/floorplan.tcl > $(CLUSTER_FAULTS)/off_track.log 2>&1
 	grep -q 'ports off their routing tracks' $(CLUSTER_FAULTS)/off_track.log
-	@echo "cluster stages refused all four broken copies"
+	mkdir -p $(CLUSTER_FAULTS)/sram_off_track/reports
+	ln -sfn $(abspath $(CLUSTER_BUILD)/2_1_scan.odb) $(CLUSTER_FAULTS)/sram_off_track/2_1_scan.odb
+	! $(CLUSTER_ENV) BUILD_DIR=$(CLUSTER_FAULTS)/sram_off_track SRAM_GRID=0.27 $(CLUSTER_OPENROAD_COMMAND) flow/cluster/floorplan.tcl > $(CLUSTER_FAULTS)/sram_off_track.log 2>&1
+	grep -q 'SRAM pins off their routing tracks' $(CLUSTER_FAULTS)/sram_off_track.log
+	@echo "cluster stages refused all five broken copies"
 
 # clock trunk, register tree and timing repair at both corners
 CLUSTER_STAGE_SCRIPTS = flow/cluster/flow_exceptions.tcl flow/cluster/stage_report.tcl flow/cluster/cell_report.tcl flow/cluster/timing_report.tcl

@@ -164,6 +164,16 @@ set_dont_use $dont_use_cells
 # Hold repair puts delay cells in front of wide nets as well, whose slew plain buffers then
 # restore.
 repair_all_nets -max_wire_length $max_wire_length
+
+# Hold buffers for the clk_ring paths can sit on a net that also starts a crossing into
+# clk_core, whose 1 ns bound they then break (-8.8 ps). A setup pass that keeps the hold
+# buffers follows, and hold is checked once more.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
+set_dont_use [get_lib_cells {BUF*}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+unset_dont_use [get_lib_cells {BUF*}]
+set_dont_use $dont_use_cells
 global_connect
 
 # legalization

@@ -50,7 +50,24 @@ foreach mterm [[$db findMaster $sram_master] getMTerms] {
 }
 set hold_master [$db findMaster [lindex $buffer_cell 0]]
 set hold_area [expr {6 * $sram_inputs * $sram_hold_buffers * [microns [$hold_master getWidth]] * [microns [$hold_master getHeight]]}]
-set sram_pitch [expr {ceil($sram_height / $row_height) * $row_height}]
+# The SRAMs' signal pins lie on M4 at 12 nm above their origin modulo the 48 nm track pitch,
+# so an SRAM origin on the rows puts them on tracks only every 2.16 um, the least common
+# multiple of the row height and the M4 pitch. At a stack pitch of whole rows (42.12 um)
+# every pin missed its track (DRT-0418, DRT-0419) and the router's pin access failed. A caller
+# may give another grid, as the fault checks do with the row height alone.
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set row_dbu [expr {round($row_height * $dbu)}]
+set m4_pitch_dbu [expr {round(0.048 * $dbu)}]
+set sram_grid [expr {double($row_dbu / [gcd $row_dbu $m4_pitch_dbu] * $m4_pitch_dbu) / $dbu}]
+if {[info exists ::env(SRAM_GRID)]} {
+  set sram_grid $::env(SRAM_GRID)
+}
+set sram_pitch [expr {ceil($sram_height / $sram_grid - 1e-6) * $sram_grid}]
 set stack_height [expr {6 * $sram_pitch}]
 set sram_sites [expr {ceil($sram_width / $site_width) * $site_width}]
 set logic_width [expr {($cell_area * $growth_allowance + $hold_area) / $core_utilization / $stack_height}]
@@ -115,11 +132,51 @@ foreach tile $tiles {
 
 # SRAM stack at the north end of the strip, pins facing west
 set sram_left [expr {$core_right - $sram_sites}]
+set sram_top_slot [expr {$core_bottom + floor(($core_top - $sram_pitch - $core_bottom) / $sram_grid + 1e-6) * $sram_grid}]
 set slot 0
 foreach sram $srams {
-  place_on_grid $sram $sram_left [expr {$core_top - ($slot + 1) * $sram_pitch}]
+  place_on_grid $sram $sram_left [expr {$sram_top_slot - $slot * $sram_pitch}]
   incr slot
 }
+puts [format "SRAM stack: pitch %.3f um on a grid of %.3f um, top slot at %.3f um" $sram_pitch $sram_grid $sram_top_slot]
+
+# every SRAM signal pin on a track of its layer, the SRAMs being unrotated (R0)
+set sram_off_track 0
+set sram_pins 0
+set sram_tracks [dict create]
+foreach sram $srams {
+  lassign [$sram getLocation] origin_x origin_y
+  foreach mterm [[$sram getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL"} {
+          continue
+        }
+        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+        if {![dict exists $sram_tracks [$layer getName]]} {
+          set grid [$block findTrackGrid $layer]
+          dict set sram_tracks [$layer getName] [lsort -integer -unique [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]]
+        }
+        set centre [expr {$horizontal ? $origin_y + ([$box yMin] + [$box yMax]) / 2 : $origin_x + ([$box xMin] + [$box xMax]) / 2}]
+        incr sram_pins
+        if {[lsearch -integer -sorted [dict get $sram_tracks [$layer getName]] $centre] < 0} {
+          incr sram_off_track
+        }
+      }
+    }
+  }
+}
+if {$sram_pins == 0} {
+  error "no SRAM signal pin shapes found"
+}
+if {$sram_off_track > 0} {
+  error "$sram_off_track of $sram_pins SRAM pins off their routing tracks"
+}
+puts "SRAM signal pins on their tracks: $sram_pins of $sram_pins"
 foreach inst [concat $tiles $srams] {
   set box [$inst getBBox]
   puts [format "  %-48s %-16s (%9.3f, %9.3f) %s" [$inst getName] [[$inst getMaster] getName] \

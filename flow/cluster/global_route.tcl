@@ -20,8 +20,10 @@ global_route -verbose -critical_nets_percentage 0 -congestion_report_file $build
 estimate_parasitics -global_routing
 report_cluster_stage 5_1_groute
 
-# repair with the routed parasitics, the changed nets routed again
-global_route -start_incremental
+# repair with the routed parasitics, then the moved and new cells' nets routed again
+# The repairs run outside the incremental router, which otherwise legalised and rerouted after
+# every inserted cell: six hold buffers took 45 minutes that way. Only the legalisation is
+# wrapped in it.
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 set_dont_use [get_lib_cells {BUF*}]
@@ -38,9 +40,14 @@ set_dont_use [get_lib_cells {BUF*}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 unset_dont_use [get_lib_cells {BUF*}]
 set_dont_use $dont_use_cells
+global_route -start_incremental
 detailed_placement
 global_connect
 global_route -end_incremental -critical_nets_percentage 0 -congestion_report_file $build/reports/5_2_groute_congestion.rpt
+
+# Antennas: the kit's technology LEF carries no antenna rules, so the check has nothing to
+# weigh and repair has nothing to insert. The check runs so that its report stands.
+check_antennas -report_file $build/reports/5_2_antennas.rpt
 estimate_parasitics -global_routing
 report_cluster_stage 5_2_groute
 

@@ -66,9 +66,12 @@ set trunk_column_step 2.0
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10
-# Offset of the tiles' registers from the top's mean, in ps. Balanced at SS, the DSP inputs
-# held by -5.5 ps at FF, and 60 ps at SS cost the bus inputs of tile 0 their setup.
-set balance_target {ss -30 ff 0}
+# Offset of the tiles' registers from the top's mean, in ps. With targets of -30 and 0 ps the
+# tiles' registers lay 46.9 ps before the mean at SS and 9.7 ps at FF after global route, and
+# tile 0's bus inputs missed setup by 44.5 ps, while every tile input held by 47 ps or more at
+# FF and the DSP inputs had 21 ps of setup at SS (run cluster-gr-3). The tiles are now set
+# later at both corners; global route moved the offsets by about -10 ps at SS and -7 at FF.
+set balance_target {ss 10 ff 30}
 set hold_margin 10
 
 # routing
