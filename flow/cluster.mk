@@ -1,6 +1,9 @@
 include flow/settings/cdr_cluster.mk
 
 CLUSTER_THREADS := 6
+# Detailed routing runs alone and is most of the cluster's run time, so it takes 12 threads.
+# Like every stage it repeats exactly only at the same count.
+CLUSTER_ROUTE_THREADS := 12
 CLUSTER_ENV = THREADS=$(CLUSTER_THREADS) LEVEL=cdr_cluster TOP=$(CLUSTER_TOP) BUILD_DIR=$(CLUSTER_BUILD) TILE_BUILD=$(TILE_BUILD) \
   SDC_FILE=$(CLUSTER_SDC) TILE_VIEW_SOURCE=$(TILE_VIEW_SOURCE) TILE_VIEWS=$(TILE_VIEWS) TMPDIR=/tmp
 CLUSTER_TIME = /usr/bin/time -f '%e s, %M kB' -o $(CLUSTER_BUILD)/logs/$(basename $(notdir $@)).time
@@ -102,7 +105,11 @@ cluster_faults: $(CLUSTER_BUILD)/1_synth.v $(CLUSTER_BUILD)/2_1_scan.odb $(CLUST
 	ln -sfn $(abspath $(CLUSTER_BUILD)/2_1_scan.odb) $(CLUSTER_FAULTS)/sram_off_track/2_1_scan.odb
 	! $(CLUSTER_ENV) BUILD_DIR=$(CLUSTER_FAULTS)/sram_off_track SRAM_GRID=0.27 $(CLUSTER_OPENROAD_COMMAND) flow/cluster/floorplan.tcl > $(CLUSTER_FAULTS)/sram_off_track.log 2>&1
 	grep -q 'SRAM pins off their routing tracks' $(CLUSTER_FAULTS)/sram_off_track.log
-	@echo "cluster stages refused all five broken copies"
+	mkdir -p $(CLUSTER_FAULTS)/port_under_sram/reports
+	ln -sfn $(abspath $(CLUSTER_BUILD)/2_1_scan.odb) $(CLUSTER_FAULTS)/port_under_sram/2_1_scan.odb
+	! $(CLUSTER_ENV) BUILD_DIR=$(CLUSTER_FAULTS)/port_under_sram HOST_GROUP_SHIFT=40 $(CLUSTER_OPENROAD_COMMAND) flow/cluster/floorplan.tcl > $(CLUSTER_FAULTS)/port_under_sram.log 2>&1
+	grep -q 'ports under an SRAM or its halo' $(CLUSTER_FAULTS)/port_under_sram.log
+	@echo "cluster stages refused all six broken copies"
 
 # clock trunk, register tree and timing repair at both corners
 CLUSTER_STAGE_SCRIPTS = flow/cluster/flow_exceptions.tcl flow/cluster/stage_report.tcl flow/cluster/cell_report.tcl flow/cluster/timing_report.tcl
@@ -120,7 +127,7 @@ $(CLUSTER_BUILD)/5_1_groute.odb: $(CLUSTER_BUILD)/4_cts.odb flow/cluster/global_
 cluster_route: $(CLUSTER_BUILD)/6_final.odb
 $(CLUSTER_BUILD)/5_route.odb $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.v &: \
   $(CLUSTER_BUILD)/5_1_groute.odb flow/cluster/detail_route.tcl $(CLUSTER_SETTINGS)
-	$(CLUSTER_OPENROAD) flow/cluster/detail_route.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/5_route.log
+	$(CLUSTER_ENV) THREADS=$(CLUSTER_ROUTE_THREADS) $(CLUSTER_TIME) openroad -no_init -no_splash -exit -threads $(CLUSTER_ROUTE_THREADS) flow/cluster/detail_route.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/5_route.log
 
 # parasitics and final reports
 cluster_final: $(CLUSTER_BUILD)/6_final.spef

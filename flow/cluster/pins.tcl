@@ -109,13 +109,43 @@ foreach name [lsort -dictionary $port_names] {
     lappend host_group $name
   }
 }
-set stack_bottom [expr {$core_top - $stack_height}]
-put_east_group $host_group [expr {[track_at [expr {$stack_bottom - $macro_halo}]] - 2 * [llength $host_group]}] 2
+# The group ends a halo below the lowest SRAM as placed. Every second track packed its 89
+# pins into 8.5 um, and the detailed router's markers gathered there: 2,851 of 3,199 after
+# its first iteration lay within 20 um of that corner. Every eighth track spreads the group,
+# its port buffers and the ring controller over 34 um of the edge.
+set stack_bottom [expr {[lindex [lsort -integer [lmap sram $srams {[$sram getBBox] yMin}]] 0] / double($dbu)}]
+# A caller may shift the group by a number of tracks, as the fault checks do to put it under
+# the stack.
+set host_step 8
+set host_shift [expr {[info exists ::env(HOST_GROUP_SHIFT)] ? $::env(HOST_GROUP_SHIFT) : 0}]
+put_east_group $host_group [expr {[track_at [expr {$stack_bottom - $macro_halo}]] - $host_step * [llength $host_group] + $host_shift}] $host_step
 
 foreach name $port_names {
   if {![dict exists $placed $name]} {
     error "port $name has no place in the pin plan"
   }
+}
+
+# no port under an SRAM or its halo (the west, south and north ports face their tile pins
+# across the margins on purpose)
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+set under_macro 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      foreach inst $srams {
+        set macro [$inst getBBox]
+        if {[$box xMax] > [$macro xMin] - $halo_dbu && [$box xMin] < [$macro xMax] + $halo_dbu
+            && [$box yMax] > [$macro yMin] - $halo_dbu && [$box yMin] < [$macro yMax] + $halo_dbu} {
+          puts "port [$bterm getName] lies under [$inst getName] or its halo"
+          incr under_macro
+        }
+      }
+    }
+  }
+}
+if {$under_macro > 0} {
+  error "$under_macro ports under an SRAM or its halo"
 }
 
 # every port on a routing track of its layer
