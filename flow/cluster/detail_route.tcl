@@ -15,7 +15,10 @@ foreach bterm [$block getBTerms] {
 
 # detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
+# The markers are written after each iteration as well, so that a run that does not converge
+# shows where it is stuck. Past 24 iterations the router works on few markers at great cost;
+# what it leaves is reported below and by the sign-off's routing and drc checks.
+detailed_route -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 24 -verbose 1
 global_connect
 write_db $build/5_route.odb
 
