@@ -23,14 +23,20 @@ global_connect
 write_db $build/5_route.odb
 
 # fill
-filler_placement $fill_cells
+# The filler beside a cell must carry that cell's threshold implant, so every flavour of the
+# fill cells is offered.
+set fill_masters {}
+foreach flavour {L R SL} {
+  lappend fill_masters {*}[string map [list _75t_L _75t_$flavour] $fill_cells]
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
 # final database, DEF and netlist
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $build/6_final.v
+write_verilog -remove_cells [concat $fill_masters $tap_cell] $build/6_final.v
 
 set violations 0
 if {[file exists $build/reports/5_route_drc.rpt]} {

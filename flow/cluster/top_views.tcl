@@ -17,7 +17,11 @@ read_spef $build/6_final.spef
 file mkdir $build/views
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$top.lef
-  write_verilog -remove_cells [concat $fill_cells $tap_cell] $build/views/$top.v
+  set fill_masters {}
+  foreach flavour {L R SL} {
+    lappend fill_masters {*}[string map [list _75t_L _75t_$flavour] $fill_cells]
+  }
+  write_verilog -remove_cells [concat $fill_masters $tap_cell] $build/views/$top.v
   write_sdc -no_timestamp $build/views/$top.sdc
   file copy -force $build/6_final.spef $build/views/$top.spef
 }
