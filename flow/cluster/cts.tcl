@@ -147,6 +147,25 @@ estimate_parasitics -placement
 report_cluster_stage 4_1_tree
 write_db $build/4_1_tree.odb
 
+# A net that joins a port straight to a tile pin crosses a margin or channel where no row lies:
+# its delay cells would stand in the strip, and their wires would cross the tiles. With the
+# tiles clocked later, hold repair put 5,167 delay cells on such nets, at the strip's west edge,
+# and global route overflowed. These nets are kept from repair; their hold rests on the tiles'
+# -20 ps port budget and the balance targets, and the stage reports show it.
+set port_tile_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] eq $tile_master} {
+    $net setDoNotTouch 1
+    incr port_tile_nets
+  }
+}
+puts "nets from a port straight to a tile pin, kept from repair: $port_tile_nets"
+
 # timing repair, setup at ss and hold at ff
 repair_all_nets -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100

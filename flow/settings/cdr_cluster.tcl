@@ -68,10 +68,11 @@ set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10
 # Offset of the tiles' registers from the top's mean, in ps. With targets of -30 and 0 ps the
 # tiles' registers lay 46.9 ps before the mean at SS and 9.7 ps at FF after global route, and
-# tile 0's bus inputs missed setup by 44.5 ps, while every tile input held by 47 ps or more at
-# FF and the DSP inputs had 21 ps of setup at SS (run cluster-gr-3). The tiles are now set
-# later at both corners; global route moved the offsets by about -10 ps at SS and -7 at FF.
-set balance_target {ss 10 ff 30}
+# tile 0's bus inputs missed setup by 44.5 ps, while the DSP inputs held by 47.5 ps at FF (run
+# cluster-gr-3). Targets of +10 and +30 ps gave five delay buffers and +21.0 and +33.0 ps after
+# the tree, which left the DSP inputs under the hold margin (run cluster-cts-4). Six buffers lie
+# between the two; global route moved the offsets by about -10 ps at SS and -7 ps at FF.
+set balance_target {ss -5 ff 15}
 set hold_margin 10
 
 # routing
