@@ -57,6 +57,7 @@ def main():
     # A block's layout brings its own copies of the kit's cells and of its vias. It is read
     # with the clashing names renamed, its top cell takes the place of the empty one, and each
     # copy that equals the cell of the same name is merged into it.
+    block_copies = {}
     for path in arguments.block_gds:
         block_layout = db.Layout()
         block_layout.read(path)
@@ -69,9 +70,16 @@ def main():
         block_options.cell_conflict_resolution = db.LoadLayoutOptions.RenameCell
         layout.read(path, block_options)
         block = layout.cell(block_top.name)
+        # each_parent_inst gives copies of the arrays; child_inst is the instance itself, and
+        # an instance left on the placeholder would go with it when it is deleted.
+        placed = 0
         for instance in list(placeholder.each_parent_inst()):
-            instance.inst().cell_index = block.cell_index()
+            instance.child_inst().cell_index = block.cell_index()
+            placed += 1
+        if placed == 0 or placeholder.parent_cells() != 0:
+            sys.exit(f"error: {block_top.name} is placed {placed} times, or not every copy moved to its layout")
         layout.delete_cell(placeholder.cell_index())
+        block_copies[block_top.name] = placed
 
         merged = kept = 0
         for cell in list(layout.each_cell()):
@@ -81,7 +89,9 @@ def main():
                 continue
             if same_cell(original, cell):
                 for instance in list(cell.each_parent_inst()):
-                    instance.inst().cell_index = original.cell_index()
+                    instance.child_inst().cell_index = original.cell_index()
+                if cell.parent_cells() != 0:
+                    sys.exit(f"error: {cell.name} is still placed after its merge into {original.name}")
                 layout.delete_cell(cell.cell_index())
                 merged += 1
             else:
@@ -99,6 +109,12 @@ def main():
             errors += 1
         elif cell.name != arguments.top and cell.parent_cells() == 0:
             print(f"error: cell {cell.name} is not placed")
+            errors += 1
+    for name, copies in block_copies.items():
+        cell = streamed.cell(name)
+        found = 0 if cell is None else sum(1 for _ in cell.each_parent_inst())
+        if found != copies:
+            print(f"error: {name} is placed {found} times in the stream, {copies} in the DEF")
             errors += 1
     vias = sum(1 for cell in streamed.each_cell() if cell.name.startswith("VIA"))
     if vias == 0:
