@@ -36,12 +36,12 @@ need = @test -n "$(strip $(1))" || { echo "$(2): FAIL, $(3)"; exit 1; }
 .PHONY: checks checks_tile checks_cluster checks_refused check_reset_rtl \
   check_scan_tile check_reset_tile check_vt_share_tile check_slice_sites \
   check_scan_cluster check_reset_cluster check_vt_share_cluster check_tile_channels check_tile_skew \
-  check_flat_timing
+  check_flat_timing check_tile_port_buffers
 
 checks: checks_tile checks_cluster
 checks_tile: check_reset_rtl check_scan_tile check_reset_tile check_vt_share_tile check_slice_sites
 checks_cluster: check_scan_cluster check_reset_cluster check_vt_share_cluster check_tile_channels \
-  check_tile_skew check_flat_timing
+  check_tile_skew check_flat_timing check_tile_port_buffers
 
 $(CHECKS)/logs $(CHECKS)/bad:
 	mkdir -p $@
@@ -120,6 +120,13 @@ check_tile_channels: | $(CHECKS)/logs
 	$(call need,$(CLUSTER_DBS),check_tile_channels,no floorplanned cluster database in build/cdr_cluster)
 	$(CHECK_ODB_PYTHON) scripts/check_tile_channels.py $(CLUSTER_DBS) | tee $(CHECKS)/logs/tile_channels.log
 
+# the tile's own buffers behind the cluster ports that reach a tile pin with no cell between,
+# which the sign-off's port-buffer item does not see (signoff/pending)
+TILE_FINAL_DB ?= build/cdr_tile/6_final.odb
+check_tile_port_buffers: | $(CHECKS)/logs
+	$(call need,$(CLUSTER_DB),check_tile_port_buffers,no cluster database in build/cdr_cluster)
+	$(CHECK_ODB_PYTHON) scripts/check_tile_port_buffers.py $(CLUSTER_DB) $(TILE_FINAL_DB) | tee $(CHECKS)/logs/tile_port_buffers.log
+
 # clock arrival of the tiles after the cluster's tree
 check_tile_skew: | $(CHECKS)/logs
 	$(CHECK_PYTHON) scripts/check_tile_skew.py --tile "$(TILE_CTS_DB)" --cluster "$(CLUSTER_CTS_DB)" \
@@ -163,4 +170,6 @@ checks_refused: $(CELL_MODELS) | $(BAD)
 	! CORNER=SS SIGNOFF_DIR=$(BAD)/no_signoff sta -no_init -no_splash -exit scripts/check_flat_timing.tcl \
 	  > $(BAD)/flat_timing.log
 	grep -q 'final.v is missing' $(BAD)/flat_timing.log
+	! $(CHECK_ODB_PYTHON) scripts/check_tile_port_buffers.py $(CLUSTER_DB) build/cdr_tile/2_1_scan.odb > $(BAD)/tile_port_buffers.log
+	grep -q 'FAIL, .* tile pins without a buffer' $(BAD)/tile_port_buffers.log
 	@echo "checks refused every bad input"
