@@ -13,6 +13,62 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# SRAM clock feeds
+# Each SRAM clock pin has a leaf buffer beside it, fed by a copy of the nearest branch buffer of
+# the register tree, placed beside that branch (flow/cluster/cts.tcl). In a probe the lowest
+# SRAM's feed ran 253 um, and the sign-off's extraction read 472 ps of slew at its leaf's input,
+# against 320. A copy whose feed runs over 40 um moves to the middle between the pin that drives
+# it and the leaf, which halves each wire and keeps the number of buffers, so the SRAM's clock
+# comes no later and hold repair stands. The moved cells' nets are routed again in the global
+# router's incremental mode.
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc net_source {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+set dbu [$block getDbUnitsPerMicron]
+set moves {}
+foreach net [$block getNets] {
+  if {![string match clk_sram_branch_*_net* [$net getName]]} {
+    continue
+  }
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [set driver [net_source $net]]]
+  if {[llength $loads] != 1} {
+    error "SRAM clock feed [$net getName] has [llength $loads] loads, not one"
+  }
+  lassign [pin_point $driver] x0 y0
+  lassign [pin_point [lindex $loads 0]] x1 y1
+  set length [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+  if {$length > 40.0} {
+    set copy [$driver getInst]
+    lassign [pin_point [net_source [[$copy findITerm A] getNet]]] xs ys
+    lassign [list [expr {($xs + $x1) / 2}] [expr {($ys + $y1) / 2}]] xm ym
+    lappend moves [list $copy $xm $ym]
+    puts [format "SRAM clock feed %s, %.1f um: %s moves to (%.1f, %.1f) um" [$net getName] $length \
+      [$copy getName] [expr {double($xm) / $dbu}] [expr {double($ym) / $dbu}]]
+  }
+}
+if {[llength $moves] > 0} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  global_route -start_incremental
+  foreach move $moves {
+    lassign $move copy xm ym
+    $copy setLocation $xm $ym
+    $copy setPlacementStatus PLACED
+  }
+  detailed_placement
+  global_connect
+  global_route -end_incremental -critical_nets_percentage 0
+}
+
 # detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 # The markers are written after each iteration as well, so that a run that does not converge
