@@ -1,9 +1,9 @@
 include flow/settings/cdr_cluster.mk
 
 CLUSTER_THREADS := 6
-# Detailed routing runs alone and is most of the cluster's run time, so it takes 12 threads.
+# Detailed routing runs alone and is most of the cluster's run time, so it takes 14 threads.
 # Like every stage it repeats exactly only at the same count.
-CLUSTER_ROUTE_THREADS := 12
+CLUSTER_ROUTE_THREADS := 14
 CLUSTER_ENV = THREADS=$(CLUSTER_THREADS) LEVEL=cdr_cluster TOP=$(CLUSTER_TOP) BUILD_DIR=$(CLUSTER_BUILD) TILE_BUILD=$(TILE_BUILD) \
   SDC_FILE=$(CLUSTER_SDC) TILE_VIEW_SOURCE=$(TILE_VIEW_SOURCE) TILE_VIEWS=$(TILE_VIEWS) TMPDIR=/tmp
 CLUSTER_TIME = /usr/bin/time -f '%e s, %M kB' -o $(CLUSTER_BUILD)/logs/$(basename $(notdir $@)).time

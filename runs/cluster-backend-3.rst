@@ -1,0 +1,59 @@
+Cluster from a new floorplan: SRAM stack on the track grid, host ports spread, tiles clocked later
+==================================================================================================
+
+``make cluster_groute`` at 6 threads from the scan database, commits d337557 to 4678f76, with the
+routed tile's views (run tile-final-1). Setup is at SS and hold at FF, with 5% OCV and the
+specification's uncertainty, on the flow SDC. Figures are read from the stage reports under
+``build/cdr_cluster/reports``.
+
+Floorplan and placement (run cluster-place-5)
+---------------------------------------------
+
+The SRAM stack stands on a 2.16 um grid at a pitch of 43.2 um, and the floorplan stage reported all
+444 SRAM signal pins on their M4 tracks. The host group of 89 east ports lies on every eighth M4
+track below the stack, from 1,230.5 to 1,264.3 um, outside the lowest SRAM's halo. Placement with
+ideal clocks: -24.4 ps (TNS -90.1 ps, 6 endpoints), all from ``u_monitor`` registers to the address
+pins of the lowest SRAM; every other class of path had 128.9 ps or more. The runs of the two
+sessions before read -5.8 ps (cluster-place-4) here; the spread host group moved the ring
+controller's cells down the strip.
+
+Clock tree, first attempt (run cluster-cts-4, failed)
+-----------------------------------------------------
+
+Balance targets of +10 ps at SS and +30 ps at FF (tiles' registers after the top's mean) gave five
+delay buffers in the tap, and +21.0 and +33.0 ps after repair. Hold repair then inserted 5,167 delay
+cells. Traced from each delay cell to the pin that it feeds, 4,611 chains ended at tiles'
+``dsp_sample`` pins, 752 at ``dsp_decision`` and 185 at ``bus_in_data``: nets from a port straight
+to a tile pin, which fell under the repair's 10 ps hold margin once the tiles were clocked later.
+No row lies between those ports and their tile pins, so the cells stood at the strip's west edge
+(x = 40 to 45 um) and their nets crossed the tiles twice; one of them put 167 ps into
+``bus_in_data[1]``, whose setup fell to -41.4 ps. Global route ran past 20 extra iterations against
+overflow and was stopped.
+
+Changes: the 10,914 nets from a port straight to a tile pin are kept from repair (``set_dont_touch``
+in the tree stage), and the targets became -5 and +15 ps, between the five- and seven-buffer chains.
+
+Clock tree (run cluster-cts-5)
+------------------------------
+
+Six delay buffers set the tiles' registers 4.9 ps before the top's mean at SS and 17.6 ps after it at
+FF; after repair, -3.2 and +18.9 ps. The trunk reached the 16 tile pins with 0.2 ps of spread at
+both corners. ``check_tile_skew`` on the tree database: PASS, every tile's port registers within
+0.3 ps of the mean of all tiles (limit 20 ps). After repair (1,169 delay cells; 1,980 s)::
+
+    top cells (taps excluded)                   9614
+    buffers                                     3819
+    top cell area, um2                          1278.5
+    setup wns at ss, ps                           14.2    (top to tile +40.2)
+    hold wns at ff, ps                            -7.4    (dsp_tap1_sign of every tile)
+    SLVT share of top cells                      3.1%
+
+The hold misses are the DSP inputs kept from repair: at FF the tiles' registers lie 18.9 ps after
+the top's mean, which the tile's -20 ps port budget nearly covers.
+
+Global route (run cluster-gr-5)
+-------------------------------
+
+Before repair, with the router's parasitics: setup -8.8 ps (three top-to-top endpoints), top to tile
++26.6 ps, hold -3.3 ps at ``u_monitor`` registers; the tiles' registers moved to -12.5 ps at SS and
++12.4 ps at FF, and the tile pins spread by 14.4 ps at SS.
