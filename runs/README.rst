@@ -25,7 +25,13 @@ cluster-place-3  da034ad  cdr_cluster  placement       +5.9        0        not 
 tile-final-1     da034ad  cdr_tile     sign-off        +25.7       0        +7.3       0         0      2,412        tile-final-1.rst
 cluster-place-4  5ad1760  cdr_cluster  placement       -5.8        -10.0    not run                     1,026 (top)  cluster-backend-2.rst
 cluster-cts-3    5ad1760  cdr_cluster  clock tree      -23.9       -32.1    +5.7                        1,261 (top)  cluster-backend-2.rst
-cluster-gr-3     5ad1760  cdr_cluster  global route    -44.5 (GR)  -309.3   -2.6 (GR)  0                            cluster-backend-2.rst
+cluster-gr-3     5ad1760  cdr_cluster  global route    -44.5 (GR)  -309.3   -2.6 (GR)  0                             cluster-backend-2.rst
+cluster-route-1  5ad1760  cdr_cluster  detailed route  -44.5 (GR)  -309.3   -2.6 (GR)  0         3,114               cluster-route-1.rst
+cluster-probe-1  5ad1760  cdr_cluster  sign-off        -64.0       -190.7   -85.9      0         3,199               cluster-backend-3.rst
+cluster-place-5  68c08ef  cdr_cluster  placement       -24.4       -90.1    not run                     1,050 (top)  cluster-backend-3.rst
+cluster-cts-4    68c08ef  cdr_cluster  clock tree      -41.4       -119.4   +9.1                        1,848 (top)  cluster-backend-3.rst
+cluster-cts-5    4678f76  cdr_cluster  clock tree      +14.2       0        -7.4                        1,279 (top)  cluster-backend-3.rst
+cluster-gr-5     4678f76  cdr_cluster  global route    -12.2 (GR)  -13.3    -0.9 (GR)  0                             cluster-backend-3.rst
 ===============  =======  ===========  ==============  ==========  =======  =========  ========  =====  ===========  =======================
 
 RTL freeze

@@ -57,3 +57,43 @@ Global route (run cluster-gr-5)
 Before repair, with the router's parasitics: setup -8.8 ps (three top-to-top endpoints), top to tile
 +26.6 ps, hold -3.3 ps at ``u_monitor`` registers; the tiles' registers moved to -12.5 ps at SS and
 +12.4 ps at FF, and the tile pins spread by 14.4 ps at SS.
+
+Repairs ran outside the incremental router this time, with the legalisation alone inside it; the
+stage still legalised and rerouted after each hold iteration, and took 2,043 s in all (against
+4,006 s in run cluster-gr-3). After setup repair (2 buffers), hold repair (22 delay cells) and
+rerouting, with no overflow::
+
+    setup wns at ss, ps                          -12.2    (3 top-to-top endpoints, TNS -13.3)
+    top to tile, ps                              +25.8
+    hold wns at ff, ps                            -0.9    (TNS -1.4)
+    tiles' registers from the top's mean         -13.5 ps at SS, +11.3 ps at FF
+
+``check_antennas`` found no violation; the kit's technology LEF carries no antenna rules, so it had
+nothing to weigh.
+
+Sign-off of a probe (run cluster-probe-1)
+-----------------------------------------
+
+Before this run reached routing, the probe of run cluster-route-1 (two iterations, 3,199 markers)
+was filled, extracted, streamed and given views by ``make cluster_final cluster_gds
+cluster_top_views`` in a folder of its own, and ``signoff run`` read it through a copy of the
+configuration that named its database and GDS (about 41 minutes at 6 jobs, drc and mutants
+the last to end). It found, besides the markers at the host ports' corner that routing and drc reported:
+
+- lvs and drc: all 16 tiles missing from the GDS. The stream script moved the tile instances onto
+  the tile's layout through copies of the instance arrays, and deleting the placeholder cell took
+  the instances with it. Fixed in commit 38e66b3; the stream now fails unless each block is placed
+  as often as in the DEF, which a copy of the script with the old move failed.
+- fill: the L fillers alone stopped ``filler_placement`` (DPL-0050, no fillers for RVTN); every
+  flavour's fillers are offered now, as in the tile's flow.
+- electrical, slew: 472 ps at the input of the lowest SRAM's clock leaf, whose feed ran 253 um from
+  the branch copy, against 320 ps. The detailed-route stage now moves such a copy half way before
+  routing.
+- electrical, port buffers: 10,914 ports reach a tile pin with no cell between, which the check
+  counts as logic without a buffer. The check sees the tile through its Liberty view; inside the
+  tile each such pin meets only its own port buffer, as ``check_tile_port_buffers`` shows (PASS on
+  the routed tile, FAIL with 10,529 pins on the tile's unbuffered scan database).
+- slack: setup -64 ps (``u_monitor`` to ``u_hist_error`` counters) and hold -86 ps at FF (to the
+  lowest SRAM's address pins), on the old placement and tree; these are not carried over.
+- Passed: lock, size, structure, design, equiv, crossings, placement, grid, parasitics, corners,
+  power, macros, bench, coverage, ir, gatesim, rtl and mutants.
