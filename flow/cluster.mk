@@ -19,7 +19,7 @@ CLUSTER_CONSTRAINTS = $(CLUSTER_SDC) constraints/cdr_cluster.sdc
 
 .PHONY: cluster cluster_views cluster_synth cluster_scan cluster_floorplan cluster_pdn \
   cluster_global cluster_place cluster_image cluster_faults cluster_clean cluster_cts cluster_groute cluster_route \
-  cluster_final cluster_gds cluster_top_views cluster_bump_sources cluster_signoff
+  cluster_final cluster_gds cluster_top_views cluster_bump_sources cluster_signoff cluster_routed_image
 cluster: cluster_place cluster_image
 
 $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports $(CLUSTER_BUILD)/views:
@@ -145,6 +145,14 @@ $(CLUSTER_BUILD)/6_final.gds: $(CLUSTER_BUILD)/6_final.def $(TILE_GDS) flow/clus
 	  --lef $(CLUSTER_PLATFORM)/lef/fakeram7_256x32.lef --lef $(TILE_VIEWS)/cdr_tile.lef \
 	  $(foreach flavour,L R SL,--gds $(CLUSTER_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
 	  --block-gds $(TILE_GDS) --empty fakeram7_256x32 --top $(CLUSTER_TOP) --output $@ 2>&1 | tee $(CLUSTER_BUILD)/logs/6_gds.log
+
+# pictures of the routed cluster from its GDS, turned on its side: the whole column, and its
+# north end with the SRAM stack and the host ports
+cluster_routed_image: $(CLUSTER_BUILD)/reports/6_final.png $(CLUSTER_BUILD)/reports/6_final_north.png
+$(CLUSTER_BUILD)/reports/6_final.png: $(CLUSTER_BUILD)/6_final.gds flow/routed_image.py
+	$(PYTHON) flow/routed_image.py --gds $< --rotate --width 1600 --output $@
+$(CLUSTER_BUILD)/reports/6_final_north.png: $(CLUSTER_BUILD)/6_final.gds flow/routed_image.py
+	$(PYTHON) flow/routed_image.py --gds $< --rotate --window 0 1150 61 1536 --width 1200 --output $@
 
 # views of the cluster, one session a corner
 CLUSTER_OWN_VIEWS = $(addprefix $(CLUSTER_BUILD)/views/$(CLUSTER_TOP),.lef .v .sdc .spef _ss.lib)

@@ -13,6 +13,7 @@ LAYERS = [
     ("M4", 40, 0xe0a000),
     ("M5", 50, 0xd03030),
     ("M6", 60, 0x9040c0),
+    ("M7", 70, 0x20b0b0),
 ]
 
 
@@ -21,17 +22,31 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=420)
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="part of the layout to show, in um")
+    parser.add_argument("--rotate", action="store_true", help="turn a tall layout on its side")
     arguments = parser.parse_args()
 
     layout = db.Layout()
     layout.read(arguments.gds)
-    box = layout.top_cell().dbbox()
+    top = layout.top_cell()
+    box = top.dbbox()
+    if arguments.window:
+        box = db.DBox(*arguments.window) & box
+    if arguments.rotate:
+        # a new top that holds the layout turned by 90 degrees
+        turn = db.DCplxTrans(1.0, 90.0, False, 0.0, 0.0)
+        view_top = layout.create_cell(top.name + "_turned")
+        view_top.insert(db.DCellInstArray(top.cell_index(), turn))
+        box = box.transformed(turn)
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
     index = view.show_layout(layout, False)
+    if arguments.rotate:
+        view.active_cellview().cell = view_top
     view.clear_layers()
     for name, number, colour in LAYERS:
         node = lay.LayerPropertiesNode()

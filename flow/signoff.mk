@@ -12,7 +12,7 @@ signoff_tile:
 	-$(SIGNOFF) run signoff/cdr_tile.toml -j $(SIGNOFF_THREADS)
 
 signoff_cluster: signoff_tile
-	$(MAKE) cluster_gds cluster_top_views cluster_bump_sources
+	$(MAKE) cluster_gds cluster_top_views cluster_bump_sources cluster_routed_image
 	-$(SIGNOFF) run signoff/cdr_cluster.toml -j $(SIGNOFF_THREADS)
 
 signoff_verdicts: signoff_tile signoff_cluster
