@@ -32,6 +32,7 @@ cluster-place-5  68c08ef  cdr_cluster  placement       -24.4       -90.1    not 
 cluster-cts-4    68c08ef  cdr_cluster  clock tree      -41.4       -119.4   +9.1                        1,848 (top)  cluster-backend-3.rst
 cluster-cts-5    4678f76  cdr_cluster  clock tree      +14.2       0        -7.4                        1,279 (top)  cluster-backend-3.rst
 cluster-gr-5     4678f76  cdr_cluster  global route    -12.2 (GR)  -13.3    -0.9 (GR)  0                             cluster-backend-3.rst
+cluster-final-1  79bdb81  cdr_cluster  sign-off        -46.5       -118.2   -22.0      0         0      1,281 (top)  cluster-backend-3.rst
 ===============  =======  ===========  ==============  ==========  =======  =========  ========  =====  ===========  =======================
 
 RTL freeze

@@ -97,3 +97,75 @@ the last to end). It found, besides the markers at the host ports' corner that r
   lowest SRAM's address pins), on the old placement and tree; these are not carried over.
 - Passed: lock, size, structure, design, equiv, crossings, placement, grid, parasitics, corners,
   power, macros, bench, coverage, ir, gatesim, rtl and mutants.
+
+Detailed routing, fill and extraction (run cluster-final-1)
+-----------------------------------------------------------
+
+``make cluster_route`` at 14 threads on the global-route database of run cluster-gr-5 (commit
+79bdb81). Before routing, five SRAM clock feeds of 75 to 249 um had their branch copies moved half
+way (the sixth was under 40 um). The router's markers by iteration::
+
+    iteration    0      1     2     3    4    5    6
+    markers      2,627  578   469   30   5    5    0
+
+Routing took 43 minutes, against more than two hours without convergence in run cluster-route-1.
+After the second iteration, 377 of 469 markers lay between y = 1,200 and 1,250 um at the east edge,
+where the host ports now are; they cleared in the fourth. Fill placed 81,000 fillers of all three
+flavours. ``make cluster_final cluster_gds cluster_top_views cluster_routed_image`` then extracted
+the parasitics, streamed the GDS with the 16 tiles in place (153 cells, 16 via cells), and wrote
+the cluster's LEF, netlist, SDC, SPEF and Liberty at SS and FF, each corner in a session of its own.
+
+The flow's report on the extracted database (flow SDC)::
+
+    setup wns at ss, ps                          -46.5   (4 top-to-top endpoints, TNS -111.3)
+    top to tile, ps                              +11.2
+    hold wns at ff, ps                           -26.8   (TNS -1,691.8)
+    tile pin spread at ss, ps                     72.0   (0.2 after the tree, 13.2 at global route)
+    tiles' registers from the top's mean        -43.0 ps at SS, -12.7 ps at FF
+
+Three things moved the clocks between global route and extraction:
+
+- The trunk came out faster than its estimate: the tile pins' mean arrival fell from about 390 ps at
+  the tree to 324 ps at SS, while the register tree moved less, so the tiles' registers went from
+  -13.5 to -43.0 ps of the top's mean. The tree stage estimates clock wires with M5's resistance
+  and capacitance, and the balance was set on that estimate; which layers the routed trunk took,
+  and how far the extraction rules stand from that estimate, has not been read yet.
+- Tiles 12 to 15, at the north end beside the SRAM stack and the host ports, reached their pins 50
+  to 70 ps later than the other twelve, whose pins lie within 10 ps of each other. Their trunk
+  segments pass the region where the router's markers gathered.
+- The moved SRAM branch copies lengthened the input wire of the register-tree net that feeds them
+  (70 fF on ``clkbuf_3_5_2``, 35 fF on ``wire6401``), which delays every register under that
+  branch. The worst hold misses at FF are from registers under other branches to registers under
+  this one.
+
+Sign-off (run cluster-final-1)
+------------------------------
+
+``signoff run signoff/cdr_cluster.toml -j 8 --record`` on the routed cluster, all checks, both modes,
+started at commit b693592 (routed at commit 79bdb81). Results as each check ended::
+
+    PASS  lock, size, structure, design, equiv, placement, grid, parasitics, corners
+    FAIL  slack        34 of 39: setup -46.5 ps at SS (func, 6 endpoints); hold -22.0 ps at FF
+                       (58 endpoints) and -7.6 ps at TT (2 endpoints), in func and shift
+    FAIL  electrical   10 of 13: 4 slews at SS over 320 ps (worst 387 ps at place4834/A);
+                       port_buffers, 10,914 ports straight to tile pins (pending, 'tool:')
+    PASS  coverage, crossings (7 of 7), power, macros, lvs (7 of 7), routing (6 of 6), bench,
+          gatesim, ir, rtl, mutants, drc (3 of 3)
+
+The checks that were still running when this record was written are given in the closing lines
+below. Each miss stands in signoff/pending with its figure.
+
+Own checks on the routed cluster
+--------------------------------
+
+``make check_vt_share_cluster check_tile_channels check_tile_port_buffers check_tile_skew
+check_reset_cluster`` on ``6_final.odb``: SLVT 3.14% (303 of 9,638 logic cells), channels of 2.43 um
+on every database from the floorplan on, 10,914 straight ports each met by a tile's port buffer,
+every tile's port registers within 0.3 ps of the mean of all tiles (on the script's own estimate of
+the wires, not the extraction), and every control output known after reset: all PASS.
+
+``check_flat_timing`` with both levels' sign-off netlists and SPEF: at SS, FAIL with -46.5 ps, the
+same endpoints as the cluster's own slack check; the tiles' internal paths do not add a worse one.
+
+``check_scan_cluster`` on the routed netlist was stopped by its 40-minute time-out without a verdict
+(Icarus, 10 chains through the 16 tiles' netlists); it is open.

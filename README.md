@@ -15,10 +15,19 @@ the west edge (red, orange, yellow), vote tree at the centre of its groups (gree
 mid-height (magenta), the pass-through bus band at the north edge (cyan). The routed tile (run
 tile-final-1, right), from its GDS.
 
-**Not signed off.** The tile is routed, streamed to GDS with its hand-off views, and its full `signoff`
-run gives SIGNOFF PASS (run tile-final-1). The cluster has its clock tree and global route with the routed
-tile's views, and its detailed routing, GDS and sign-off are not finished, so the design as a whole is not signed off
-(see Status).
+![routed cluster](runs/cdr_cluster_routed.png)
+![north end of the routed cluster](runs/cdr_cluster_routed_north.png)
+
+The routed cluster (run cluster-final-1), from its GDS, turned on its side with the north end at the
+left: the column of 16 tiles below, the strip along the top. The second picture is the north end: four
+tiles, the SRAM stack (white, pins only, since the SRAM has no layout), and the host ports' region
+below it, crossed by M7 (teal).
+
+**Not signed off.** Both levels are routed and streamed to GDS. The tile's full `signoff` run gives
+SIGNOFF PASS (run tile-final-1). The cluster's full `signoff` run (run cluster-final-1) completed with
+misses, each listed in signoff/pending with its figure: setup and hold at the top's own registers, a
+few slews, and the port-buffer item, which is held open as a fault of the check. So the design as a
+whole is not signed off (see Status).
 
 ## Targets and results
 
@@ -36,18 +45,20 @@ tile's views, and its detailed routing, GDS and sign-off are not finished, so th
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | da034ad | tile-final-1 |
 | tile setup and hold, func and shift, routed | slack not negative at SS and FF | +25.7 ps and +7.3 ps | da034ad | tile-final-1 |
 | tile power, bench workload | | 11.58 mW | da034ad | tile-final-1 |
-| cluster own logic placed setup slack at SS | no worse than -50 ps at placement | +5.9 ps (stand-in tile views); -5.8 ps with the routed tile's views (5ad1760, cluster-place-4) | da034ad | cluster-place-3 |
+| cluster own logic placed setup slack at SS | no worse than -50 ps at placement | +5.9 ps (stand-in tile views); -5.8 ps with the routed tile's views (5ad1760, cluster-place-4); -24.4 ps after the host ports were spread (68c08ef, cluster-place-5) | da034ad | cluster-place-3 |
 | tile utilization | 58% | 55.4% placed (tile-place-2), 63.2% routed (open) | da034ad | tile-final-1 |
-| channels between tiles | at most 10 um | 2.43 um | d2df2c5 | cluster-backend-1 |
-| cluster setup and hold after the clock tree (flow SDC) | not negative | -23.9 ps and +5.7 ps (open) | 5ad1760 | cluster-backend-2, cluster-cts-3 |
-| cluster global route | no overflow | 0; after repair setup -44.5 ps at tile 0's bus inputs and hold -2.6 ps (open) | 5ad1760 | cluster-backend-2, cluster-gr-3 |
+| channels between tiles | at most 10 um | 2.43 um, every cluster database from the floorplan to the routed one | 79bdb81 | cluster-final-1, scripts/check_tile_channels.py |
+| cluster setup and hold after the clock tree (flow SDC) | not negative | +14.2 ps and -7.4 ps at the DSP inputs (open) | 4678f76 | cluster-backend-3, cluster-cts-5 |
+| cluster global route | no overflow | 0; after repair setup -12.2 ps (top to top) and hold -0.9 ps (open) | 4678f76 | cluster-backend-3, cluster-gr-5 |
+| cluster detailed routing | no router marker | 0 markers after 7 iterations | 79bdb81 | cluster-backend-3, cluster-final-1 |
 | scripted registers from their sites | at most 1 um | none beyond 1 um in the routed tile | da034ad | tile-final-1, scripts/check_slice_sites.py |
-| SLVT share | at most 25% of cells | 1.47% routed tile (tile-final-1, da034ad); 3.6% placed top (ff57f4b) | | scripts/check_vt_share.py |
+| SLVT share | at most 25% of cells | 1.47% routed tile (tile-final-1, da034ad); 3.14% routed top (cluster-final-1, 79bdb81) | | scripts/check_vt_share.py |
 | tile bench coverage | 90% of lines and branches | 100% and 98.9% | 9d4a393 | signoff coverage |
 | cluster bench coverage | 90% of lines and branches | 99.1% and 98.9% | 4f321f2 | signoff coverage |
 | mutants caught, tile and cluster | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 at each level | 4f321f2 | signoff mutants |
-| cluster setup and hold in every mode, SS and FF, routed | slack not negative | not reached | | |
-| static IR drop | 0.8% tile, 2.2% cluster | 0.66% tile; cluster not reached | da034ad | tile-final-1 |
+| cluster setup and hold in every mode, SS and FF, routed | slack not negative | setup -46.5 ps at SS, hold -22.0 ps at FF and -7.6 ps at TT (open) | 79bdb81 | cluster-final-1 |
+| static IR drop | 0.8% tile, 2.2% cluster | 0.66% tile (da034ad, tile-final-1); cluster 0.91% VDD and 0.99% VSS from the bump sites | 79bdb81 | cluster-final-1 |
+| cluster detailed-route and layout checks | sign-off drc, lvs, routing | PASS, PASS (7 of 7), PASS (6 of 6) | 79bdb81 | cluster-final-1 |
 
 Run records are in runs/ (the table in runs/README.rst). Bench, coverage and mutant figures come from
 `signoff run --only ...` at the commit named. Timing and power that rest on the SRAM's typical-only view
@@ -69,19 +80,33 @@ Closed:
 - The tile flow to GDS and hand-off views (abstract LEF, Liberty at SS, TT and FF, each corner in its
   own session), with scan replacement and stitching by location and the slice-map register placement;
   the tile's full `signoff` run gives SIGNOFF PASS, and its own checks pass on the routed tile.
-- The cluster flow through placement, clock tree and global route with the routed tile's views; its
-  crossings are listed by scheme and pass on the tree database.
-- The project's own checks (scan shift through all 10 chains of the cluster, four-state reset, SLVT
-  share, slice sites, channel widths), each refusing a bad input.
+- The cluster flow to GDS and hand-off views with the routed tile's views: SRAM stack on the M4 track
+  grid, host ports spread below it, the trunk and register tree, detailed routing with no marker after
+  7 iterations, fill, extraction, the GDS with the 16 tiles in place, and the cluster's LEF, netlist,
+  SDC, SPEF and Liberty at SS and FF, each corner in its own session (run cluster-final-1).
+- The cluster's full `signoff` run completed, in both modes (run cluster-final-1); each miss stands in
+  signoff/pending with its figure.
+- The project's own checks, each refusing a bad input: on the routed tile all pass (scan shift through
+  its 8 chains, four-state reset, SLVT share, slice sites); on the routed cluster SLVT share (3.14%),
+  channel widths, skew between tiles and the tiles' buffers behind the cluster's straight ports pass
+  (run cluster-final-1).
 
 Open:
-- The cluster's detailed routing, GDS and views, and its whole `signoff` run, whose misses will stand
-  in signoff/pending. After global route, setup misses by 44.5 ps at tile 0's bus inputs, because the
-  tiles' registers lie 47 ps before the top's mean at SS (runs/cluster-backend-2.rst).
+- Cluster timing at sign-off: setup -46.5 ps at SS (6 endpoints, among them the error histogram's four
+  `reached_q` registers and a bus input of tile 0) and hold -22.0 ps at FF (58 endpoints, among them
+  a DSP input of tile 13) and -7.6 ps at TT, in both modes. After extraction the tiles'
+  registers lie 43 ps before the top's mean at SS, tiles 12 to 15 are clocked 50 to 70 ps later than
+  the other twelve, and the SRAM branch copies moved before routing load one branch of the register
+  tree (runs/cluster-backend-3.rst). The tree's wire estimate against the extraction, the north
+  trunk's routing and an ECO stage on the routed database are the next steps.
+- Four slews at SS over the 320 ps limit (up to 387 ps), on signal nets of the strip.
+- The sign-off's port-buffer item counts the 10,914 ports wired straight to tile pins as unbuffered;
+  it stands open as a fault of the check ('tool:' row in signoff/pending), and
+  scripts/check_tile_port_buffers.py stands in for it.
 - Tile utilization 63.2% routed against 58% (signoff/pending): the outline needs a larger growth
   allowance.
-- Skew between tiles and flat timing across the hierarchy: the scripts exist and fail for want of a
-  routed cluster.
+- The scan shift simulation of the routed cluster (10 chains through 16 tiles) was stopped after 40
+  minutes without a verdict; it needs a longer time-out or a faster simulator.
 - Four-state and scan simulations use the platform's RVT models renamed for the other flavours.
 
 ## Building and testing
