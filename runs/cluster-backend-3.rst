@@ -165,7 +165,10 @@ every tile's port registers within 0.3 ps of the mean of all tiles (on the scrip
 the wires, not the extraction), and every control output known after reset: all PASS.
 
 ``check_flat_timing`` with both levels' sign-off netlists and SPEF: at SS, FAIL with -46.5 ps, the
-same endpoints as the cluster's own slack check; the tiles' internal paths do not add a worse one.
+same endpoints as the cluster's own slack check, the tiles' internal paths adding no worse one; at
+FF, FAIL with -42.0 ps from ``dsp_tap1_sign[13]`` to tile 13's ``capture_tap1_q_reg`` and -34.3 ps
+into tile 12: inside the late-clocked north tiles, the DSP inputs miss hold by about twice what the
+cluster's check reads at the tile pin through the tile's Liberty view (-16.0 ps).
 
 ``check_scan_cluster`` on the routed netlist was stopped by its 40-minute time-out without a verdict
 (Icarus, 10 chains through the 16 tiles' netlists); it is open.

@@ -99,6 +99,8 @@ Open:
   the other twelve, and the SRAM branch copies moved before routing load one branch of the register
   tree (runs/cluster-backend-3.rst). The tree's wire estimate against the extraction, the north
   trunk's routing and an ECO stage on the routed database are the next steps.
+- Flat timing across both levels (scripts/check_flat_timing.tcl): FAIL, setup -46.5 ps at SS and hold
+  -42.0 ps at FF, the latter at tile 13's DSP inputs, inside the late-clocked north tiles.
 - Four slews at SS over the 320 ps limit (up to 387 ps), on signal nets of the strip.
 - The sign-off's port-buffer item counts the 10,914 ports wired straight to tile pins as unbuffered;
   it stands open as a fault of the check ('tool:' row in signoff/pending), and
