@@ -88,8 +88,8 @@ Closed:
   signoff/pending with its figure.
 - The project's own checks, each refusing a bad input: on the routed tile all pass (scan shift through
   its 8 chains, four-state reset, SLVT share, slice sites); on the routed cluster SLVT share (3.14%),
-  channel widths, skew between tiles and the tiles' buffers behind the cluster's straight ports pass
-  (run cluster-final-1).
+  channel widths, four-state reset, skew between tiles (on the script's own wire estimate, see Open)
+  and the tiles' buffers behind the cluster's straight ports pass (run cluster-final-1).
 
 Open:
 - Cluster timing at sign-off: setup -46.5 ps at SS (6 endpoints, among them the error histogram's four
@@ -102,6 +102,9 @@ Open:
 - Flat timing across both levels (scripts/check_flat_timing.tcl): FAIL, setup -46.5 ps at SS and hold
   -42.0 ps at FF, the latter at tile 13's DSP inputs, inside the late-clocked north tiles.
 - Four slews at SS over the 320 ps limit (up to 387 ps), on signal nets of the strip.
+- scripts/check_tile_skew.py reads the tree with its own wire estimate: it passed on the routed
+  cluster while the extracted parasitics put the tile pins 72 ps apart at SS. It should read the
+  sign-off's SPEF.
 - The sign-off's port-buffer item counts the 10,914 ports wired straight to tile pins as unbuffered;
   it stands open as a fault of the check ('tool:' row in signoff/pending), and
   scripts/check_tile_port_buffers.py stands in for it.
