@@ -152,8 +152,15 @@ started at commit b693592 (routed at commit 79bdb81). Results as each check ende
     PASS  coverage, crossings (7 of 7), power, macros, lvs (7 of 7), routing (6 of 6), bench,
           gatesim, ir, rtl, mutants, drc (3 of 3)
 
-The checks that were still running when this record was written are given in the closing lines
-below. Each miss stands in signoff/pending with its figure.
+Then, after about 82 minutes in all (the timing audit of 11,000 ports took most of it)::
+
+    PASS  exceptions (3 of 3), constrained (19 of 19), sdc (21 of 21), levels, goals (4 of 4)
+    FAIL  clocks       11 of 16: port skew 102.5 ps at SS against 50 ps (2 of 2 port registers, in
+                       u_hist_error); clock-pin slew 243.5 ps at TT against 60 ps (89 of 991 pins)
+    SIGNOFF FAIL cdr_cluster: 26 passed; failed: slack, clocks, electrical
+    figures: power 220.93 mW, cell area 1,280.9 um2, 36,923 timed endpoints (runs/signoff.csv)
+
+Each miss stands in signoff/pending with its figure.
 
 Own checks on the routed cluster
 --------------------------------

@@ -25,8 +25,8 @@ below it, crossed by M7 (teal).
 
 **Not signed off.** Both levels are routed and streamed to GDS. The tile's full `signoff` run gives
 SIGNOFF PASS (run tile-final-1). The cluster's full `signoff` run (run cluster-final-1) completed with
-misses, each listed in signoff/pending with its figure: setup and hold at the top's own registers, a
-few slews, and the port-buffer item, which is held open as a fault of the check. So the design as a
+SIGNOFF FAIL (26 checks passed; slack, clocks and electrical failed), each miss listed in
+signoff/pending with its figure; the port-buffer item is held open as a fault of the check. So the design as a
 whole is not signed off (see Status).
 
 ## Targets and results
@@ -45,6 +45,7 @@ whole is not signed off (see Status).
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | da034ad | tile-final-1 |
 | tile setup and hold, func and shift, routed | slack not negative at SS and FF | +25.7 ps and +7.3 ps | da034ad | tile-final-1 |
 | tile power, bench workload | | 11.58 mW | da034ad | tile-final-1 |
+| cluster power, bench workload, 16 tiles at their own runs' power | | 220.93 mW | 79bdb81 | cluster-final-1 |
 | cluster own logic placed setup slack at SS | no worse than -50 ps at placement | +5.9 ps (stand-in tile views); -5.8 ps with the routed tile's views (5ad1760, cluster-place-4); -24.4 ps after the host ports were spread (68c08ef, cluster-place-5) | da034ad | cluster-place-3 |
 | tile utilization | 58% | 55.4% placed (tile-place-2), 63.2% routed (open) | da034ad | tile-final-1 |
 | channels between tiles | at most 10 um | 2.43 um, every cluster database from the floorplan to the routed one | 79bdb81 | cluster-final-1, scripts/check_tile_channels.py |
@@ -101,6 +102,8 @@ Open:
   trunk's routing and an ECO stage on the routed database are the next steps.
 - Flat timing across both levels (scripts/check_flat_timing.tcl): FAIL, setup -46.5 ps at SS and hold
   -42.0 ps at FF, the latter at tile 13's DSP inputs, inside the late-clocked north tiles.
+- Clocks at sign-off: port skew 102.5 ps against 50 ps at two of the histogram's port registers, and
+  clock-pin slew up to 243.5 ps at TT against 60 ps at 89 of 991 register clock pins.
 - Four slews at SS over the 320 ps limit (up to 387 ps), on signal nets of the strip.
 - scripts/check_tile_skew.py reads the tree with its own wire estimate: it passed on the routed
   cluster while the extracted parasitics put the tile pins 72 ps apart at SS. It should read the
