@@ -78,3 +78,8 @@ max = 8
 figure = "bench_bus_latency_cycles"
 min = 16
 max = 16
+
+# outline of the column of 16 tiles at their 58% outline, 2.43 um channels and the east strip
+[[goal]]
+figure = "die_area_um2"
+max = 100000

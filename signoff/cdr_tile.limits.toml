@@ -33,3 +33,9 @@ max = 8
 figure = "bench_bus_latency_cycles"
 min = 1
 max = 1
+
+# outline at the specification's 58% utilization: the routed tile's cells and taps
+# (2,438 um2, run tile-final-1) on a core of the same height
+[[goal]]
+figure = "die_area_um2"
+max = 4240
