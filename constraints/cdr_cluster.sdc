@@ -76,6 +76,13 @@ set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+if {$timing_mode eq "func"} {
+    # In func scan_en is 0, so every scan flop that a scan input reaches takes D and ignores SI
+    # (scripts/check_scan_ports.tcl shows this on the routed netlists), and the scan outputs are
+    # read only while shifting. The chains' end registers are timed to their ports in shift.
+    set_false_path -from $core_scan_inputs
+    set_false_path -to $core_scan_outputs
+}
 set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[9]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[9]}]

@@ -170,9 +170,11 @@ ports                          dir   clock         ``func``    ``shift``    load
 =============================  ====  ============  ==========  ===========  ======  =====================
 
 In ``shift`` the scan ports have 4.0 ns of the 10 ns period, as the host ring port has, for a tester at
-the shift clock. In ``func`` they carry no data, but the kit's ``SDFH`` checks setup on ``SI`` whatever
-the scan enable is, so their paths are timed. They get 100 ps, which leaves the cluster the rest of the
-period to carry chains 0 to 7 between the east edge and tiles 0 and 15.
+the shift clock. In ``func`` they carry no data. The kit's ``SDFH`` checks setup on ``SI`` whatever the
+scan enable is, so the budgets of 100 ps stay in the SDC, but the paths from ``scan_in[8:0]`` and to
+``scan_out[8:0]`` are false in ``func`` (see Exceptions). Timed there, the two end registers of chain 8
+counted as port registers in ``func`` and lay 96.3 and 66.7 ps after the mean arrival at SS, against
+the specification's 50 ps (run cluster-final-2).
 
 Exceptions
 ----------
@@ -189,6 +191,14 @@ Each exception in the SDC has its reason written above it, and none covers every
    * - case analysis on ``scan_en`` and ``test_mode``, 0 in ``func`` and 1 in ``shift``
      - both
      - static within a mode, changed only between test patterns
+   * - ``set_false_path`` from ``scan_in[8:0]`` and to ``scan_out[8:0]``, in ``func`` only
+     - cluster
+     - with ``scan_en`` at 0 each scan flop that a scan input reaches loads ``D``, and its next state
+       does not depend on ``SI``. ``scripts/check_scan_ports.tcl`` shows this on the routed netlists of
+       both levels (``make check_scan_ports``): every endpoint of each scan input is an ``SI`` pin, its
+       flop's ``SE`` simulates to 0 under the mode's case analysis, and the flop's Liberty next state
+       with ``SE`` at 0 is the same for both values of ``SI``. With the shift SDC the check fails. Each
+       scan output shows one register through buffers only, and it is read only while shifting.
    * - ``set_max_delay -ignore_clock_latency 1000`` and ``set_false_path -hold`` from ``rst_core_n`` and
        ``rst_ring_n``
      - cluster

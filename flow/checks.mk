@@ -37,12 +37,12 @@ need = @test -n "$(strip $(1))" || { echo "$(2): FAIL, $(3)"; exit 1; }
 .PHONY: checks checks_tile checks_cluster checks_refused check_reset_rtl \
   check_scan_tile check_reset_tile check_vt_share_tile check_slice_sites \
   check_scan_cluster check_reset_cluster check_vt_share_cluster check_tile_channels check_tile_skew \
-  check_flat_timing check_tile_port_buffers
+  check_flat_timing check_tile_port_buffers check_scan_ports
 
 checks: checks_tile checks_cluster
 checks_tile: check_reset_rtl check_scan_tile check_reset_tile check_vt_share_tile check_slice_sites
 checks_cluster: check_scan_cluster check_reset_cluster check_vt_share_cluster check_tile_channels \
-  check_tile_skew check_flat_timing check_tile_port_buffers
+  check_tile_skew check_flat_timing check_tile_port_buffers check_scan_ports
 
 $(CHECKS)/logs $(CHECKS)/bad:
 	mkdir -p $@
@@ -139,9 +139,14 @@ check_flat_timing: | $(CHECKS)/logs
 	CORNER=SS sta -no_init -no_splash -exit scripts/check_flat_timing.tcl | tee $(CHECKS)/logs/flat_timing_ss.log
 	CORNER=FF sta -no_init -no_splash -exit scripts/check_flat_timing.tcl | tee $(CHECKS)/logs/flat_timing_ff.log
 
+# the func-mode false paths on the scan ports: SI unselected wherever a scan input arrives
+check_scan_ports: $(CLUSTER_NETLIST) $(TILE_NETLIST) | $(CHECKS)/logs
+	NETLIST=$(CLUSTER_NETLIST) TILE_NETLIST=$(TILE_NETLIST) sta -no_init -no_splash -exit scripts/check_scan_ports.tcl \
+	  | tee $(CHECKS)/logs/scan_ports.log
+
 # each bad input must fail its check with its own complaint
 BAD := $(CHECKS)/bad
-checks_refused: $(CELL_MODELS) | $(BAD)
+checks_refused: $(CELL_MODELS) $(CLUSTER_NETLIST) $(TILE_NETLIST) | $(BAD)
 	$(call need,$(TILE_DB),checks_refused,no placed tile database in build/cdr_tile)
 	$(call need,$(CLUSTER_DB),checks_refused,no cluster database in build/cdr_cluster)
 	$(CHECK_ODB_PYTHON) tests/cases/check_scan_break.py $(TILE_DB) $(TILE_CHAINS) $(BAD)/scan_break.odb
@@ -177,4 +182,7 @@ checks_refused: $(CELL_MODELS) | $(BAD)
 	grep -q 'final.v is missing' $(BAD)/flat_timing.log
 	! $(CHECK_ODB_PYTHON) scripts/check_tile_port_buffers.py $(CLUSTER_DB) build/cdr_tile/2_1_scan.odb > $(BAD)/tile_port_buffers.log
 	grep -q 'FAIL, .* tile pins without a buffer' $(BAD)/tile_port_buffers.log
+	! SDC=constraints/cdr_cluster_shift.sdc NETLIST=$(CLUSTER_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \
+	  sta -no_init -no_splash -exit scripts/check_scan_ports.tcl > $(BAD)/scan_ports.log
+	grep -q "whose SE is '1' in this mode" $(BAD)/scan_ports.log
 	@echo "checks refused every bad input"

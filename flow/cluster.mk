@@ -18,7 +18,7 @@ CLUSTER_VIEWS = $(addprefix $(abspath $(TILE_VIEWS))/,cdr_tile.lef cdr_tile_ss.l
 CLUSTER_CONSTRAINTS = $(CLUSTER_SDC) constraints/cdr_cluster.sdc
 
 .PHONY: cluster cluster_views cluster_synth cluster_scan cluster_floorplan cluster_pdn \
-  cluster_global cluster_place cluster_image cluster_faults cluster_clean cluster_cts cluster_groute cluster_route cluster_eco cluster_eco_flavour \
+  cluster_global cluster_place cluster_image cluster_faults cluster_clean cluster_cts cluster_groute cluster_route cluster_eco cluster_eco_flavour cluster_eco_hold \
   cluster_final cluster_gds cluster_top_views cluster_bump_sources cluster_signoff cluster_routed_image
 cluster: cluster_place cluster_image
 
@@ -136,10 +136,17 @@ $(CLUSTER_BUILD)/6_1_eco.odb $(CLUSTER_BUILD)/6_1_eco.spef &: $(CLUSTER_BUILD)/5
 	  flow/cluster/eco.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_eco.log
 
 # threshold flavours of the trunk and the tap's chain on the extracted ECO database, and fill
-cluster_eco_flavour: $(CLUSTER_BUILD)/6_final.odb
-$(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.v &: $(CLUSTER_BUILD)/6_1_eco.odb $(CLUSTER_BUILD)/6_1_eco.spef \
+cluster_eco_flavour: $(CLUSTER_BUILD)/6_2_flavour.odb
+$(CLUSTER_BUILD)/6_2_flavour.odb: $(CLUSTER_BUILD)/6_1_eco.odb $(CLUSTER_BUILD)/6_1_eco.spef \
   flow/cluster/eco_flavour.tcl flow/cluster/eco_route.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
 	$(CLUSTER_OPENROAD) flow/cluster/eco_flavour.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_flavour.log
+
+# hold repair on the extraction, the changed nets routed again, and fill
+cluster_eco_hold: $(CLUSTER_BUILD)/6_final.odb
+$(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.v &: $(CLUSTER_BUILD)/6_2_flavour.odb $(CLUSTER_BUILD)/6_1_eco.spef \
+  flow/cluster/eco_hold.tcl flow/cluster/eco_route.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
+	$(CLUSTER_ENV) THREADS=$(CLUSTER_ROUTE_THREADS) $(CLUSTER_TIME) openroad -no_init -no_splash -exit -threads $(CLUSTER_ROUTE_THREADS) \
+	  flow/cluster/eco_hold.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_hold.log
 
 # parasitics and final reports
 cluster_final: $(CLUSTER_BUILD)/6_final.spef

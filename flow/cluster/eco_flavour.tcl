@@ -225,7 +225,4 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-# final database, DEF and netlist
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog -remove_cells [concat $fill_masters $tap_cell] $build/6_final.v
+write_db $build/6_2_flavour.odb
