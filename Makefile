@@ -144,3 +144,4 @@ include flow/cluster.mk
 include flow/checks.mk
 include flow/ci.mk
 include flow/signoff.mk
+include flow/handoff.mk

@@ -22,7 +22,7 @@ whose inputs changed. `LEVEL` selects the settings in `flow/settings/LEVEL.mk` a
 | `route` | `route.tcl` | `5_route.odb`, `reports/5_*` |
 | `final` | `final.tcl` | `6_final.odb`, `.def`, `.v`, `.spef`, `reports/6_final_*.txt` |
 | `gds` | `stream_gds.py` | `6_final.gds` |
-| `views` | `views.tcl` | `views/cdr_tile.lef`, `views/cdr_tile_ss.lib`, `views/cdr_tile_ff.lib` |
+| `views` | `views.tcl` | `views/cdr_tile.lef`, `views/cdr_tile_ss.lib`, `views/cdr_tile_tt.lib`, `views/cdr_tile_ff.lib` |
 | `routed_image` | `routed_image.py` | `reports/6_final.png` |
 | `ci` | `checks.tcl` | `logs/ci_checks.log` |
 | `ci_faults` | `checks_faults.tcl` | `faults/*.log` |
@@ -105,6 +105,20 @@ LEF in full and replaces the LEF abstracts by the kit's cell layouts. It fails o
 layout, an unplaced cell or a layout without vias. The views are written in one session a
 corner from `constraints/cdr_tile_views.sdc`, which has no driving cells, with the routed
 parasitics, and the abstract LEF in the SS session.
+
+## Hand-off
+
+`make handoff` (in `handoff.mk`) collects the products of both levels in `build/handoff/cdr_tile/`
+and `build/handoff/cdr_cluster/` under the name of the top: the routed database (`.odb`), the GDS,
+the abstract LEF, the netlist without fill and taps, the Liberty views (SS, TT and FF for the tile,
+SS and FF for the cluster), a SPEF for each of SS, TT and FF, and the SDC of the modes `func` and
+`shift`. It depends on the targets that build each file, so a missing or outdated product is built
+by its own stage first. The kit has one set of extraction rules, so the three SPEF files of a level
+are copies of one extraction. The mode SDC is the only view that the flow did not already write.
+`handoff_sdc.tcl` reads the mode's constraints on the routed database with its parasitics, one mode
+a session, and writes them with `write_sdc`, which resolves each port budget to a delay against a
+named register clock pin. These files keep the sign-off's driving cells, unlike the SDC from which
+the Liberty views were written. `build/handoff/MANIFEST` lists every file with its size and SHA-256.
 
 ## Checks
 
