@@ -2,9 +2,9 @@
 
 SIGNOFF_THREADS ?= 8
 
-.PHONY: signoff signoff_tile signoff_cluster signoff_verdicts
+.PHONY: signoff signoff_tile signoff_cluster signoff_handoff signoff_verdicts
 
-signoff: signoff_tile signoff_cluster checks signoff_verdicts
+signoff: signoff_tile signoff_cluster signoff_handoff checks signoff_verdicts
 
 # a failing level still lets the next one run, and the verdicts are judged at the end
 signoff_tile:
@@ -14,6 +14,10 @@ signoff_tile:
 signoff_cluster: signoff_tile
 	$(MAKE) cluster_gds cluster_top_views cluster_bump_sources cluster_routed_image
 	-$(SIGNOFF) run signoff/cdr_cluster.toml -j $(SIGNOFF_THREADS)
+
+# hand-off views of both levels once both are built
+signoff_handoff: signoff_cluster
+	$(MAKE) LEVEL=cdr_tile handoff
 
 signoff_verdicts: signoff_tile signoff_cluster
 	@for level in cdr_tile cdr_cluster; do \
