@@ -10,4 +10,5 @@ ASAP7 at 1.000 GHz.
    specification
    interface
    constraints
+   integration
    design_review

@@ -1,0 +1,407 @@
+Kilkeel-CDR integration
+=======================
+
+``cdr_cluster`` is delivered as one hard block for each x16 receive port. Its 16 lane tiles stand in
+a column along the west edge, facing the RX DSP, and its top logic with six ``fakeram7_256x32``
+SRAMs forms a strip along the east edge, facing the port logic. A neighbouring port's pass-through
+bus enters at the south edge and leaves at the north edge. The block is routed on M2 to M7, carries
+its own supply mesh on M8 and M9, and takes its supply from bump sites on M9.
+
+The ports and registers are defined in the Kilkeel-CDR interface, and the constraints with every
+exception in the Kilkeel-CDR constraints. Figures name the run that made them (runs/README.rst). Figures from the
+block's layout are those of the ECO database of run cluster-final-3, which is the routed database
+that the build folder holds.
+
+The cluster is not signed off. Its last complete sign-off run (cluster-final-1) ended with SIGNOFF
+FAIL, and the ECO database fails hold and, in run cluster-final-4, routing, LVS and drc. The items
+are listed under Open items.
+
+Outline and placement
+---------------------
+
+==========================================  ===============================================
+item                                        value
+==========================================  ===============================================
+die                                         60.912 x 1,535.490 um
+core                                        59.616 x 1,518.210 um, origin at (1.296, 8.640)
+tiles                                       41.904 x 92.610 um, R0, x = 1.296 um,
+                                            y = 8.640 + 95.04 l um for lane ``l``
+channels between tiles                      2.43 um
+strip                                       17.712 um wide, east of the tile column
+SRAM stack                                  six SRAMs in R0 at x = 52.542 um, from
+                                            y = 1,265.760 to 1,523.760 um
+==========================================  ===============================================
+
+The block is placed in R0. The abstract carries no ``SYMMETRY`` statement, and a mirrored block
+would turn either the DSP pins away from the DSP or the bus against its direction of flow. Every
+pin lies on the die edge, so neighbours can abut on all four sides.
+
+=======  ======================================  ====================================================
+edge     neighbour                               ports
+=======  ======================================  ====================================================
+west     RX DSP and phase interpolators          ``dsp_*``, ``pi_code``
+east     port logic and the host ring            clocks, resets, scan, ``ring_*``
+south    the neighbouring port's bus source      ``bus_in_*``
+north    the neighbouring port's bus sink        ``bus_out_*``, each at the x of its ``bus_in`` twin
+=======  ======================================  ====================================================
+
+The die keeps a west margin of 1.296 um and channels of 8.64 um below tile 0 and above tile 15
+inside its own outline. The ring, monitor and scan chains turn into the strip there, so a
+neighbour needs no spacing of its own.
+
+Pins
+~~~~
+
+Every pin is 0.3 um deep, as wide as its layer's minimum wire, and centred on a routing track of its
+layer. Each west pin lies at the height of the tile pin that it faces, so the west pattern repeats
+at the tile pitch of 95.04 um. The pitch column gives the least distance between neighbouring pins
+of a group and, in parentheses, the most common one where it differs.
+
+======  ======  ====================================  =======  ====================  =====================
+edge    layer   ports                                 count    pitch, um             extent, um
+======  ======  ====================================  =======  ====================  =====================
+west    M4      ``dsp_sample``                        8,192    0.144 (0.192)         y 8.988 to 1,526.508
+west    M6      ``dsp_decision``                      2,048    0.256 (0.704)         y 9.168 to 1,526.224
+west    M4      ``dsp_tap1_sign``                     16       one per tile
+west    M6      ``dsp_valid``                         16       one per tile
+west    M4, M6  ``pi_code``, bits 0, 2, 4 and 6 on    112      0.192 (0.336) on      between symbols 31
+                M4, bits 1, 3 and 5 on M6                      M4, 0.32 on M6        and 32 of each tile
+south   M5      ``bus_in_data``, ``bus_in_valid``     257      0.096                 x 2.364 to 32.220
+north   M5      ``bus_out_data``, ``bus_out_valid``   257      0.096                 x 2.364 to 32.220
+east    M4      ``scan_in[8:0]``                      9        0.096                 y 10.620 to 11.388
+east    M4      ``rst_core_n``, ``clk_core``,         4        0.192                 y 767.532 to 768.108
+                ``scan_en``, ``test_mode``
+east    M4      ``clk_ring``, ``rst_ring_n``,         89       0.384                 y 1,230.492 to
+                ``scan_in[9]``, ``scan_out[9]``,                                     1,264.284
+                ``ring_*``
+east    M4      ``scan_out[8:0]``                     9        0.096                 y 1,527.804 to
+                                                                                     1,528.572
+======  ======  ====================================  =======  ====================  =====================
+
+The table was read from the block's abstract, which holds 11,009 signal pins. The east group of 89
+lies just below the SRAM stack, next to the ring controller, on every eighth M4 track.
+
+Routing layers and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block leaves no routing layer free over its outline. Signals use M2 to M7 (the clock M4 to M7),
+M7 also carries supply straps, and M8 and M9 carry the supply mesh alone. The abstract is written
+with every occupied layer blocked, so it holds obstructions on M1 to M9 over the whole die. The chip
+reaches the block only at its edge pins and at the M9 supply straps.
+
+Clocks
+------
+
+``clk_core`` (1.000 GHz in ``func``, 10 ns in ``shift``) enters the east edge at mid-height, between
+tiles 7 and 8. A balanced trunk in the strip feeds the 16 tile clock pins, and a register tree
+behind a tap at the trunk root feeds the top's registers and the six SRAMs. ``clk_ring`` (100 MHz)
+enters the east edge in the host group and drives a small tree for the ring side of the controller.
+
+Each port budget counts from the mean arrival of its clock at the top's own registers, the tiles and
+SRAMs left out. The SDC takes that mean from the sign-off library (``at_mean_arrival``), and the SDC
+that ``make handoff`` writes names the register nearest the mean as the reference pin of every port
+delay. The tiles' registers are balanced to the same mean. The arrivals of the ECO database, from
+its final stage report (run cluster-final-3), are as follows, in ps from the clock pin.
+
+==================================================  =================  =================
+arrival                                             SS                 FF
+==================================================  =================  =================
+top's ``clk_core`` registers, mean                  492.7              322.1
+top's ``clk_core`` registers, earliest to latest    444.4 to 615.8     281.9 to 427.8
+tile clock pins, mean and spread                    316.2, 15.3        217.4, 17.2
+tile's own insertion delay, from its view           166.1              102.5
+tiles' registers against the top's mean             -10.4              -2.3
+SRAM clock pins against the top's mean              +46.4 to +151.0    +35.2 to +126.9
+``clk_ring`` registers, least and greatest clock    64.0 to 83.1       41.1 to 54.3
+tree path of the Liberty view
+==================================================  =================  =================
+
+The chip's clock must deliver:
+
+* ``clk_core`` at the east pin, driven like ``BUFx2_ASAP7_75t_L``, which the SDC sets on every input
+  and with which the trunk was built. The pin loads 4.1 fF at SS and 4.6 fF at FF.
+* the chip's registers on each ``clk_core`` interface clocked at the block's mean arrival above. An
+  offset between a chip register and that mean comes out of the budget of the paths it launches or
+  captures, since the budgets below assume none.
+* jitter within the uncertainty that the block was timed with: 30 ps for setup and 8 ps for hold on
+  ``clk_core``, 300 ps on ``clk_ring``.
+* ``clk_ring`` with no phase or frequency relation to ``clk_core``. The ring port is timed against
+  the mean arrival of ``clk_ring`` in the same way.
+
+The crossings between ``clk_ring`` and ``clk_core`` lie inside the block. Each carries a level
+through a two-flop ``cdr_sync`` or a word that is held while its level is up, and each is bounded
+by one ``clk_core`` period without clock latency, with its hold check removed. The Kilkeel-CDR
+constraints, section Crossings, lists them with their reasons. No crossing reaches a port, so the
+block's Liberty views hold no path from one clock to the other.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released through two-stage
+synchronizers inside the block, so the chip can release either at any phase of either clock. The
+SDC bounds the assertion from each pin to every synchronizer at 1,000 ps, and the Liberty views
+carry setup arcs on both pins, on ``rst_core_n`` against both clocks. The two domains can be reset alone. A core reset
+resets the tiles, the ring master, the status logic and the histograms and answers an open host
+access with an error. A ring reset holds the host port and abandons an open access, while tiles,
+histograms and the bus keep running. The outcome at the ports is defined in the Kilkeel-CDR
+interface, section Resets.
+
+After each release the ports accept the following.
+
+===================  ==========================================  ====================================
+port                 after ``rst_core_n``                        after ``rst_ring_n``
+===================  ==========================================  ====================================
+``dsp_*``            every vector is captured as invalid until   unchanged
+                     the host sets ``CONTROL.enable`` of the
+                     lane, which resets to 0. ``pi_code`` is 0.
+``bus_in_*``         a word in every cycle, in reset too         a word in every cycle
+host ring port       no request until ``ring_req_ready`` rises,  no request until ``ring_req_ready``
+                     once the core side and every tile are out   rises, once the ring side sees the
+                     of reset. The first request taken is        acknowledge low. The first request
+                     served normally. Histogram bins are         taken is served normally.
+                     refused for the 256 cycles of the reset
+                     clear, and top registers are served.
+===================  ==========================================  ====================================
+
+Port budgets and loads
+----------------------
+
+Budgets are the external part of each path, counted from the mean arrival of the clock named, in
+``func``. Every input is driven by ``BUFx2_ASAP7_75t_L`` in the block's timing, and outputs were
+timed with the load given. Minimum delays are 0 at every port. The reset pins carry a maximum delay
+to the synchronizers instead of a budget.
+
+=============================================  ==========  ==========  ==========  ==================
+ports                                          clock       input       output      load
+=============================================  ==========  ==========  ==========  ==================
+``dsp_sample``, ``dsp_decision``,              clk_core    400 ps
+``dsp_tap1_sign``, ``dsp_valid``
+``pi_code``                                    clk_core                400 ps      4 fF
+``bus_in_*``, ``bus_out_*``                    clk_core    550 ps      550 ps      10 fF
+``ring_req_valid``, ``ring_req_write``,        clk_ring    4.0 ns
+``ring_req_addr``, ``ring_req_wdata``
+``ring_req_ready``, ``ring_rsp_*``             clk_ring                4.0 ns      4 fF
+``scan_in[8:0]``, ``scan_out[8:0]``            clk_core    100 ps      100 ps      4 fF
+``scan_in[9]``, ``scan_out[9]``                clk_ring    4.0 ns      4.0 ns      4 fF
+``scan_en``, ``test_mode``                     clk_core    100 ps
+``rst_core_n``, ``rst_ring_n``                 none        1,000 ps
+=============================================  ==========  ==========  ==========  ==================
+
+In ``shift`` the budgets are the same, and the scan ports have 4.0 ns of the 10 ns period. In
+``func`` the scan ports carry no data, but their paths are timed, because the kit's scan flops check
+setup on their scan input whatever the scan enable is. The budgets of ``scan_en`` and ``test_mode``
+bind in the flow only, since both are held by case analysis in each sign-off mode.
+
+Scan
+----
+
+The block is full scan except the six flops of its three reset synchronizers, and the SRAMs are not
+on the chains. Every register is an ``SDFH`` flop, which has only a ``QN`` output, so each stage
+inverts the shifted data. A chain of ``n`` flops returns its input ``n`` cycles later, inverted when
+``n`` is odd. The lengths are those of the chain lists of the stitching stages, and the shift
+simulation of the ECO database passed through all 10 chains with them (run cluster-final-3).
+
+=========  ===================================  ============  ==========  ===============
+chain      registers                            clock         flops       at ``scan_out``
+=========  ===================================  ============  ==========  ===============
+0 to 6     tile registers, tiles 0 to 15        ``clk_core``  3,456 each  not inverted
+7          tile registers, tiles 0 to 15        ``clk_core``  3,344       not inverted
+8          the top's ``clk_core`` registers     ``clk_core``  893         inverted
+9          the top's ``clk_ring`` registers     ``clk_ring``  92          not inverted
+=========  ===================================  ============  ==========  ===============
+
+The 10 chains hold 28,521 flops. Both clocks shift at 10 ns, so a load of the longest chain takes
+34.56 us.
+
+``scan_en`` and ``test_mode`` are held together: both 0 in functional operation and both 1 for
+shift. They change only between test patterns, because the sign-off holds them by case analysis
+and times no transition of either. ``scan_en`` opens every clock gate. ``test_mode`` holds the
+outputs of the reset synchronizers released, so neither reset pin disturbs shift or capture. A
+capture cycle with ``scan_en`` at 0 and ``test_mode`` at 1 is not one of the two timed modes.
+
+Power
+-----
+
+=========================  ==================================================================
+item                       value
+=========================  ==================================================================
+tile supply                M1 and M2 rails, M5 and M6 straps, supply pins on M6
+cluster straps             M5 and M6 in the strip, M7 at a pitch of 5.4 um over the tiles and
+                           the strip
+mesh                       M8 (horizontal) and M9 (vertical), straps 1.6 um wide at 2.4 um
+                           spacing, each net every 8.0 um
+bump sites                 122 sites of 16 um on M9, 61 for each net, in two columns at
+                           x = 15.228 and 45.684 um
+site pitch                 one site every 25 um of a column from y = 25 um to 1,525 um, the nets
+                           alternating and the columns starting with opposite nets, so each
+                           net has a site every 50 um of each column
+supply pins in the         M9 straps, 7 of ``VDD`` and 8 of ``VSS``, over the height of the core
+abstract
+=========================  ==================================================================
+
+The chip must feed the mesh at the bump sites, which ``flow/cluster/pdn.tcl`` lists in
+``build/cdr_cluster/reports/2_3_bumps.csv`` and ``flow/cluster/bump_sources.py`` turns into the
+sign-off's feed points (``signoff/cdr_cluster_bumps.toml``). The static IR drop limit of 3% of each
+rail is spent inside the block, 0.8% in the tile (from its M6 pins to its rails) and 2.2% in the
+cluster (from the bump sites to the tile pins), so the chip's drop ahead of the bump sites is not part
+of it. The analysis runs at 0.70 V.
+
+=========================  =======  ===============  ===============  =================
+drop                       limit    ``VDD``          ``VSS``          run
+=========================  =======  ===============  ===============  =================
+tile                       0.8%     0.57% (4.0 mV)   0.66% (4.6 mV)   tile-final-1
+cluster                    2.2%     0.91% (6.4 mV)   0.99% (6.9 mV)   cluster-final-1
+=========================  =======  ===============  ===============  =================
+
+Power is read at TT with the activity of each level's sustained workload bench run
+(``test=workload``).
+
+=================================================  ============  ===============
+figure                                             value         run
+=================================================  ============  ===============
+tile                                               11.58 mW      tile-final-1
+cluster, the 16 tiles at the tile's own figure     220.93 mW     cluster-final-1
+and each SRAM at 2.5 mW
+=================================================  ============  ===============
+
+The 2.5 mW for each SRAM is the specification's assumption for the IR analysis, set in the sign-off
+configuration, and not a figure of a power model. ``fakeram7_256x32`` has a typical-only Liberty view
+and an abstract without layout. The following are therefore estimates: the SRAM power and with it
+the cluster's power and IR drop, and the timing of every path to or from an SRAM pin (the histogram
+read-modify-write), which is read at SS and FF on the typical view with 10% of derating. The cluster's
+GDS holds each SRAM as an empty cell with its pins.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels into ``build/handoff/cdr_tile`` and
+``build/handoff/cdr_cluster``, which are never committed. It depends on the targets that make each
+file, so a stage whose inputs have changed runs again before its products are copied. ``TOP`` below
+stands for ``cdr_tile`` or ``cdr_cluster``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - file
+     - content
+     - made by
+   * - ``TOP.odb``
+     - routed database
+     - ``final``, ``cluster_eco_flavour``
+   * - ``TOP.gds``
+     - layout, the cluster's with its 16 tiles placed
+     - ``gds``, ``cluster_gds``
+   * - ``TOP.lef``
+     - abstract
+     - ``views``, ``cluster_top_views``
+   * - ``TOP.v``
+     - netlist without fill and taps
+     - ``final``, ``cluster_top_views``
+   * - ``TOP_ss.lib``, ``TOP_tt.lib``, ``TOP_ff.lib``
+     - timing views at SS and FF, and at TT for the tile
+     - ``views``, ``cluster_top_views``
+   * - ``TOP_ss.spef``, ``TOP_tt.spef``, ``TOP_ff.spef``
+     - parasitics of each corner
+     - ``final``, ``cluster_final``
+   * - ``TOP_func.sdc``, ``TOP_shift.sdc``
+     - constraints of each mode
+     - ``handoff`` (``flow/handoff_sdc.tcl``)
+   * - ``MANIFEST``
+     - every file with its size and SHA-256
+     - ``handoff``
+
+Each Liberty view is written in a session of its own corner, from the routed parasitics and from
+constraints without driving cells, since the chip drives every pin with its own cells. The tile's
+views read ``constraints/cdr_tile_views.sdc``, which leaves out ``set_driving_cell``, and the
+cluster's views read the ``func`` SDC with that command set aside. The abstract is written in the SS
+session. The kit has one set of extraction rules, so the three SPEF files of a level hold the same
+extraction, and the sign-off's own parasitics of each corner match it but for the date line. The
+mode SDC files are read on the routed database with its parasitics and written with ``write_sdc``,
+which resolves each budget to a delay against a named register clock pin. They keep the sign-off's
+driving cells. ``make signoff`` also builds the hand-off views, once the sign-off runs of both
+levels have ended.
+
+Placement scripts and slice map
+-------------------------------
+
+The floorplan, pins and register placement are scripts that find their objects by name. Make
+resumes from the first stage whose inputs changed, so a change to any of them rebuilds every later
+stage of its level, and a new tile rebuilds the cluster from scan replacement on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - script
+     - target
+     - content
+   * - ``flow/floorplan.tcl``, ``flow/pins.tcl``
+     - ``make LEVEL=cdr_tile floorplan``
+     - tile outline from the scan netlist, and its pins by symbol band
+   * - ``flow/floorplan_facts.tcl``
+     - ``make LEVEL=cdr_tile slices``
+     - die, rows, fixed cells, registers, pins and bus stages of the tile's power-grid database, in
+       ``floorplan_facts.json``
+   * - ``flow/slice_map.py``
+     - ``make LEVEL=cdr_tile slices``
+     - site of each scripted register from its netlist name, in ``slice_map.csv``
+   * - ``flow/place_registers.tcl``
+     - ``make LEVEL=cdr_tile slices``
+     - places each cell of the map on its site and locks it
+   * - ``flow/cluster/floorplan.tcl``
+     - ``make cluster_floorplan``
+     - cluster outline from the top's cells, the tile column at the 95.04 um pitch and the SRAM
+       stack on its 2.16 um grid, all in R0, then the pin plan
+   * - ``flow/cluster/pins.tcl``
+     - ``make cluster_floorplan``
+     - west, south and north ports facing their tile pins, east groups on M4 tracks
+   * - ``flow/cluster/pdn.tcl``
+     - ``make cluster_pdn``
+     - taps, straps, mesh and bump sites
+   * - ``flow/cluster/bump_sources.py``
+     - ``make cluster_bump_sources``
+     - the sign-off's feed points under the bump sites
+
+The slice map of the routed tile holds 1,623 cells in 13 groups: the input, slicer and detector
+registers of each symbol in its register band near the west edge, the history at the south end, the
+vote tree stages in columns at the centre of their groups, the loop filter and code registers at
+mid-height, and each bus flop with its inverter under its pin in the bus band. In the routed tile
+every mapped cell lies within 1 um of its site (``scripts/check_slice_sites.py``, run tile-final-1).
+``scripts/check_floorplan.py`` holds a placed or routed database to the outline, pin, keep-out,
+macro, scan and layer rules of the Kilkeel-CDR specification. ``make cluster_faults`` gives the
+cluster's scan, floorplan and power-grid stages six broken copies, each of which must stop its
+stage.
+
+Open items
+----------
+
+=============================================  ==============================================  ==================
+item                                           figure                                          run
+=============================================  ==============================================  ==================
+cluster sign-off                               SIGNOFF FAIL with 26 checks passed, and slack,  cluster-final-1
+                                               clocks and electrical failed
+routing, LVS and drc of the ECO database       8,586 min-area and 1,089 corner-spacing         cluster-final-4
+                                               misses, 5,845 ``V1.M2.EN.2`` markers in drc,
+                                               4 wires missing from the GDS
+hold                                           -34.9 ps at FF (46 endpoints), -17.2 ps at TT,  cluster-final-2,
+                                               -4.8 ps at SS                                   unchanged in
+                                                                                               cluster-final-3
+port skew, ends of scan chain 8                96.3 ps at SS against 50 ps, read in OpenSTA    cluster-final-2
+flat timing of both levels                     hold -35.9 ps at FF                             cluster-final-3
+sign-off's port-buffer item                    10,914 ports wired straight to tile pins count  cluster-final-1
+                                               as unbuffered, a fault of the check
+tile utilization                               63.2% against 58%                               tile-final-1
+=============================================  ==============================================  ==================
+
+The routing, LVS and drc misses come from the flavour stage, which extracted the ECO database in
+the session that then wrote it and so dropped the router's patch wires. The stages now extract after
+writing (commit b36c027) but have not been run again. The routed database, GDS and views of the
+cluster in the build folder are those of run cluster-final-3 and lack the patches, so a hand-off
+made from them is not fit for the chip's layout. Run cluster-final-4's clock group and the groups
+after it had not finished, so the ECO database has no verdict, and its port skew has been read only
+in OpenSTA. Setup on the ECO database meets at every corner (+1.9 ps at SS, run cluster-final-3),
+and its skew between tiles is within the limit of 20 ps.
+
+Beyond these, the four-state and scan simulations use the platform's RVT cell models renamed for the
+other flavours, and the capture state of scan (``scan_en`` 0, ``test_mode`` 1) is not timed.
