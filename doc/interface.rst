@@ -67,21 +67,21 @@ The tile's ring, monitor, bus, scan and reset ports are joined tile to tile by t
 its south inputs from the top (the bus from the cluster's own ports), and tile 15's north outputs go to
 the top (the bus to the cluster's own ports).
 
-=======================  =====  =======  ==========================================================
-port                     dir    width    description
-=======================  =====  =======  ==========================================================
-``clk_core``             in     1        core clock
-``rst_core_n``           in     1        synchronous reset, active low, registered once in the tile
-``dsp_sample``           in     512      west edge
-``dsp_decision``         in     128      west edge
-``dsp_tap1_sign``        in     1        west edge
-``dsp_valid``            in     1        west edge
-``pi_code``              out    7        west edge
-``bus_in_data``          in     256      south edge
-``bus_in_valid``         in     1        south edge
-``bus_out_data``         out    256      north edge, registered
-``bus_out_valid``        out    1        north edge, registered
-``ring_in_valid``        in     1        south edge, ring packet (see Register ring)
+=======================  =====  =========  ==========================================================
+port                     dir    width      description
+=======================  =====  =========  ==========================================================
+``clk_core``             in     1          core clock
+``rst_core_n``           in     1          synchronous reset, active low, registered once in the tile
+``dsp_sample``           in     512        west edge
+``dsp_decision``         in     128        west edge
+``dsp_tap1_sign``        in     1          west edge
+``dsp_valid``            in     1          west edge
+``pi_code``              out    7          west edge
+``bus_in_data``          in     256        south edge
+``bus_in_valid``         in     1          south edge
+``bus_out_data``         out    256        north edge, registered
+``bus_out_valid``        out    1          north edge, registered
+``ring_in_valid``        in     1          south edge, ring packet (see Register ring)
 ``ring_in_write``        in     1
 ``ring_in_sequence``     in     1
 ``ring_in_done``         in     1
@@ -89,18 +89,18 @@ port                     dir    width    description
 ``ring_in_hop``          in     4
 ``ring_in_index``        in     8
 ``ring_in_data``         in     32
-``ring_out_*``           out    as above  north edge, registered
-``mon_in_valid``         in     1        south edge, monitor word
+``ring_out_*``           out    as above   north edge, registered
+``mon_in_valid``         in     1          south edge, monitor word
 ``mon_in_sample``        in     8
 ``mon_in_decision``      in     2
 ``mon_in_error``         in     8
-``mon_in_lock``          in     16       lock vector
-``mon_out_*``            out    as above  north edge, registered
-``scan_en``              in     1        east edge
-``test_mode``            in     1        east edge
-``scan_in``              in     8        south edge
-``scan_out``             out    8        north edge
-=======================  =====  =======  ==========================================================
+``mon_in_lock``          in     16         lock vector
+``mon_out_*``            out    as above   north edge, registered
+``scan_en``              in     1          east edge
+``test_mode``            in     1          east edge
+``scan_in``              in     8          south edge
+``scan_out``             out    8          north edge
+=======================  =====  =========  ==========================================================
 
 The tile's scan ports exist in the RTL with ``scan_out`` driven low. Scan replacement and stitching
 connect them in the layout.
@@ -142,19 +142,19 @@ clears a disabled lane too.
 ``rst_core_n`` of the tile is sampled by one register. While that register is asserted, the tile
 resets its control state:
 
-================================  ===================================
-state                             after reset
-================================  ===================================
-configuration registers           reset values of the register map
-stage valid bits, history valid   0
-frequency integrator              0
-increment, vote sum, proportional 0
-phase accumulator                 0
-``pi_code``                       0
-lock detector and lock bit        0
-ring and monitor valid bits       0
-pass-through bus                  not reset
-================================  ===================================
+==================================  ===================================
+state                               after reset
+==================================  ===================================
+configuration registers             reset values of the register map
+stage valid bits, history valid     0
+frequency integrator                0
+increment, vote sum, proportional   0
+phase accumulator                   0
+``pi_code``                         0
+lock detector and lock bit          0
+ring and monitor valid bits         0
+pass-through bus                    not reset
+==================================  ===================================
 
 Datapath registers other than these are not reset and may hold any value. They never reach an output
 until a valid vector has passed.
@@ -174,10 +174,11 @@ A ring packet carries the fields of the ``ring_*`` tile ports. Every tile regist
 low, a tile acts as follows:
 
 * ``hop`` not 0: pass it on with ``hop - 1``.
-* ``hop`` is 0: serve it. For a read, ``data`` becomes the register's value. For a write, ``data``
-  passes unchanged and the register takes the written value one edge after the edge that registers
-  the served packet in ``ring_out_*``. ``done`` becomes 1. An unmapped index, or a
-  write to a read-only register, sets ``done`` and ``error`` and changes nothing.
+* ``hop`` is 0: serve it. For a read, ``data`` becomes the value that the register holds in the
+  cycle in which the tile serves the packet. For a write, ``data`` passes unchanged and the register
+  takes the written value one edge after the edge that registers the served packet in
+  ``ring_out_*``. ``done`` becomes 1. An unmapped index, or a write to a read-only register, sets
+  ``done`` and ``error`` and changes nothing.
 
 Packets with ``done`` high, and packets with ``valid`` low, pass unchanged. ``sequence`` passes
 unchanged.
@@ -274,7 +275,7 @@ addr    name                kind  reset   fields
 0x1012  ``EYE_STATUS``      RO    0       [0] ready, [1] active bank, [2] clearing, [3] active full
 0x1013  ``EYE_COMMAND``     WO            [0] write 1 to clear the inactive bank
 0x1014  ``EYE_OVERRUN``     RW    0       samples skipped while the active bank was full, saturating;
-                                          a write clears it and wins over a count
+                                          any write clears it
 0x1015  ``EYE_SAMPLES``     RO    0       samples in the active bank
 0x1020  ``ERROR_CONTROL``   RW    0       write: [3:0] start engine n, [7:4] stop engine n,
                                           [11:8] clear engine n; read: [3:0] running, [7:4] clearing
@@ -345,12 +346,44 @@ read or write during the reset clear           refused
 =============================================  ============================================
 
 A read that meets a sample update on one bank cannot happen, since an SRAM is read by the host only
-while its engine does not write it.
+while its engine does not write it. A bin read is served in the first sample slot after the top
+executes the request, and the rules above are applied with the state of that slot, before any swap
+at its end. A swap, the end of a clear or an engine's stop between the request and that slot
+therefore decides the outcome.
 
 After every core reset the top clears all six SRAMs, which takes 256 cycles, before the first word is
 counted. During that reset clear, ``EYE_STATUS.clearing``, the clearing bits of ``ERROR_CONTROL``
 and ``SUMMARY[4]`` read 1, an ``EYE_COMMAND`` clear is refused, and error start and clear commands are
 ignored. Top registers stay accessible.
+
+Requests that meet
+------------------
+
+Requests meet at the top registers, at the histogram banks and at the tile registers. The host has
+exactly one access in flight, so two host requests never meet. The rules for ``LOSS_OF_LOCK`` (Top
+registers), for a ``FREQUENCY`` write (Tile registers), for the commands of one ``ERROR_CONTROL``
+write (Error histograms), for bin reads (Access rules), for the monitor chain (Monitor chain) and for
+a reset during an access (Resets) are given there. The remaining cases follow.
+
+A write to a top register takes effect at the edge that ends the cycle in which the top executes it.
+A word in the slot of that cycle is taken and counted under the state before the write.
+
+=================================================  ======================================================
+requests                                           outcome
+=================================================  ======================================================
+``EYE_OVERRUN`` write and a word skipped in the    the register holds 1 after the write
+same cycle
+clear command in a cycle in which the banks        no swap is made in that cycle. The clear writes the bank
+would swap                                         that was inactive when it was commanded, and the swap
+                                                   waits until that bank has been cleared.
+clear command while the inactive bank is already   taken. The bank is cleared again and counts as not
+cleared                                            cleared until its last zero is written.
+``ERROR_COUNT`` written at or below the samples    that engine takes no further word and stops, as when it
+of a running engine                                reaches its count. ``ERROR_COUNT`` is common to the four
+                                                   engines.
+stop command in the cycle in which a running       the engine stops. Either request alone would stop it,
+engine reaches its count                           so the order is free.
+=================================================  ======================================================
 
 Resets
 ------
