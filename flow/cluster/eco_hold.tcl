@@ -11,28 +11,133 @@ source flow/cluster/flow_exceptions.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# The flavour stage changed no wire, so the ECO stage's extraction stands for its database.
-estimate_parasitics -placement
-foreach corner $liberty_corners {
-  read_spef -corner $corner $build/6_1_eco.spef
+# The flavour stage changed no wire, so the ECO stage's extraction stands for its database. The
+# estimate goes first, and is made again after removing the fill, so that the resizer's
+# parasitics stay consistent (EST-0104).
+proc read_extraction {source} {
+  global build liberty_corners
+  estimate_parasitics -$source
+  foreach corner $liberty_corners {
+    read_spef -corner $corner $build/6_1_eco.spef
+  }
 }
 set block [ord::get_db_block]
-report_cluster_stage 6_3_before
+set dbu [$block getDbUnitsPerMicron]
 open_eco
+read_extraction placement
 
 # hold on the extraction
 # The ECO stage repaired hold on estimates for the nets it changed, and the extraction read
-# tile outputs into u_monitor up to 35 ps short at FF (run cluster-final-3). Every corner is
-# loaded, so that a delay cell that mends FF leaves TT and SS setup as they were.
+# tile outputs into u_monitor up to 35 ps short at FF (run cluster-final-3). The resizer's hold
+# repair timed the whole cluster again after each buffer here, about three minutes a buffer in
+# two trials, so delay cells go in by script instead: in each round every register, SRAM or
+# tile input short of the margin at any corner gets one hold cell in front of it, sized by the shortfall
+# and kept within the setup slack at SS.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Delays at FF with the early derate, at 10 ps input slew and 1 fF, from the Liberty tables. At
+# SS with the late derate each cell takes about 2.1 times as long.
+set cell_delay [dict create HB1xp67_ASAP7_75t_L 13 HB2xp67_ASAP7_75t_L 19 HB3xp67_ASAP7_75t_L 25 HB4xp67_ASAP7_75t_L 31]
+set setup_guard 5.0
+set ss_ratio 2.1
+
+# register inputs, SRAM inputs, and tile inputs whose net the flow may change
+proc hold_endpoint {inst term} {
+  global sram_master tile_master
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE"} {
+    return [expr {[$inst findITerm CLK] ne "NULL"}]
+  }
+  if {[$master getName] eq $sram_master} {
+    return 1
+  }
+  set net [[$inst findITerm $term] getNet]
+  return [expr {[$master getName] eq $tile_master && $net ne "NULL" && ![$net isDoNotTouch] && [llength [$net getBTerms]] == 0}]
+}
+proc short_endpoints {} {
+  global hold_margin liberty_corners
+  set short [dict create]
+  foreach scene $liberty_corners {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max $hold_margin] {
+      set pin [$path_end pin]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || ![hold_endpoint $inst [lindex [split [get_full_name $pin] /] end]]} {
+        continue
+      }
+      set name [get_full_name $pin]
+      set slack [get_property $path_end slack]
+      if {![dict exists $short $name] || $slack < [lindex [dict get $short $name] 1]} {
+        dict set short $name [list $pin $slack]
+      }
+    }
+  }
+  return $short
+}
+proc setup_slack {pin} {
+  set worst inf
+  foreach path_end [find_timing_paths -path_delay max -scenes ss -to $pin -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
+
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
-set_dont_use [get_lib_cells {BUF*}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-unset_dont_use [get_lib_cells {BUF*}]
+set inserted {}
+for {set round 0} {$round < 4} {incr round} {
+  set short [short_endpoints]
+  set worst 0.0
+  foreach entry [dict values $short] {
+    set worst [expr {min($worst, [lindex $entry 1])}]
+  }
+  puts [format "hold round %d: %d inputs short of %.0f ps, worst %.1f ps" $round [dict size $short] $hold_margin $worst]
+  if {[dict size $short] == 0} {
+    break
+  }
+  set added 0
+  dict for {pin_name entry} $short {
+    lassign $entry pin slack
+    set need [expr {$hold_margin - $slack}]
+    set room [expr {([setup_slack $pin] - $setup_guard) / $ss_ratio}]
+    set chosen ""
+    foreach cell $hold_cells {
+      set delay [dict get $cell_delay $cell]
+      if {$delay <= $room && ($chosen eq "" || $delay <= $need)} {
+        set chosen $cell
+      }
+    }
+    if {$chosen eq ""} {
+      puts [format "hold: %s short by %.1f ps, setup room %.1f ps, left" $pin_name $need $room]
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [lindex [split $pin_name /] end]]
+    set box [$iterm getBBox]
+    set name hold_eco_[llength $inserted]
+    insert_buffer -buffer_cell $chosen -net [[$iterm getNet] getName] -load_pins [list $pin] \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+    lappend inserted $name
+    incr added
+  }
+  puts "hold round $round: $added delay cells"
+  if {$added == 0} {
+    break
+  }
+}
+puts [format "hold: %d delay cells; setup %.1f ps at SS, hold %.1f ps at FF, %.1f ps at TT, %.1f ps at SS" [llength $inserted] \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]] \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene tt] min]] \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]]]
 set_dont_use $dont_use_cells
 global_connect
 
 set changed [legalise_and_route 6_3_hold]
-estimate_changed $changed $build/6_1_eco.spef global_routing
+estimate_parasitics -global_routing
+spef_without $build/6_1_eco.spef $changed $build/eco_unchanged.spef
+foreach corner $liberty_corners {
+  read_spef -corner $corner $build/eco_unchanged.spef
+}
 report_cluster_stage 6_3_hold
 
 # detailed route of the changed nets
