@@ -31,10 +31,11 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Hold is repaired with the kit's delay cells alone, which the dont-use list bars with the other
-# fractional drives. The 640 input registers hold about 60 ps past the mean clock at ff, and
-# plain buffers took three times as many cells (5,200) for them.
-unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
+# fractional drives. Plain buffers took three times as many cells (5,200) for the input registers.
 set_dont_use [get_lib_cells {BUF*}]
+unset_dont_use [get_lib_cells $small_hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_use [get_lib_cells {BUF*}]
 set_dont_use $dont_use_cells

@@ -7,8 +7,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # outline
 # The core holds the scan netlist, less the synthesis buffers that global placement removes,
-# with the allowance for the clock tree and repair at the target utilization. Its height is a
-# whole number of rows per symbol band plus the bus band. One empty row is kept inside the die
+# with the growth measured from that netlist to the routed tile, at the target utilization.
+# The height is fixed at band_rows rows in each symbol band plus the bus band, which keeps the
+# tile on the cluster's pitch, and the width takes the rest. One empty row is kept inside the die
 # at the south and north edges, because pdngen drops the vias of a rail on the die edge.
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -18,9 +19,12 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {$cell_area * $growth_allowance / $core_utilization}]
+set core_height [expr {($band_rows * $symbol_bands + $bus_band_rows) * $row_height}]
+set width_grid [expr {8 * $site_width}]
+set core_width [expr {ceil($core_area / $core_height / $width_grid) * $width_grid}]
 
 # bus band
-# The band holds every bus flop and its inverter at the target utilization, over the width
+# The band must hold every bus flop and its inverter at the target utilization, over the width
 # that the bus pins span. Ring, monitor and scan pins take two M5 tracks each at the east end,
 # and the M5 straps take about a tenth of the tracks.
 set bus_bits 0
@@ -34,12 +38,11 @@ foreach bterm [$block getBTerms] {
 }
 set db [ord::get_db]
 set bit_width [expr {double([[$db findMaster SDFHx1_ASAP7_75t_L] getWidth] + [[$db findMaster INVx1_ASAP7_75t_L] getWidth]) / $dbu}]
-set bus_span [expr {sqrt($core_area / $aspect_ratio) - $east_pins * 2 * 0.048 * 1.1 - 2.0}]
-set bus_band_rows [expr {int(ceil($bus_bits * $bit_width / $core_utilization / $bus_span))}]
-set band_rows [expr {max(1, round((sqrt($core_area * $aspect_ratio) / $row_height - $bus_band_rows) / $symbol_bands))}]
-set core_height [expr {($band_rows * $symbol_bands + $bus_band_rows) * $row_height}]
-set width_grid [expr {8 * $site_width}]
-set core_width [expr {ceil($core_area / $core_height / $width_grid) * $width_grid}]
+set bus_span [expr {$core_width - $east_pins * 2 * 0.048 * 1.1 - 2.0}]
+set needed_rows [expr {int(ceil($bus_bits * $bit_width / $core_utilization / $bus_span))}]
+if {$needed_rows > $bus_band_rows} {
+  error "the bus band needs $needed_rows rows, the settings give $bus_band_rows"
+}
 puts [format "outline: cell area %.1f um2, core %.3f x %.3f um, %d rows per band, %d bus rows, utilization %.3f" \
   $cell_area $core_width $core_height $band_rows $bus_band_rows [expr {$cell_area / ($core_width * $core_height)}]]
 

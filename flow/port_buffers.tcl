@@ -19,6 +19,9 @@ proc buffer_port {bterm} {
 
   set name port_buffer_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
   set master_name [expr {$input && [llength $cells] > 4 ? "BUFx4f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+  if {$input && [llength $cells] == 1 && [string match $::port_hold_ports [$bterm getName]]} {
+    set master_name $::port_hold_cell
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   set buffered_net [odb::dbNet_create $block ${name}_net]
   if {$input} {

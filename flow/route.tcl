@@ -22,8 +22,10 @@ report_stage 5_1_groute
 hold_slice_map_cells $build/slice_map.csv
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 set_dont_use [get_lib_cells {BUF*}]
+unset_dont_use [get_lib_cells $small_hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_use [get_lib_cells {BUF*}]
 set_dont_use $dont_use_cells

@@ -1,8 +1,13 @@
 # floorplan
+# The growth is measured from the scan netlist without synthesis buffers (2,031 um2) to the
+# tile after the clock tree and hold repair with taps (2,365 um2, run tile-final-2). The height
+# stays at 5 rows a band and 21 bus rows, 92.07 um of core in a 92.61 um die, which stands on the
+# cluster's 95.04 um pitch, so the outline grows in width only.
 set core_utilization 0.58
-set growth_allowance 1.10
-set aspect_ratio 2.0
+set growth_allowance 1.165
 set symbol_bands 64
+set band_rows 5
+set bus_band_rows 21
 
 # routing
 set min_routing_layer M2
@@ -26,9 +31,22 @@ set strap_offset(M6) 0.513
 set place_density 0.65
 set scan_chains 8
 
+# port buffers
+# A dsp input drives a single input register, whose hold against the -20 ps minimum input
+# delay is about 35 ps short at ff. Its port buffer is therefore the kit's slowest delay cell,
+# which also takes most of that hold, and the setup slack of these inputs pays for it.
+set port_hold_ports dsp_*
+set port_hold_cell HB4xp67_ASAP7_75t_R
+
 # clock tree and repair
 # Setup is repaired 15 ps past zero at ss, since about 20 ps went between the tree and the
-# extracted layout. Hold is repaired 10 ps past zero at ff, since the tile's hold reads a few
-# ps worse in the cluster's flat timing than alone.
+# extracted layout. Hold is repaired 12 ps past zero at ff, since the tile's hold reads 4 to
+# 6 ps worse in the cluster's flat timing than alone.
 set setup_margin 15
-set hold_margin 10
+set hold_margin 12
+
+# Hold is repaired with the kit's delay cells alone, first with the two smallest, which cover
+# most misses, then with all of them for the rest. Given all four at once, the repair put the
+# largest on every miss and left a median of 25 ps past the margin.
+set small_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+set hold_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
