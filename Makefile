@@ -90,10 +90,11 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/stage_repor
 	$(TIME) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_route.log
 	sed -n '/GRT-0096/,/GRT-0018/p' $(BUILD_DIR)/logs/5_route.log > $(BUILD_DIR)/reports/5_route_groute.txt
 
-# fill, netlist, parasitics and final reports
+# fill, netlist, parasitics, threshold swaps on the extraction and final reports
 final: $(BUILD_DIR)/6_final.odb
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb flow/final.tcl flow/stage_report.tcl flow/cell_report.tcl $(SDC_FILE) $(SETTINGS)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb flow/final.tcl flow/flavour.tcl flow/stage_report.tcl flow/cell_report.tcl $(SDC_FILE) $(SETTINGS)
 	$(TIME) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_final.log
+	$(OPENROAD) flow/flavour.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_flavour.log
 
 # layout stream with the platform's layer map and cell layouts
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

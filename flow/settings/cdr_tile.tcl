@@ -50,3 +50,7 @@ set hold_margin 12
 # largest on every miss and left a median of 25 ps past the margin.
 set small_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set hold_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+
+# threshold swaps on the extraction
+# Setup is mended to 10 ps at ss on the extracted layout, and hold to the repair's margin at ff.
+set final_setup_margin 10
