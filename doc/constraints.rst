@@ -285,15 +285,16 @@ A band is one 64th of the core height. The pins are spread over the die, which c
 beyond the core at each end, so a pin may lie up to one row outside its band.
 
 The target utilization of 58% is that of the finished tile. The flow sizes the core from the scan
-netlist with an allowance of 10% of cell area for the clock tree and repair, so a tile placed without a
-tree reads at least 58 / 1.10 = 52.7%. The core width is rounded up to the placement grid (0.432 um in
-about 50 um), which can take up to one point more. Before the tree the window is therefore 51.7% to
-58%. Below it the outline is larger than the netlist needs, and above it the allowance is already
-spent. After the tree the window is 56% to 60%. Two points either side are 3.4% of the core area, or
-about 1.7 um of the tile's width at its fixed height, and a larger miss means that the outline must be
-redone from the latest netlist. The check tells the two stages apart by the clock net: before the
-tree, the ``clk_core`` port drives only register clock pins and clock gates.
+netlist with the growth measured from that netlist to the tile after the clock tree and hold repair
+(``growth_allowance``, 1.165), so a tile placed without a tree reads at least 58 / 1.165 = 49.8%. The
+core width is rounded up to the placement grid (0.432 um in about 44.5 um), which can take up to one
+point more. Before the tree the window is therefore 48.8% to 58%. Below it the outline is larger than
+the netlist needs, and above it the allowance is already spent. After the tree the window is 56% to
+60%. Two points either side are 3.4% of the core area, or about 1.5 um of the tile's width at its
+fixed height, and a larger miss means that the outline must be redone from the latest netlist. The
+check tells the two stages apart by the clock net: before the tree, the ``clk_core`` port drives only
+register clock pins and clock gates.
 
-The aspect ratio is checked between 1.6 and 2.5 rather than at 2. The flow makes the height a whole
-number of rows in each of the 64 symbol bands, 5 or 6 at this size, and rounding to the nearest count
-moves the ratio by up to a factor of (5 / 4.5) squared, 1.23, either way.
+The aspect ratio is checked between 1.6 and 2.5 rather than at 2. The height is fixed at 341 rows,
+which puts the tile on the cluster's 95.04 um pitch, and the width follows from the cell area, so the
+ratio moves with the netlist.

@@ -118,9 +118,10 @@ The last column names the bench runs and checks that cover each fault. A bench r
      - The tile area sum had dropped its 10% for clock tree and repair. 3,170 um2 of cells on a
        50 x 100 um core is 63% utilization, not 58%.
      - medium
-     - The allowance is kept in the sum, and the outline is derived from the synthesized cell area.
-     - The floorplan check. Open, since the tile is at 55.4% placed and at 61.3% after the clock
-       tree.
+     - The allowance is kept in the sum, and the outline is derived from the scan netlist's cell
+       area with the growth measured after the clock tree and hold repair.
+     - The floorplan check: 54.4% placed, 57.9% after the clock tree and 58.3% routed, run
+       ``tile-final-2`` of the run records.
    * - DR12
      - Seven rows at the tile width hold about 6,500 sites, but the 257 bus flops with their inverters
        need about 7,200 sites, and about 12,400 at 58%.

@@ -20,7 +20,7 @@ whose inputs changed. `LEVEL` selects the settings in `flow/settings/LEVEL.mk` a
 | `route_estimate` | `route_estimate.tcl` | `reports/3_place_groute.txt` |
 | `cts` | `cts.tcl` | `4_cts.odb`, `reports/4_cts_*.txt` |
 | `route` | `route.tcl` | `5_route.odb`, `reports/5_*` |
-| `final` | `final.tcl` | `6_final.odb`, `.def`, `.v`, `.spef`, `reports/6_final_*.txt` |
+| `final` | `final.tcl`, `flavour.tcl` | `6_final.odb`, `.def`, `.v`, `.spef`, `reports/6_final_*.txt` |
 | `gds` | `stream_gds.py` | `6_final.gds` |
 | `views` | `views.tcl` | `views/cdr_tile.lef`, `views/cdr_tile_ss.lib`, `views/cdr_tile_ff.lib` |
 | `routed_image` | `routed_image.py` | `reports/6_final.png` |
@@ -45,11 +45,13 @@ shifted data. `scan_chains.txt` lists each chain in shift order.
 
 ## Floorplan
 
-The core is sized from the scan netlist without synthesis buffers, plus 10% for the clock tree
-and repair, at 58% utilization and about twice as tall as wide. Its height is a whole number of
-rows in each of the 64 symbol bands plus 21 rows for the bus band at the north edge. One empty
-row height is kept inside the die at the south and north edges, because pdngen drops the vias
-of a rail that lies on the die edge.
+The core is sized from the scan netlist without synthesis buffers, with the growth measured
+from that netlist to the tile after the clock tree and hold repair (`growth_allowance`, 1.165),
+at 58% utilization. Its height is fixed at 5 rows in each of the 64 symbol bands plus 21 rows
+for the bus band at the north edge, which keeps the tile on the cluster's pitch, so the width
+follows from the area. One empty row height is kept inside the die at the south and north
+edges, because pdngen drops the vias of a rail that lies on the die edge. The floorplan stops if
+the bus band is too short to hold the bus flops at the target utilization.
 
 Pins are found by name. Symbol `k`'s samples are on M4 and its decisions on M6 within band
 `k` of the west edge, `pi_code` between symbols 31 and 32. Every south input has its north
@@ -84,11 +86,14 @@ again with `::clock_tree_built` set, so that the port budgets count from the mea
 built tree, and setup is repaired before hold, with 15 ps of margin (`setup_margin`).
 
 Every input register of a symbol takes its data straight from its pin, and the tile's -20 ps
-minimum input delay leaves each about 60 ps short of hold at FF. Hold is therefore repaired
-with the kit's delay cells (`HB1xp67` to `HB4xp67`), which the dont-use list bars otherwise,
-and with no plain buffer. The repair keeps 10 ps of margin (`hold_margin`). The scripted cells
-of the slice map other than flops are marked dont-touch before any repair, and the slice map is
-checked again after each legalization.
+minimum input delay leaves each about 35 ps short of hold at FF. The port buffer of each `dsp_*`
+input is therefore `HB4xp67` RVT, the kit's slowest delay cell, rather than `BUFx2`. Hold is
+repaired with the kit's delay cells alone, which the dont-use list bars otherwise, and with no
+plain buffer: first with `HB1xp67` and `HB2xp67` RVT, then with all of them for what is left.
+Offered all four at once, the repair put `HB4xp67` on every miss, two on each input register.
+The repair keeps 12 ps of margin (`hold_margin`). The scripted cells of the slice map other than
+flops are marked dont-touch before any repair, and the slice map is checked again after each
+legalization.
 
 ## Routing and final stage
 
@@ -99,6 +104,13 @@ markers are written to `reports/5_route_drc.rpt` and counted in `reports/5_route
 row with decap and filler cells, writes the database, DEF and netlist, and only then extracts
 the parasitics, because extraction drops the router's patches from the database. The kit has one
 set of extraction rules, so both corners read the same SPEF.
+
+`flavour.tcl` then times the written database on that SPEF and swaps threshold flavours, with no
+wire changed: a cell on a path under 10 ps of setup at SS (`final_setup_margin`) turns LVT, and
+one on a path under the hold margin at FF turns RVT, each only where the other check keeps its
+margin. The global-route estimate missed the extraction by up to 35 ps of setup on long nets
+driven by delay cells. The fill is placed again beside the swapped cells, and the database, DEF
+and netlist are written anew. The SPEF still holds, since no wire moved.
 
 `stream_gds.py` reads the DEF with the platform's KLayout technology and layer map, names every
 LEF in full and replaces the LEF abstracts by the kit's cell layouts. It fails on a cell without
