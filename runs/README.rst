@@ -39,6 +39,7 @@ cluster-eco-3    9000c99  cdr_cluster  detailed route  +9.4 (GR)   0        -40.
 cluster-final-2  9000c99  cdr_cluster  sign-off        -57.4       -230.2   -34.9       0         0                     cluster-eco-1.rst
 cluster-final-3  42a32e5  cdr_cluster  sign-off        +1.9        0        -34.9       0         0                     cluster-eco-1.rst
 cluster-final-4  42a32e5  cdr_cluster  sign-off        +1.9        0        -34.9       0         9,675                 cluster-eco-1.rst
+tile-final-2     1f68add  cdr_tile     sign-off        +22.4       0        +8.4        0         0        2,362        tile-final-2.rst
 ===============  =======  ===========  ==============  ==========  =======  ==========  ========  =======  ===========  =======================
 
 RTL freeze
