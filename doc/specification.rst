@@ -533,9 +533,10 @@ die                                            44.496 x 92.610 um
 The core is 824 sites wide and 341 rows tall: 64 symbol bands of 5 rows and a bus band of 21 rows.
 The die keeps one empty row inside it at the south and north edges, because pdngen drops the vias of a
 rail that lies on the die edge. The height is fixed, since the 16 tiles stand on a 95.04 um pitch in the
-cluster's column, and the width follows from the area. The growth of 16.5% from the scan netlist is
-measured, not assumed: the port cells of the inputs, the clock tree and the hold repair, with taps,
-took the tile from 2,031 um2 to 2,365 um2 after the clock tree (run tile-final-2).
+cluster's column, and the width follows from the area. The growth of 16.5% over the scan netlist was
+measured. The port cells, the clock tree, the hold repair and the taps took the tile from 2,031 um2 to
+2,365 um2 after the clock tree on the previous outline (a probe recorded in run tile-final-2), and the
+routed tile of that run reads 58.25%.
 
 ===========================================  ===========
 stage                                        utilization
@@ -543,13 +544,13 @@ stage                                        utilization
 target                                       58%
 placed                                       54.4%
 after the clock tree and hold repair         57.9%
-routed                                       ROUTED_UTIL
+routed                                       58.25%
 ===========================================  ===========
 
-Most of the growth is hold repair at the input registers. Each takes its sample straight from its pin
-against a minimum input delay of -20 ps, and is about 35 ps short of hold at FF. The port buffer of
-each ``dsp_*`` input is an ``HB4xp67`` RVT delay cell, which covers most of that, and hold repair adds
-one small delay cell (``HB2xp67``) for the rest.
+The largest single part of the growth is at the 640 input registers, about 116 um2. Each takes its
+sample straight from its pin against a minimum input delay of -20 ps, and is about 35 ps short of
+hold at FF. The port buffer of each ``dsp_*`` input is an ``HB4xp67`` RVT delay cell, which covers most
+of that, and hold repair adds one small delay cell (``HB2xp67``) for the rest.
 
 The detector slices are 64 horizontal register bands of 5 rows (1.35 um), symbol 0 at the south,
 below the bus band. The west edge is divided into 64 pin bands over the whole core height, at a pitch
