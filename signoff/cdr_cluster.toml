@@ -61,6 +61,13 @@ scheme = "qualified"
 from = ["u_ring_ctrl.u_master.response_rdata[*]_reg", "u_ring_ctrl.u_master.response_error_reg"]
 reason = "response word, held by the core side while acknowledge is high and captured on the host side with the synchronized acknowledge"
 
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["g_lane[*].u_tile.scan_in"]
+reason = "scan inputs of chains 0 to 7 into tile 0, false in func because scan_en holds every scan flop on D there (scripts/check_scan_ports.tcl); they are timed against clk_core in shift (constraints, Exceptions)"
+
 # ports that the locked limits leave out, and the locked budgets in shift mode
 [[timing.port]]
 name = "*"
