@@ -242,6 +242,10 @@ clock latency, and only its hold check is removed.
      - held word while the acknowledge is high, captured into ``ring_rsp_rdata`` and
        ``ring_rsp_error``
 
+In ``func`` the scan inputs of chains 0 to 7, which reach tile 0's pins without a register of the
+cluster, are untimed by the exception above, so the sign-off's crossing search takes them as
+asynchronous inputs. They are listed there as static, with that exception as the reason.
+
 Each synchronizer is a ``cdr_sync`` of two flops. A held word reaches its capture register within one
 core period of its launch. The core side captures the request word no earlier than two core edges
 after the request has reached the first synchronizer stage, so the word is settled by then. In the

@@ -168,7 +168,7 @@ checks_refused: $(CELL_MODELS) $(CLUSTER_NETLIST) $(TILE_NETLIST) | $(BAD)
 	grep -q 'lies 1.500 um from its site' $(BAD)/slice_sites.log
 	$(CHECK_ODB_PYTHON) tests/cases/check_channel_gap.py $(CLUSTER_DB) $(BAD)/channel_gap.odb
 	! $(CHECK_ODB_PYTHON) scripts/check_tile_channels.py $(BAD)/channel_gap.odb > $(BAD)/tile_channels.log
-	grep -q 'channel 12.000 um' $(BAD)/tile_channels.log
+	grep -q 'channel 14.430 um' $(BAD)/tile_channels.log
 	grep -q 'tiles stand in 2 columns' $(BAD)/tile_channels.log
 	! $(CHECK_PYTHON) scripts/check_tile_skew.py --tile build/cdr_tile/3_place.odb --cluster "$(CLUSTER_DB)" \
 	  --tile-liberty $(TILE_VIEW) --tile-liberty-ff $(TILE_VIEW_FF) > $(BAD)/tile_skew.log

@@ -40,6 +40,12 @@ cluster-final-2  9000c99  cdr_cluster  sign-off        -57.4       -230.2   -34.
 cluster-final-3  42a32e5  cdr_cluster  sign-off        +1.9        0        -34.9       0         0                     cluster-eco-1.rst
 cluster-final-4  42a32e5  cdr_cluster  sign-off        +1.9        0        -34.9       0         9,675                 cluster-eco-1.rst
 tile-final-2     1f68add  cdr_tile     sign-off        +22.4       0        +8.4        0         0        2,362        tile-final-2.rst
+cluster-clock-1  42a32e5  cdr_cluster  sign-off        +1.9        0        -34.9                                       cluster-clock-1.rst
+cluster-cts-6    ea28472  cdr_cluster  clock tree                                                                       cluster-clock-1.rst
+cluster-cts-7    d417de6  cdr_cluster  clock tree      -6.9        -13.8    -17.5                                       cluster-clock-1.rst
+cluster-gr-7     d417de6  cdr_cluster  global route    -15.0 (GR)  -18.4    -52.5 (GR)  0                               cluster-clock-1.rst
+cluster-eco-4    b9dff18  cdr_cluster  detailed route  +1.9        0        -34.9                 0                     cluster-eco-2.rst
+cluster-hold-1   1b99cc0  cdr_cluster  detailed route  +8.6        0        +9.3        0         0        1,308 (top)  cluster-eco-2.rst
 ===============  =======  ===========  ==============  ==========  =======  ==========  ========  =======  ===========  =======================
 
 RTL freeze

@@ -15,7 +15,7 @@ odb.read_db(database, source)
 block = database.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 
-# tiles 8 to 15 raised by 12 um, so the channel between tiles 7 and 8 is 12 um
+# tiles 8 to 15 raised by 12 um, so the channel between tiles 7 and 8 grows from 2.43 to 14.43 um
 for lane in range(8, 16):
     tile = block.findInst(f"g_lane\\[{lane}\\].u_tile")
     x, y = tile.getLocation()
