@@ -9,12 +9,15 @@ its own supply mesh on M8 and M9, and takes its supply from bump sites on M9.
 
 The ports and registers are defined in the Kilkeel-CDR interface, and the constraints with every
 exception in the Kilkeel-CDR constraints. Figures name the run that made them (runs/README.rst). Figures from the
-block's layout are those of the ECO database of run cluster-final-3, which is the routed database
-that the build folder holds.
+block's layout are those of the routed database of run cluster-hold-1, signed off in run
+cluster-final-5. That database holds the tile of run tile-final-1, 41.904 um wide. The tile of run
+tile-final-2, which the flow now builds, is 2.592 um wider at the same height and pitch, so a
+cluster built with it is 2.592 um wider, with its east-edge pins moved east by as much.
 
-The cluster is not signed off. Its last complete sign-off run (cluster-final-1) ended with SIGNOFF
-FAIL, and the ECO database fails hold and, in run cluster-final-4, routing, LVS and drc. The items
-are listed under Open items.
+The cluster is not signed off. Its last sign-off run (cluster-final-5) gives SIGNOFF OPEN, with
+every check passed but the port-buffer item, which is held open as a fault of the check. The
+project's flat timing of both levels still misses hold at FF. The items are listed under Open items.
+
 
 Outline and placement
 ---------------------
@@ -100,19 +103,19 @@ enters the east edge in the host group and drives a small tree for the ring side
 Each port budget counts from the mean arrival of its clock at the top's own registers, the tiles and
 SRAMs left out. The SDC takes that mean from the sign-off library (``at_mean_arrival``), and the SDC
 that ``make handoff`` writes names the register nearest the mean as the reference pin of every port
-delay. The tiles' registers are balanced to the same mean. The arrivals of the ECO database, from
-its final stage report (run cluster-final-3), are as follows, in ps from the clock pin.
+delay. The tiles' registers are balanced to the same mean. The arrivals of the routed database, from
+its final stage report (run cluster-hold-1), are as follows, in ps from the clock pin.
 
 ==================================================  =================  =================
 arrival                                             SS                 FF
 ==================================================  =================  =================
-top's ``clk_core`` registers, mean                  492.7              322.1
-top's ``clk_core`` registers, earliest to latest    444.4 to 615.8     281.9 to 427.8
-tile clock pins, mean and spread                    316.2, 15.3        217.4, 17.2
+top's ``clk_core`` registers, mean                  492.5              322.0
+top's ``clk_core`` registers, earliest to latest    444.2 to 615.6     281.8 to 427.7
+tile clock pins, mean and spread                    316.1, 15.2        217.4, 17.2
 tile's own insertion delay, from its view           166.1              102.5
-tiles' registers against the top's mean             -10.4              -2.3
-SRAM clock pins against the top's mean              +46.4 to +151.0    +35.2 to +126.9
-``clk_ring`` registers, least and greatest clock    64.0 to 83.1       41.1 to 54.3
+tiles' registers against the top's mean             -10.3              -2.1
+SRAM clock pins against the top's mean              +46.3 to +151.0    +35.2 to +126.9
+``clk_ring`` registers, least and greatest clock    64.2 to 79.7       41.4 to 52.7
 tree path of the Liberty view
 ==================================================  =================  =================
 
@@ -199,7 +202,7 @@ The block is full scan except the six flops of its three reset synchronizers, an
 on the chains. Every register is an ``SDFH`` flop, which has only a ``QN`` output, so each stage
 inverts the shifted data. A chain of ``n`` flops returns its input ``n`` cycles later, inverted when
 ``n`` is odd. The lengths are those of the chain lists of the stitching stages, and the shift
-simulation of the ECO database passed through all 10 chains with them (run cluster-final-3).
+simulation of the routed database passed through all 10 chains with them (run cluster-hold-1).
 
 =========  ===================================  ============  ==========  ===============
 chain      registers                            clock         flops       at ``scan_out``
@@ -250,7 +253,7 @@ of it. The analysis runs at 0.70 V.
 drop                       limit    ``VDD``          ``VSS``          run
 =========================  =======  ===============  ===============  =================
 tile                       0.8%     0.57% (4.0 mV)   0.66% (4.6 mV)   tile-final-1
-cluster                    2.2%     0.91% (6.4 mV)   0.99% (6.9 mV)   cluster-final-1
+cluster                    2.2%     0.91% (6.4 mV)   0.99% (6.9 mV)   cluster-final-5
 =========================  =======  ===============  ===============  =================
 
 Power is read at TT with the activity of each level's sustained workload bench run
@@ -260,7 +263,8 @@ Power is read at TT with the activity of each level's sustained workload bench r
 figure                                             value         run
 =================================================  ============  ===============
 tile                                               11.58 mW      tile-final-1
-cluster, the 16 tiles at the tile's own figure     220.93 mW     cluster-final-1
+tile of the new outline                            11.07 mW      tile-final-2
+cluster, with 16 tiles of tile-final-1             221.1 mW      cluster-final-5
 and each SRAM at 2.5 mW
 =================================================  ============  ===============
 
@@ -367,7 +371,7 @@ The slice map of the routed tile holds 1,623 cells in 13 groups: the input, slic
 registers of each symbol in its register band near the west edge, the history at the south end, the
 vote tree stages in columns at the centre of their groups, the loop filter and code registers at
 mid-height, and each bus flop with its inverter under its pin in the bus band. In the routed tile
-every mapped cell lies within 1 um of its site (``scripts/check_slice_sites.py``, run tile-final-1).
+every mapped cell lies within 1 um of its site (``scripts/check_slice_sites.py``, run tile-final-2).
 ``scripts/check_floorplan.py`` holds a placed or routed database to the outline, pin, keep-out,
 macro, scan and layer rules of the Kilkeel-CDR specification. ``make cluster_faults`` gives the
 cluster's scan, floorplan and power-grid stages six broken copies, each of which must stop its
@@ -379,29 +383,20 @@ Open items
 =============================================  ==============================================  ==================
 item                                           figure                                          run
 =============================================  ==============================================  ==================
-cluster sign-off                               SIGNOFF FAIL with 26 checks passed, and slack,  cluster-final-1
-                                               clocks and electrical failed
-routing, LVS and drc of the ECO database       8,586 min-area and 1,089 corner-spacing         cluster-final-4
-                                               misses, 5,845 ``V1.M2.EN.2`` markers in drc,
-                                               4 wires missing from the GDS
-hold                                           -34.9 ps at FF (46 endpoints), -17.2 ps at TT,  cluster-final-2,
-                                               -4.8 ps at SS                                   unchanged in
-                                                                                               cluster-final-3
-port skew, ends of scan chain 8                96.3 ps at SS against 50 ps, read in OpenSTA    cluster-final-2
-flat timing of both levels                     hold -35.9 ps at FF                             cluster-final-3
-sign-off's port-buffer item                    10,914 ports wired straight to tile pins count  cluster-final-1
-                                               as unbuffered, a fault of the check
-tile utilization                               63.2% against 58%                               tile-final-1
+cluster sign-off                               SIGNOFF OPEN, 28 checks passed, the port-buffer cluster-final-5
+                                               item open
+sign-off's port-buffer item                    10,914 ports wired straight to tile pins count  cluster-final-5
+                                               as unbuffered, a fault of the check; every
+                                               such pin meets the tile's own port buffer
+flat timing of both levels                     hold -7.1 ps at FF on ``dsp_tap1_sign`` of      cluster-final-5 with
+                                               tiles 13, 12 and 1; setup +8.6 ps at SS         tile-final-1
+cluster with the tile of tile-final-2          not built                                       
 =============================================  ==============================================  ==================
 
-The routing, LVS and drc misses come from the flavour stage, which extracted the ECO database in
-the session that then wrote it and so dropped the router's patch wires. The stages now extract after
-writing (commit b36c027) but have not been run again. The routed database, GDS and views of the
-cluster in the build folder are those of run cluster-final-3 and lack the patches, so a hand-off
-made from them is not fit for the chip's layout. Run cluster-final-4's clock group and the groups
-after it had not finished, so the ECO database has no verdict, and its port skew has been read only
-in OpenSTA. Setup on the ECO database meets at every corner (+1.9 ps at SS, run cluster-final-3),
-and its skew between tiles is within the limit of 20 ps.
+The DSP inputs reach the tiles with no cell of the cluster's, so their hold at the tile rests on the
+tile's own margin and on the trunk, which clocks tiles 12 and 13 7.8 and 11.9 ps after the tiles'
+mean at FF. The routed database, GDS and views in the build folder are those of run cluster-hold-1,
+with the tile of tile-final-1, and pass the sign-off's routing, LVS and drc.
 
 Beyond these, the four-state and scan simulations use the platform's RVT cell models renamed for the
 other flavours, and the capture state of scan (``scan_en`` 0, ``test_mode`` 1) is not timed.

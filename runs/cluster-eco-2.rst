@@ -97,3 +97,58 @@ router markers                              9,675 (cf-4)     0                0
 
 The spread of the tiles' clock pins and the top's mean arrival stayed as they were (492.5 ps at SS,
 322.0 ps at FF), since no clock net changed.
+
+Sign-off (run cluster-final-5)
+------------------------------
+
+``make cluster_final cluster_gds cluster_top_views cluster_routed_image``, then ``signoff run
+signoff/cdr_cluster.toml -j 10 --record`` at commit a1c8217 (72 minutes). A first start at cd86bc4
+was stopped after its crossings check had failed::
+
+    fail unlisted/func: 8 crossings with no [[crossing]] entry: scan_in[7] (asynchronous) to
+    g_lane[0].u_tile.scan_in[7] (clk_core)
+
+Once false in func, the scan inputs of chains 0 to 7, which reach tile 0's pins with no register
+of the cluster's, were taken as asynchronous inputs. They are listed as a static crossing in func
+with the exception as the reason. The second run::
+
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  slack        39 of 39 items passed
+    OPEN  electrical   12 of 13 items passed
+    PASS  crossings    8 of 8 items passed
+    SIGNOFF OPEN cdr_cluster (not signed off): 28 passed; open: electrical
+
+=========================================  =====================  ===========================
+item                                       cluster-final-3/-4     cluster-final-5
+=========================================  =====================  ===========================
+setup at SS, ps                            +1.9                   +8.6
+hold at FF, TT and SS, ps                  -34.9, -17.2, -4.8     +7.6, +18.3, +31.9
+port skew of clk_core in func, ps          96.3 (OpenSTA)         no port register at the top
+port skew of clk_core in shift, ps                                96.3 (limit 500)
+register clock-pin slew at TT, ps          under 60 (OpenSTA)     46.3
+routing, LVS, drc                          FAIL, FAIL, FAIL       PASS, PASS, PASS
+IR drop VDD and VSS                                               0.91%, 0.99%
+power at the workload, mW                                         221.1
+=========================================  =====================  ===========================
+
+The port-buffer item still counts the 10,914 ports wired straight to tile pins, so its 'tool:' row
+stays, and ``scripts/check_tile_port_buffers.py`` passes in its place.
+
+Own checks on this database with the tile of tile-final-1: scan shift through all 10 chains (28,521
+flops), four-state reset, SLVT share 4.39%, channels 2.43 um, skew between tiles 15.2 ps at SS and
+17.2 ps at FF, the tiles' port buffers, and ``check_scan_ports`` pass; ``make checks_refused`` passes.
+Flat timing of both levels passes setup (+8.6 ps at SS) and fails hold at FF::
+
+    Startpoint: dsp_tap1_sign[13] (input port clocked by clk_core)
+    Endpoint: g_lane[13].u_tile/capture_tap1_q_reg
+      41.3  344.8 v g_lane[13].u_tile/hold3744/Y (HB4xp67_ASAP7_75t_L)
+      14.7  359.4 v g_lane[13].u_tile/port_buffer_dsp_tap1_sign/Y (BUFx2_ASAP7_75t_L)
+            -7.1   slack (VIOLATED)
+
+Three such inputs miss (tiles 13, 12 and 1, -7.1, -2.0 and -2.0 ps). Their nets run from the port to
+the tile pin with no cell of the cluster's, so their hold rests on the tile's own margin and on the
+trunk, which clocks tiles 12 and 13 7.8 and 11.9 ps after the tiles' mean at FF. Flat timing with the
+tile of tile-final-2, whose DSP inputs carry a slower port cell, has not been run, since the cluster
+has not been built with it.
