@@ -120,6 +120,26 @@ parasitics, and the abstract LEF in the SS session.
 
 ## Hand-off
 
+The cluster's stages are in `cluster.mk`, with scripts in `flow/cluster/` and their products in
+`build/cdr_cluster/`. After synthesis, scan, floorplan, power grid, placement, the clock tree
+(`cts.tcl`, `clock_trunk.tcl`), global route and detailed route (`5_3_fill.odb`), three stages work
+on the routed database:
+
+| target | script | output |
+| --- | --- | --- |
+| `cluster_eco` | `eco.tcl`, `eco_route.tcl` | `6_1_eco.odb`, `6_1_eco.spef` |
+| `cluster_eco_flavour` | `eco_flavour.tcl` | `6_2_flavour.odb` |
+| `cluster_eco_hold` | `eco_hold.tcl` | `6_final.odb`, `.def`, `.v` |
+| `cluster_final` | `final_report.tcl` | `6_final.spef`, `reports/6_final_*.txt` |
+
+`cluster_eco` sets the trunk's spacing rule, cuts the leaf nets into groups along the strip,
+balances the tap's chain and the port registers, repairs, and routes the whole design again.
+`cluster_eco_flavour` swaps threshold flavours of the trunk, the tap's chain and the cells of
+failing setup paths on that stage's extraction. `cluster_eco_hold` puts hold cells in front of the
+inputs short of the margin at any corner, on the same extraction, and routes only the changed
+nets again. A stage that extracts does so after writing its database, since extraction drops the
+router's patch wires from the database in memory.
+
 `make handoff` (in `handoff.mk`) collects the products of both levels in `build/handoff/cdr_tile/`
 and `build/handoff/cdr_cluster/` under the name of the top: the routed database (`.odb`), the GDS,
 the abstract LEF, the netlist without fill and taps, the Liberty views (SS, TT and FF for the tile,
