@@ -44,13 +44,13 @@ its figure.
 | cluster slews at every corner, routed | Liberty's and the SDC's limits | no pin over; worst 310.7 ps at SS against 320 ps | a1c8217 | cluster-final-5 |
 | cluster register clock-pin slew at TT | at most 60 ps | 46.3 ps, none of 991 pins over | a1c8217 | cluster-final-5 |
 | cluster routing, LVS and drc | sign-off drc, lvs, routing | PASS (258 rules), PASS (7 of 7), PASS (6 of 6); cluster-final-4 had failed all three on dropped patch wires | a1c8217 | cluster-final-5 |
-| cluster detailed routing of the hold stage | no router marker | 0 markers after 3 iterations, 288 nets routed again with the rest in place | 1b99cc0 | cluster-hold-1 |
+| cluster detailed routing of the hold stage | no router marker | 0 markers after 4 iterations, 288 nets routed again with the rest in place | 1b99cc0 | cluster-hold-1 |
 | skew between tiles at their port registers | at most 20 ps | 15.2 ps at SS, 17.2 ps at FF | 1b99cc0 | cluster-hold-1, scripts/check_tile_skew.py |
 | flat timing across both levels | setup and hold not negative at SS and FF | setup +8.6 ps at SS (PASS); hold -7.1 ps at FF on three DSP inputs (FAIL, open) | a1c8217 | cluster-final-5 with tile-final-1, scripts/check_flat_timing.tcl |
 | cluster outline | at most 100,000 um2 | 60.912 x 1,535.49 um, 93,529.8 um2 (with the tile of tile-final-1) | a1c8217 | cluster-final-5 |
 | channels between tiles | at most 10 um | 2.43 um, every cluster database from the floorplan to the routed one | 1b99cc0 | cluster-hold-1, scripts/check_tile_channels.py |
 | SLVT share | at most 25% of cells | 1.53% routed tile (tile-final-2); 4.39% routed top (cluster-hold-1) | 1b99cc0 | scripts/check_vt_share.py |
-| static IR drop | 0.8% tile, 2.2% cluster | 0.66% tile (tile-final-1); cluster 0.91% VDD and 0.99% VSS from the bump sites | a1c8217 | cluster-final-5 |
+| static IR drop | 0.8% tile, 2.2% cluster | tile 0.51% VDD and 0.55% VSS (tile-final-2, 1f68add); cluster 0.91% VDD and 0.99% VSS from the bump sites | a1c8217 | cluster-final-5 |
 | cluster power, bench workload, 16 tiles at their own runs' power | | 221.1 mW | a1c8217 | cluster-final-5 |
 | tile bench coverage | 90% of lines and branches | 100% and 98.9% | 9d4a393 | signoff coverage |
 | cluster bench coverage | 90% of lines and branches | 99.1% and 98.9% | 4f321f2 | signoff coverage |
@@ -65,7 +65,7 @@ are estimates.
 ![routed cluster](runs/cdr_cluster_routed.png)
 ![north end of the routed cluster](runs/cdr_cluster_routed_north.png)
 
-The routed cluster of run cluster-hold-1 (signed off in cluster-final-5), from its GDS, turned on its
+The routed cluster of run cluster-hold-1 (sign-off run cluster-final-5), from its GDS, turned on its
 side with the north end at the left: the column of 16 tiles below, the strip along the top. The
 second picture is the north end: four tiles, the SRAM stack (white, pins only, since the SRAM has no
 layout), and the host ports' region below it, crossed by M7 (teal).
@@ -87,13 +87,14 @@ Closed:
 - Constraints of both levels in `func` and `shift`; early sign-off passes at both levels.
 - The tile flow to GDS and hand-off views, with the input registers' port cells taking most of their
   hold, a two-pass hold repair and threshold swaps on the extraction (runs/tile-final-2.rst).
-- The cluster flow to GDS and views on the routed tile's views: floorplan, trunk and register tree,
+- The cluster flow to GDS and views on the views of the routed tile of tile-final-1: floorplan, trunk and register tree,
   routing, then ECO stages on the routed database (`make cluster_eco cluster_eco_flavour
   cluster_eco_hold`): trunk spacing, leaf groups and balance with a second full route, threshold
   flavours on the extraction, and hold cells by script on the extraction with only the changed nets
   routed again (runs/cluster-eco-1.rst, runs/cluster-eco-2.rst).
 - `make handoff`: routed databases, GDS, abstract LEF, Liberty, netlists, SPEF and mode SDCs of both
-  levels with a manifest, described in doc/integration.rst.
+  levels with a manifest, described in doc/integration.rst. Its mode SDC stage was run once on the
+  tile in func; the target has not yet been run whole.
 - The project's own checks on the routed cluster of cluster-hold-1 with the tile of tile-final-1, each
   refusing a bad input: scan shift through all 10 chains (28,521 flops), four-state reset, SLVT share
   4.39%, channels, skew between tiles (15.2 ps at SS, 17.2 ps at FF), the tiles' buffers behind the
