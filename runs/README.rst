@@ -47,6 +47,7 @@ cluster-gr-7     d417de6  cdr_cluster  global route    -15.0 (GR)  -18.4    -52.
 cluster-eco-4    b9dff18  cdr_cluster  detailed route  +1.9        0        -34.9                 0                     cluster-eco-2.rst
 cluster-hold-1   1b99cc0  cdr_cluster  detailed route  +8.6        0        +9.3        0         0        1,308 (top)  cluster-eco-2.rst
 cluster-final-5  a1c8217  cdr_cluster  sign-off        +8.6        0        +7.6        0         0        1,308 (top)  cluster-eco-2.rst
+tile-final-3     b783424  cdr_tile     detailed route  +10.2       0        +13.3                                       tile-final-2.rst
 ===============  =======  ===========  ==============  ==========  =======  ==========  ========  =======  ===========  =======================
 
 RTL freeze

@@ -123,3 +123,9 @@ those paths RVT or had left them for setup, so they could give no more. The
 cluster has not been rebuilt with this tile, so its flat timing was not run. The tile is 2.592 um
 wider, its east-edge pins and its south and north pins have moved east by up to 3.1 um, and the 649
 west pins are unchanged.
+
+A second route for more hold margin (run tile-final-3, commit b783424 on the branch
+``tile-outline-hold``, not merged) repaired hold at 16 ps at global route and mended it to 14 ps at
+FF in the threshold swaps. After the swaps the flow read setup +10.2 ps at SS, hold +13.3 ps at FF
+and 58.7% utilization, but 9 pins over the slew limit, so it was not signed off and the flow on main
+keeps the margin of this run.
