@@ -175,11 +175,11 @@ $(CLUSTER_BUILD)/reports/6_final_north.png: $(CLUSTER_BUILD)/6_final.gds flow/ro
 
 # views of the cluster, one session a corner
 CLUSTER_OWN_VIEWS = $(addprefix $(CLUSTER_BUILD)/views/$(CLUSTER_TOP),.lef .v .sdc .spef _ss.lib)
-cluster_top_views: $(CLUSTER_OWN_VIEWS) $(CLUSTER_BUILD)/views/$(CLUSTER_TOP)_ff.lib
+cluster_top_views: $(CLUSTER_OWN_VIEWS) $(CLUSTER_BUILD)/views/$(CLUSTER_TOP)_tt.lib $(CLUSTER_BUILD)/views/$(CLUSTER_TOP)_ff.lib
 $(CLUSTER_OWN_VIEWS) &: $(CLUSTER_BUILD)/6_final.spef flow/cluster/top_views.tcl $(CLUSTER_CONSTRAINTS) constraints/cdr_cluster_func.sdc
 	$(CLUSTER_ENV) VIEW_CORNER=ss $(CLUSTER_OPENROAD_COMMAND) flow/cluster/top_views.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_views_ss.log
-$(CLUSTER_BUILD)/views/$(CLUSTER_TOP)_ff.lib: $(CLUSTER_BUILD)/6_final.spef flow/cluster/top_views.tcl $(CLUSTER_CONSTRAINTS) constraints/cdr_cluster_func.sdc
-	$(CLUSTER_ENV) VIEW_CORNER=ff $(CLUSTER_OPENROAD_COMMAND) flow/cluster/top_views.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_views_ff.log
+$(CLUSTER_BUILD)/views/$(CLUSTER_TOP)_%.lib: $(CLUSTER_BUILD)/6_final.spef flow/cluster/top_views.tcl $(CLUSTER_CONSTRAINTS) constraints/cdr_cluster_func.sdc
+	$(CLUSTER_ENV) VIEW_CORNER=$* $(CLUSTER_OPENROAD_COMMAND) flow/cluster/top_views.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_views_$*.log
 
 # the sign-off's supply feed points, on the M9 straps under the bump sites
 cluster_bump_sources: signoff/cdr_cluster_bumps.toml

@@ -26,14 +26,15 @@ $(HANDOFF_TILE)/cdr_tile_tt.lib: $(TILE_VIEWS)/cdr_tile_tt.lib
 $(HANDOFF_TILE)/cdr_tile_ff.lib: $(TILE_VIEWS)/cdr_tile_ff.lib
 $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_TILE)/cdr_tile_$(corner).spef): $(TILE_BUILD)/6_final.spef
 
-# the cluster's products; its flow makes no TT view
-HANDOFF_CLUSTER_COPIES := $(addprefix $(HANDOFF_CLUSTER)/$(CLUSTER_TOP),.odb .gds .lef .v _ss.lib _ff.lib) \
+# the cluster's products
+HANDOFF_CLUSTER_COPIES := $(addprefix $(HANDOFF_CLUSTER)/$(CLUSTER_TOP),.odb .gds .lef .v _ss.lib _tt.lib _ff.lib) \
   $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_CLUSTER)/$(CLUSTER_TOP)_$(corner).spef)
 $(HANDOFF_CLUSTER)/$(CLUSTER_TOP).odb: $(CLUSTER_BUILD)/6_final.odb
 $(HANDOFF_CLUSTER)/$(CLUSTER_TOP).gds: $(CLUSTER_BUILD)/6_final.gds
 $(HANDOFF_CLUSTER)/$(CLUSTER_TOP).lef: $(CLUSTER_BUILD)/views/$(CLUSTER_TOP).lef
 $(HANDOFF_CLUSTER)/$(CLUSTER_TOP).v: $(CLUSTER_BUILD)/views/$(CLUSTER_TOP).v
 $(HANDOFF_CLUSTER)/$(CLUSTER_TOP)_ss.lib: $(CLUSTER_BUILD)/views/$(CLUSTER_TOP)_ss.lib
+$(HANDOFF_CLUSTER)/$(CLUSTER_TOP)_tt.lib: $(CLUSTER_BUILD)/views/$(CLUSTER_TOP)_tt.lib
 $(HANDOFF_CLUSTER)/$(CLUSTER_TOP)_ff.lib: $(CLUSTER_BUILD)/views/$(CLUSTER_TOP)_ff.lib
 $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_CLUSTER)/$(CLUSTER_TOP)_$(corner).spef): $(CLUSTER_BUILD)/6_final.spef
 
