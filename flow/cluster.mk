@@ -1,8 +1,8 @@
 include flow/settings/cdr_cluster.mk
 
 CLUSTER_THREADS := 6
-# Detailed routing runs alone and is most of the cluster's run time, so it takes 14 threads.
-# Like every stage it repeats exactly only at the same count.
+# Detailed routing runs alone and takes most of the run time, so it gets 14 threads. Results
+# repeat exactly only at the same thread count.
 CLUSTER_ROUTE_THREADS := 14
 CLUSTER_ENV = THREADS=$(CLUSTER_THREADS) LEVEL=cdr_cluster TOP=$(CLUSTER_TOP) BUILD_DIR=$(CLUSTER_BUILD) TILE_BUILD=$(TILE_BUILD) \
   SDC_FILE=$(CLUSTER_SDC) TILE_VIEW_SOURCE=$(TILE_VIEW_SOURCE) TILE_VIEWS=$(TILE_VIEWS) TMPDIR=/tmp
@@ -12,8 +12,8 @@ CLUSTER_OPENROAD = $(CLUSTER_ENV) $(CLUSTER_TIME) $(CLUSTER_OPENROAD_COMMAND)
 CLUSTER_ODB_PYTHON = openroad -python -no_splash -exit
 CLUSTER_RTL = $(shell sed -e 's/\s*\/\/.*//' -e '/^-/d' -e '/^\s*$$/d' $(CLUSTER_FILE_LISTS) 2>/dev/null)
 CLUSTER_SETTINGS = flow/asap7.tcl flow/load.tcl flow/cluster/load.tcl flow/settings/cdr_cluster.tcl flow/settings/cdr_cluster.mk
-# The tile's views and layout are the tile flow's products. Named by absolute path they match
-# none of the tile's rules, so this file reads them and never rebuilds them.
+# The tile's views are named by absolute path so that they match none of the tile flow's
+# rules and are never rebuilt from here.
 CLUSTER_VIEWS = $(addprefix $(abspath $(TILE_VIEWS))/,cdr_tile.lef cdr_tile_ss.lib cdr_tile_ff.lib)
 CLUSTER_CONSTRAINTS = $(CLUSTER_SDC) constraints/cdr_cluster.sdc
 
@@ -25,7 +25,7 @@ cluster: cluster_place cluster_image
 $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports $(CLUSTER_BUILD)/views:
 	mkdir -p $@
 
-# stand-in tile views from the tile's database before routing, one corner a session
+# stand-in tile views, one corner a session
 STAND_IN_VIEWS = $(CLUSTER_BUILD)/views/cdr_tile.lef $(CLUSTER_BUILD)/views/cdr_tile_ss.lib
 cluster_views: $(STAND_IN_VIEWS) $(CLUSTER_BUILD)/views/cdr_tile_ff.lib
 $(STAND_IN_VIEWS) &: $(abspath $(TILE_BUILD))/$(TILE_VIEW_SOURCE).odb flow/cluster/views.tcl constraints/cdr_tile_views.sdc constraints/cdr_tile.sdc | $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/views
@@ -34,7 +34,7 @@ $(STAND_IN_VIEWS) &: $(abspath $(TILE_BUILD))/$(TILE_VIEW_SOURCE).odb flow/clust
 $(CLUSTER_BUILD)/views/cdr_tile_ff.lib: $(abspath $(TILE_BUILD))/$(TILE_VIEW_SOURCE).odb flow/cluster/views.tcl constraints/cdr_tile_views.sdc constraints/cdr_tile.sdc | $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/views
 	$(CLUSTER_ENV) VIEW_CORNER=ff $(CLUSTER_OPENROAD_COMMAND) flow/cluster/views.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/0_views_ff.log
 
-# synthesis of the top, tiles and SRAMs as black boxes
+# synthesis, tiles and SRAMs as black boxes
 cluster_synth: $(CLUSTER_BUILD)/1_synth.v
 $(CLUSTER_BUILD)/1_synth.v: $(CLUSTER_FILE_LISTS) $(CLUSTER_RTL) flow/cluster/synth.tcl flow/cluster/synth_report.tcl flow/cluster/cell_report.tcl $(CLUSTER_SETTINGS) | $(CLUSTER_BUILD)/logs $(CLUSTER_BUILD)/reports $(CLUSTER_VIEWS)
 	$(CLUSTER_ENV) FILE_LISTS="$(CLUSTER_FILE_LISTS)" CLOCK_PERIOD=$(CLUSTER_CLOCK_PERIOD) $(CLUSTER_TIME) \
@@ -43,30 +43,30 @@ $(CLUSTER_BUILD)/1_synth.v: $(CLUSTER_FILE_LISTS) $(CLUSTER_RTL) flow/cluster/sy
 	  | grep -A30 '^cell usage' > $(CLUSTER_BUILD)/reports/1_synth_cells.txt
 	cat $(CLUSTER_BUILD)/reports/1_synth_cells.txt
 
-# scan replacement of the top's flops
-# The database takes the tile's abstract here, so new tile views rebuild the layout from this
-# stage on.
+# scan replacement
+# The database takes in the tile's abstract here, so new tile views rebuild everything from
+# this stage on.
 cluster_scan: $(CLUSTER_BUILD)/2_1_scan.odb
 $(CLUSTER_BUILD)/2_1_scan.odb: $(CLUSTER_BUILD)/1_synth.v flow/cluster/scan_replace.tcl $(CLUSTER_SETTINGS) $(CLUSTER_VIEWS)
 	$(CLUSTER_OPENROAD) flow/cluster/scan_replace.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/2_1_scan.log
 
-# outline, tile column, SRAM stack and pins
+# floorplan and pins
 cluster_floorplan: $(CLUSTER_BUILD)/2_2_floorplan.odb
 $(CLUSTER_BUILD)/2_2_floorplan.odb: $(CLUSTER_BUILD)/2_1_scan.odb flow/cluster/floorplan.tcl flow/cluster/pins.tcl $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
 	$(CLUSTER_OPENROAD) flow/cluster/floorplan.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/2_2_floorplan.log
 
-# taps, power grid and bump sites
+# taps, power grid and bumps
 cluster_pdn: $(CLUSTER_BUILD)/2_3_pdn.odb
 $(CLUSTER_BUILD)/2_3_pdn.odb: $(CLUSTER_BUILD)/2_2_floorplan.odb flow/cluster/pdn.tcl $(CLUSTER_SETTINGS)
 	$(CLUSTER_OPENROAD) flow/cluster/pdn.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/2_3_pdn.log
 
-# ring stages, global placement, scan-enable tree and chains 8 and 9
+# global placement and scan stitching
 cluster_global: $(CLUSTER_BUILD)/3_1_global.odb
 $(CLUSTER_BUILD)/3_1_global.odb: $(CLUSTER_BUILD)/2_3_pdn.odb flow/cluster/global_place.tcl flow/cluster/ring_stages.tcl \
   flow/scan_enable_tree.tcl flow/cluster/scan_stitch.tcl flow/cluster/port_buffers.tcl $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
 	$(CLUSTER_OPENROAD) flow/cluster/global_place.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/3_1_global.log
 
-# repair, detailed placement and reports
+# repair and detailed placement
 cluster_place: $(CLUSTER_BUILD)/3_place.odb
 $(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/3_1_global.odb flow/cluster/detail_place.tcl flow/cluster/flow_exceptions.tcl flow/cluster/cell_report.tcl \
   flow/cluster/timing_report.tcl $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
@@ -83,7 +83,8 @@ $(CLUSTER_BUILD)/reports/3_place.png: $(CLUSTER_BUILD)/3_place.odb flow/cluster/
 cluster_clean:
 	rm -rf $(CLUSTER_BUILD)
 
-# each broken copy must fail its stage with its own complaint
+# fault checks
+# Each broken copy must fail its stage with its own message, or the target fails.
 CLUSTER_FAULTS := $(CLUSTER_BUILD)/faults
 cluster_faults: $(CLUSTER_BUILD)/1_synth.v $(CLUSTER_BUILD)/2_1_scan.odb $(CLUSTER_BUILD)/2_2_floorplan.odb flow/cluster/faults.tcl
 	$(CLUSTER_ENV) FAULT=missing_tile $(CLUSTER_OPENROAD_COMMAND) flow/cluster/faults.tcl > $(CLUSTER_BUILD)/logs/faults.log 2>&1
@@ -111,14 +112,14 @@ cluster_faults: $(CLUSTER_BUILD)/1_synth.v $(CLUSTER_BUILD)/2_1_scan.odb $(CLUST
 	grep -q 'ports under an SRAM or its halo' $(CLUSTER_FAULTS)/port_under_sram.log
 	@echo "cluster stages refused all six broken copies"
 
-# clock trunk, register tree and timing repair at both corners
+# clock tree and timing repair
 CLUSTER_STAGE_SCRIPTS = flow/cluster/flow_exceptions.tcl flow/cluster/stage_report.tcl flow/cluster/cell_report.tcl flow/cluster/timing_report.tcl
 cluster_cts: $(CLUSTER_BUILD)/4_cts.odb
 $(CLUSTER_BUILD)/4_cts.odb: $(CLUSTER_BUILD)/3_place.odb flow/cluster/cts.tcl flow/cluster/clock_trunk.tcl $(CLUSTER_STAGE_SCRIPTS) \
   $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
 	$(CLUSTER_OPENROAD) flow/cluster/cts.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/4_cts.log
 
-# global route, stopped by any overflow
+# global route
 cluster_groute: $(CLUSTER_BUILD)/5_1_groute.odb
 $(CLUSTER_BUILD)/5_1_groute.odb: $(CLUSTER_BUILD)/4_cts.odb flow/cluster/global_route.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
 	$(CLUSTER_OPENROAD) flow/cluster/global_route.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/5_1_groute.log
@@ -128,20 +129,20 @@ cluster_route: $(CLUSTER_BUILD)/5_3_fill.odb
 $(CLUSTER_BUILD)/5_route.odb $(CLUSTER_BUILD)/5_3_fill.odb &: $(CLUSTER_BUILD)/5_1_groute.odb flow/cluster/detail_route.tcl $(CLUSTER_SETTINGS)
 	$(CLUSTER_ENV) THREADS=$(CLUSTER_ROUTE_THREADS) $(CLUSTER_TIME) openroad -no_init -no_splash -exit -threads $(CLUSTER_ROUTE_THREADS) flow/cluster/detail_route.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/5_route.log
 
-# ECO on the routed database: clock tree, balance and repair, then detailed route again
+# routed ECO
 cluster_eco: $(CLUSTER_BUILD)/6_1_eco.odb
 $(CLUSTER_BUILD)/6_1_eco.odb $(CLUSTER_BUILD)/6_1_eco.spef &: $(CLUSTER_BUILD)/5_3_fill.odb flow/cluster/eco.tcl flow/cluster/eco_route.tcl \
   $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
 	$(CLUSTER_ENV) THREADS=$(CLUSTER_ROUTE_THREADS) $(CLUSTER_TIME) openroad -no_init -no_splash -exit -threads $(CLUSTER_ROUTE_THREADS) \
 	  flow/cluster/eco.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_eco.log
 
-# threshold flavours of the trunk and the tap's chain on the extracted ECO database, and fill
+# threshold flavour swaps
 cluster_eco_flavour: $(CLUSTER_BUILD)/6_2_flavour.odb
 $(CLUSTER_BUILD)/6_2_flavour.odb: $(CLUSTER_BUILD)/6_1_eco.odb $(CLUSTER_BUILD)/6_1_eco.spef \
   flow/cluster/eco_flavour.tcl flow/cluster/eco_route.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
 	$(CLUSTER_OPENROAD) flow/cluster/eco_flavour.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_flavour.log
 
-# hold repair on the extraction, the changed nets routed again, and fill
+# hold repair on the extraction
 cluster_eco_hold: $(CLUSTER_BUILD)/6_final.odb
 $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.v &: $(CLUSTER_BUILD)/6_2_flavour.odb $(CLUSTER_BUILD)/6_1_eco.spef \
   flow/cluster/eco_hold.tcl flow/cluster/eco_route.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
@@ -153,7 +154,7 @@ cluster_final: $(CLUSTER_BUILD)/6_final.spef
 $(CLUSTER_BUILD)/6_final.spef: $(CLUSTER_BUILD)/6_final.odb flow/cluster/final_report.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
 	$(CLUSTER_OPENROAD) flow/cluster/final_report.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_final.log
 
-# layout stream with the platform's layer map and cell layouts, and the tile's layout
+# layout stream
 CLUSTER_PLATFORM = $(FLOW_HOME)/platforms/asap7
 TILE_GDS ?= $(abspath $(TILE_BUILD))/6_final.gds
 cluster_gds: $(CLUSTER_BUILD)/6_final.gds
@@ -165,15 +166,14 @@ $(CLUSTER_BUILD)/6_final.gds: $(CLUSTER_BUILD)/6_final.def $(TILE_GDS) flow/clus
 	  $(foreach flavour,L R SL,--gds $(CLUSTER_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
 	  --block-gds $(TILE_GDS) --empty fakeram7_256x32 --top $(CLUSTER_TOP) --output $@ 2>&1 | tee $(CLUSTER_BUILD)/logs/6_gds.log
 
-# pictures of the routed cluster from its GDS, turned on its side: the whole column, and its
-# north end with the SRAM stack and the host ports
+# routed pictures, whole column and north end
 cluster_routed_image: $(CLUSTER_BUILD)/reports/6_final.png $(CLUSTER_BUILD)/reports/6_final_north.png
 $(CLUSTER_BUILD)/reports/6_final.png: $(CLUSTER_BUILD)/6_final.gds flow/routed_image.py
 	$(PYTHON) flow/routed_image.py --gds $< --rotate --width 1600 --output $@
 $(CLUSTER_BUILD)/reports/6_final_north.png: $(CLUSTER_BUILD)/6_final.gds flow/routed_image.py
 	$(PYTHON) flow/routed_image.py --gds $< --rotate --window 0 1150 61 1536 --width 1200 --output $@
 
-# views of the cluster, one session a corner
+# cluster views, one corner a session
 CLUSTER_OWN_VIEWS = $(addprefix $(CLUSTER_BUILD)/views/$(CLUSTER_TOP),.lef .v .sdc .spef _ss.lib)
 cluster_top_views: $(CLUSTER_OWN_VIEWS) $(CLUSTER_BUILD)/views/$(CLUSTER_TOP)_tt.lib $(CLUSTER_BUILD)/views/$(CLUSTER_TOP)_ff.lib
 $(CLUSTER_OWN_VIEWS) &: $(CLUSTER_BUILD)/6_final.spef flow/cluster/top_views.tcl $(CLUSTER_CONSTRAINTS) constraints/cdr_cluster_func.sdc
@@ -181,11 +181,11 @@ $(CLUSTER_OWN_VIEWS) &: $(CLUSTER_BUILD)/6_final.spef flow/cluster/top_views.tcl
 $(CLUSTER_BUILD)/views/$(CLUSTER_TOP)_%.lib: $(CLUSTER_BUILD)/6_final.spef flow/cluster/top_views.tcl $(CLUSTER_CONSTRAINTS) constraints/cdr_cluster_func.sdc
 	$(CLUSTER_ENV) VIEW_CORNER=$* $(CLUSTER_OPENROAD_COMMAND) flow/cluster/top_views.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_views_$*.log
 
-# the sign-off's supply feed points, on the M9 straps under the bump sites
+# sign-off supply points under the bumps
 cluster_bump_sources: signoff/cdr_cluster_bumps.toml
 signoff/cdr_cluster_bumps.toml: $(CLUSTER_BUILD)/2_3_pdn.odb flow/cluster/bump_sources.py
 	$(CLUSTER_ODB_PYTHON) flow/cluster/bump_sources.py $< $(CLUSTER_BUILD)/reports/2_3_bumps.csv $@
 
-# full sign-off run
+# full sign-off
 cluster_signoff: $(CLUSTER_BUILD)/6_final.gds $(CLUSTER_BUILD)/6_final.odb signoff/cdr_cluster_bumps.toml
 	signoff run signoff/cdr_cluster.toml -j $(CLUSTER_THREADS) --out $(CLUSTER_BUILD)/signoff_full

@@ -22,7 +22,7 @@ for net in block.getNets():
             boxes.append((box.xMin() / dbu, box.xMax() / dbu, box.yMin() / dbu, box.yMax() / dbu))
     straps[net.getName()] = boxes
 
-# three points along each strap under the pad, a quarter pad apart
+# three points a quarter pad apart on each strap under the pad
 points = {}
 with open(bumps_path) as bumps:
     for bump in csv.DictReader(bumps):

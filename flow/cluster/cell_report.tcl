@@ -1,5 +1,5 @@
-# Cell usage of the top's own logic. Tiles and SRAMs are counted apart, and the total
-# adds each tile at the count of its own synthesis report.
+# cell usage of the top
+# The cluster total counts each tile at the cell count of the tile's synthesis report.
 proc report_cluster_cells {title} {
   global tile_master sram_master
   set block [ord::get_db_block]

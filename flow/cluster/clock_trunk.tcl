@@ -1,11 +1,7 @@
-# Balanced trunk of clk_core for the 16 tile clock pins, built by location before the tree
-# builder runs. It is a binary tree along the column: the root stands at the mean height of
-# the tile pins, and its four levels branch at 4, 2, 1 and 0.5 tile pitches. A segment of n
-# pitches gets n - 1 repeaters, so every tile pin is reached through the same eight buffers
-# and the same 7.5 pitches of wire. Each level keeps its own column in the strip, next to the
-# tiles, so that the jogs are equal on every path too.
-# The top's registers move to a net of their own behind a tap at the root, for the tree
-# builder. The SRAM clock pins are left open here and hang on that tree afterwards.
+# clk_core trunk to the tiles
+# The binary tree branches at 4, 2, 1 and 0.5 tile pitches, with n - 1 repeaters on a segment
+# of n pitches, so every tile pin is reached through eight buffers and 7.5 pitches of wire.
+# The SRAM clock pins are left open for the register tree.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
@@ -37,7 +33,7 @@ foreach iterm [concat [dict values $tile_pins] $sram_pins $register_pins] {
   $iterm disconnect
 }
 
-# pin heights and the pitch between them
+# tile pin pitch
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -53,7 +49,7 @@ for {set lane 1} {$lane < 16} {incr lane} {
   }
 }
 
-# one column a level, on the site grid east of the tiles' halo
+# buffer columns east of the tiles' halo
 set tile_right 0
 foreach iterm [dict values $tile_pins] {
   set tile_right [expr {max($tile_right, [[[$iterm getInst] getBBox] xMax])}]
@@ -86,7 +82,7 @@ proc place_buffer {name net_name x y input_net} {
   return $output_net
 }
 
-# the node that feeds tiles first to last, and the segments to its two halves
+# node for tiles first to last
 proc build_node {first last input_net} {
   global pin_y pitch tile_pins
   set group [expr {$last - $first + 1}]

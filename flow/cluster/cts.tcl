@@ -8,8 +8,8 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# The platform estimates clock wires at 51 ohm/um, the trunk and the tree run on the upper
-# layers at about 19 ohm/um.
+# Estimate clock wires on M5, because the trunk and tree run on the upper layers at about
+# 19 ohm/um against the platform's 51.
 set_wire_rc -clock -layer M5
 
 # trunk to the tiles
@@ -22,16 +22,15 @@ foreach inst $trunk_cells {
 set_dont_touch [get_nets clk_trunk_*]
 set_dont_touch [get_cells clk_trunk_*]
 
-# register tree behind the tap, and the local tree of clk_ring
+# register and clk_ring trees
 clock_tree_synthesis -clk_nets [list clk_core_registers [[[$block findBTerm clk_ring] getNet] getName]] \
   -root_buf $trunk_buffer -buf_list $tree_buffers -sink_clustering_enable -repair_clock_nets
 
-# Each SRAM clock pin is driven by two buffers of its own, which copy the last two levels of
-# the register tree: one beside the branch buffer above the leaf buffer nearest to the pin,
-# of the branch buffer's type and on its input net, and one beside the pin, of the leaf
-# buffer's type. Hung on a leaf net, the pin and its wire slowed that leaf, and three SRAMs on
-# one leaf were clocked up to 348 ps after the top's mean at SS. With a single buffer fed from
-# the leaf buffer's input net, the long feed still left them up to 136 ps late.
+# SRAM clock feeds
+# Give each SRAM clock pin its own copies of the nearest leaf buffer and of the branch buffer
+# above it. The branch copy stands beside the branch on its input net, the leaf copy beside the
+# pin. Hung on a leaf net, three SRAMs were clocked up to 348 ps after the top's mean at SS, and
+# a single buffer on the leaf's input net still left them up to 136 ps late.
 set leaf_buffers {}
 foreach register_pin $register_pins {
   foreach iterm [[$register_pin getNet] getITerms] {
@@ -82,12 +81,10 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# The register tree starts at the trunk root, so the tap gets buffers in series until the
-# top's mean arrival lies at the settings' offset from the tiles' registers. The trunk has
-# more wire than the register tree and changes less between corners, so the chain length that
-# comes closest to both targets is taken. Each buffer delays every register alike, so the
-# arrival at the tap's input measures the chain. The first buffer also sharpens the slew at
-# the tap, so the step per buffer is taken from the second.
+# tap delay chain
+# The chain length that comes closest to both corners' balance targets is taken, because the
+# trunk changes less between corners than the register tree. The step per buffer is measured
+# on the second buffer, because the first also sharpens the slew at the tap.
 proc delay_tap {count} {
   global block dbu row_height delay_buffer chain
   for {set index 0} {$index < $count} {incr index} {
@@ -139,7 +136,7 @@ foreach corner {ss ff} {
 detailed_placement
 set_dont_touch [get_nets clk_core_delay_*]
 
-# Port budgets count from the mean arrival of the built tree, so the SDC is read again.
+# Read the SDC again, because port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/cluster/flow_exceptions.tcl
@@ -147,11 +144,10 @@ estimate_parasitics -placement
 report_cluster_stage 4_1_tree
 write_db $build/4_1_tree.odb
 
-# A net that joins a port straight to a tile pin crosses a margin or channel where no row lies:
-# its delay cells would stand in the strip, and their wires would cross the tiles. With the
-# tiles clocked later, hold repair put 5,167 delay cells on such nets, at the strip's west edge,
-# and global route overflowed. These nets are kept from repair; their hold rests on the tiles'
-# -20 ps port budget and the balance targets, and the stage reports show it.
+# Keep nets from a port straight to a tile pin out of repair. They cross a margin or channel
+# with no rows, so hold repair put 5,167 delay cells for them at the strip's west edge and
+# global route overflowed. Their hold rests on the tiles' -20 ps port budget and the balance
+# targets.
 set port_tile_nets 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -166,27 +162,26 @@ foreach bterm [$block getBTerms] {
 }
 puts "nets from a port straight to a tile pin, kept from repair: $port_tile_nets"
 
-# timing repair, setup at ss and hold at ff
+# timing repair
 repair_all_nets -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100
 
-# Hold is repaired with the kit's delay cells alone, which the dont-use list bars with the
-# other fractional drives.
+# Repair hold with the kit's delay cells alone, which the dont-use list otherwise bars with
+# the other fractional drives.
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 set_dont_use [get_lib_cells {BUF*}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
-# The first pass leaves the clk_ring paths, which need 300 ps each, part repaired (RSZ-0064).
+# Repeat hold repair, because one pass leaves the clk_ring paths part repaired (RSZ-0064).
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 unset_dont_use [get_lib_cells {BUF*}]
 set_dont_use $dont_use_cells
 
-# Hold repair puts delay cells in front of wide nets as well, whose slew plain buffers then
-# restore.
+# restore slew after hold repair
 repair_all_nets -max_wire_length $max_wire_length
 
-# Hold buffers for the clk_ring paths can sit on a net that also starts a crossing into
-# clk_core, whose 1 ns bound they then break (-8.8 ps). A setup pass that keeps the hold
-# buffers follows, and hold is checked once more.
+# Repeat setup repair, keeping the hold buffers, and then hold repair. The clk_ring hold
+# buffers can sit on a net that also starts a crossing into clk_core and break its 1 ns bound
+# (-8.8 ps).
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 set_dont_use [get_lib_cells {BUF*}]

@@ -7,7 +7,7 @@ source flow/cluster/flow_exceptions.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# electrical repair with placed wires
+# electrical repair
 estimate_parasitics -placement
 repair_all_nets -max_wire_length $max_wire_length
 
@@ -18,7 +18,7 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
-# reports at the slow corner, clocks ideal
+# reports at ss, ideal clocks
 set reports $build/reports
 report_worst_slack -max > $reports/3_place_wns.txt
 report_tns >> $reports/3_place_wns.txt
@@ -27,7 +27,7 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_drv.txt
 tee -file $reports/3_place_cells.txt [list report_cluster_cells "placed cluster, $top"]
 
-# utilization of the strip's rows, and of the rows beside the SRAM stack
+# row utilization
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stack_bottom [[$block getCoreArea] yMax]

@@ -1,9 +1,8 @@
 source flow/cluster/load.tcl
 read_db $build/5_1_groute.odb
 
-# An output's port buffer leaves the port's old net, which keeps the port's name, on the
-# driver's side. A written netlist would join that net with the port and give the port two
-# drivers, so the net is renamed.
+# Rename the net left on the driver side of an output's port buffer, which still has the
+# port's name. A written netlist would join it with the port and give the port two drivers.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set twin [$block findNet [$bterm getName]]
@@ -14,13 +13,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # SRAM clock feeds
-# Each SRAM clock pin has a leaf buffer beside it, fed by a copy of the nearest branch buffer of
-# the register tree, placed beside that branch (flow/cluster/cts.tcl). In a probe the lowest
-# SRAM's feed ran 253 um, and the sign-off's extraction read 472 ps of slew at its leaf's input,
-# against 320. A copy whose feed runs over 40 um moves to the middle between the pin that drives
-# it and the leaf, which halves each wire and keeps the number of buffers, so the SRAM's clock
-# comes no later and hold repair stands. The moved cells' nets are routed again in the global
-# router's incremental mode.
+# Move a branch copy whose feed to its SRAM leaf buffer runs over 40 um to midway between its
+# driver and the leaf. In a probe the lowest SRAM's 253 um feed read 472 ps of slew at the
+# leaf against 320. Halving the wires keeps the buffer count, so the clock comes no later and
+# hold repair stands.
 proc pin_point {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -71,16 +67,14 @@ if {[llength $moves] > 0} {
 
 # detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-# The markers are written after each iteration as well, so that a run that does not converge
-# shows where it is stuck. Past 24 iterations the router works on few markers at great cost;
-# what it leaves is reported below and by the sign-off's routing and drc checks.
+# Markers are written every iteration to show where a run that does not converge is stuck.
+# The router stops at 24 iterations because it works on few markers at great cost past that.
 detailed_route -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 24 -verbose 1
 global_connect
 write_db $build/5_route.odb
 
 # fill
-# The filler beside a cell must carry that cell's threshold implant, so every flavour of the
-# fill cells is offered.
+# Offer every flavour of fill, because a filler must carry the implant of the cell beside it.
 set fill_masters {}
 foreach flavour {L R SL} {
   lappend fill_masters {*}[string map [list _75t_L _75t_$flavour] $fill_cells]
@@ -89,7 +83,6 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-# routed and filled database, which the ECO stages take up
 write_db $build/5_3_fill.odb
 
 set violations 0

@@ -18,12 +18,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # trunk spacing
-# In the first extraction the trunk to tiles 12 to 15 ran beside its own next segment and the
-# busy wiring at the SRAM stack: up to 32 fF a segment against 10 fF in the south, and those
-# four tiles were clocked 52 to 73 ps after the other twelve at SS. Twice the spacing on every
-# trunk segment cuts the coupling. Wires of twice the width as well left 12 markers of the
-# rectangles-only rule where they meet the pins' narrow wires, after 8 iterations (run
-# cluster-eco-2), so the width stays.
+# Double the trunk's spacing, because coupling beside the SRAM stack (up to 32 fF a segment
+# against 10 fF in the south) clocked tiles 12 to 15 up to 73 ps late at SS. Double width as
+# well left 12 rectangles-only markers where the trunk meets the pins' narrow wires (run
+# cluster-eco-2).
 create_ndr -name clk_trunk_rule -spacing {M4:M7 *2}
 set trunk_nets {}
 set trunk_cells {}
@@ -42,13 +40,12 @@ foreach net [$block getNets] {
 }
 puts "trunk nets on the wide rule: [llength $trunk_nets]"
 
-# leaf nets
-# The strip is 18 um wide and 1,400 um tall, and the tree builder's leaf clusters spread up
-# to 270 um along it. Their register clock pins saw up to 243 ps of slew at TT, against 60.
-# The register pins of each leaf net are cut into groups at most leaf_span apart along the
-# strip. A group near the leaf buffer stays on it, every other group gets a buffer of the
-# same type at its centre, fed from the leaf buffer's input net, so that the number of levels
-# stays. Deeper nets go first, so that their new buffers count as loads of the nets above.
+# leaf net splits
+# The tree builder's leaf clusters spread up to 270 um along the strip, and their clock pins
+# saw up to 243 ps of slew at TT against 60. Each leaf is cut into groups at most leaf_span
+# long, and a group beyond leaf_reach of the leaf buffer gets a copy of it on the same input
+# net, so the number of levels stays. Deeper nets go first so that their new buffers load the
+# nets above.
 set leaf_span 50.0
 set leaf_reach 30.0
 proc pin_point {iterm} {
@@ -170,8 +167,8 @@ foreach name $trunk_nets {
 foreach name $trunk_cells {
   [$block findInst $name] setDoNotTouch 1
 }
-# The global router's estimate of the wide trunk nets came out as bare pins (all 16 tile pins at
-# 146 ps at SS in a trial), so the trunk keeps its extraction until it is routed again.
+# The trunk keeps its extraction until it is routed again, because the global router's
+# estimate of its nets came out as bare pins (all 16 tile pins at 146 ps at SS in a trial).
 set estimated {}
 foreach name $clock_changed {
   if {$name ni $trunk_nets} {
@@ -181,14 +178,12 @@ foreach name $clock_changed {
 estimate_changed $estimated $build/5_3_fill.spef global_routing
 report_cluster_stage 6_1_clock
 
-# timing
+# timing edits
 global_route -start_incremental
 set eco_before [net_pins]
 set eco_masters [inst_masters]
 
-# balance of the top against the tiles
-# The tap's delay chain is set again, on the extraction with the changed clock nets estimated
-# from their global routes, to the same targets as in the tree stage. Each buffer of the chain delays every top register alike.
+# balance against the tiles
 set clocks [clock_table $build/reports/6_2_balance.txt]
 foreach corner {ss ff} {
   lassign [dict get $clocks $corner] register_mean tile_registers
@@ -199,7 +194,7 @@ proc driver_cell {net} {
   return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
 }
 
-# the chain from the tap back towards the port
+# chain from the tap back towards the port
 proc delay_chain {} {
   set block [ord::get_db_block]
   set buffers {}
@@ -264,12 +259,10 @@ foreach corner {ss ff} {
 }
 
 # port registers
-# Registers on port paths must lie within 50 ps of the clock's mean arrival at every corner.
-# One that lies over port_window from it at SS gets a clock buffer of its own beside it. A late
-# one's buffer is fed from the ancestor net of its clock path that brings it closest to the
-# mean, each tried in turn. An early one gets delay buffers in front
-# of its clock pin instead. The scan controls and resets are static or asynchronous in every
-# sign-off mode, so their paths are left out.
+# Registers on port paths must lie within 50 ps of the clock's mean at every corner. A late one
+# beyond port_window at SS gets its own clock buffer on the ancestor net that brings it closest
+# to the mean, and an early one gets delay buffers. Scan controls and resets are static or
+# asynchronous in every sign-off mode and are left out.
 set port_window 20.0
 set port_registers {}
 foreach port [concat [all_inputs] [all_outputs]] {
@@ -363,8 +356,7 @@ foreach inst_name $port_registers {
   puts [format "port register %s after the change: %.1f ps at SS, %.1f ps at FF" $inst_name [pin_arrival $pin_name ss] [pin_arrival $pin_name ff]]
 }
 
-# repairs at both corners, as in the tree stage
-# The nets changed by the balance and the port registers are estimated from their placement.
+# timing repair
 foreach name [changed_nets] {
   if {$name ni $trunk_nets} {
     lappend estimated $name
@@ -398,7 +390,7 @@ report_cluster_stage 6_2_timing
 route_again 6_3_route
 write_db $build/6_1_eco.odb
 
-# Extraction drops the router's patch wires from the database in memory, so it follows the write,
-# and the next stage reads this SPEF instead of extracting.
+# Extract after the write, because extraction drops the router's patch wires from the
+# database in memory. The next stage reads this SPEF instead of extracting.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/6_1_eco.spef

@@ -11,16 +11,15 @@ source flow/cluster/flow_exceptions.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# The ECO stage's extraction, since extracting here would drop the router's patch wires from the
-# database that this stage writes (min-area and corner-spacing misses in run cluster-final-4).
+# Read the ECO stage's extraction, because extracting here would drop the router's patch wires
+# from this stage's database (min-area and corner-spacing misses in run cluster-final-4).
 estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $build/6_1_eco.spef
 }
 set block [ord::get_db_block]
 
-# Threshold flavours of one size share their layout but for the implant, so a swap between them
-# changes no wire and needs only new fill.
+# A flavour swap changes no wire, because flavours of one size differ only in the implant.
 proc flavour {inst} {
   regexp {_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour
   return $flavour
@@ -32,7 +31,7 @@ proc set_flavour {inst flavour} {
   $inst setDoNotTouch 1
 }
 
-# tile pins and the trunk buffers on the way to each
+# trunk path to each tile pin
 set tiles [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tile_master} {
@@ -47,8 +46,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The latest arrival over both corners is the SS one and the earliest the FF one, and each
-# query updates the timer only up to the tile pin.
+# The late arrival is the SS one and the early the FF one. Each query times only up to the
+# tile pin.
 proc tile_arrivals {} {
   global tiles
   set late {}
@@ -79,10 +78,9 @@ proc extreme {arrivals side} {
   return $chosen
 }
 
-# trunk
-# Each step tries a faster flavour for every buffer on the way to the latest tile and a slower
-# one for every buffer on the way to the earliest, at the corner whose spread is worse, and takes
-# the swap that narrows the spread most, until none gains a picosecond.
+# trunk flavours
+# Each step takes the single swap that narrows the tile spread most, faster on the way to the
+# latest tile or slower on the way to the earliest, until none gains a picosecond.
 set faster {R L L SL SL SL}
 set slower {SL L L R R R}
 set spread [tile_spread]
@@ -122,10 +120,10 @@ for {set step 0} {$step < 20} {incr step} {
   puts [format "trunk: %s to %s, tile pins spread %.1f ps" [$inst getName] $trial_flavour $spread]
 }
 
-# balance of the top against the tiles
-# The tiles' bus inputs want the tiles clocked late and their DSP inputs, which are kept from
-# hold repair, want them early. The tap's delay chain takes the flavours that leave the larger
-# of the worst setup slack at SS and the worst hold slack at FF on paths to and from tile pins.
+# delay chain flavours
+# The tiles' bus inputs want the tiles clocked late, and their DSP inputs, which are kept from
+# hold repair, want them early. The chain takes the flavours that maximize the smaller of the
+# worst setup slack at SS and the worst hold slack at FF on paths to and from tile pins.
 set tile_pins [get_pins g_lane*/*]
 proc path_slack {side scene args} {
   set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1 {*}$args]
@@ -176,8 +174,7 @@ foreach inst [lrange $chain 0 [expr {$count - 1}]] {
 puts "chain: $count of [llength $chain] buffers to $trial"
 
 # setup by flavour
-# The logic cells on each path that misses setup at SS take the SLVT flavour of their size, until
-# no path misses or no cell is left to swap. Registers and clock cells keep theirs.
+# Logic cells on paths that miss setup at SS go to SLVT. Registers and clock cells keep theirs.
 proc swappable {inst} {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [$inst findITerm CLK] ne "NULL" || [$inst isDoNotTouch]
@@ -215,7 +212,7 @@ for {set round 0} {$round < 10} {incr round} {
 puts [format "setup by flavour: %d cells to SLVT; setup %.1f ps at SS, hold %.1f ps at FF" $swapped \
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]
 
-# fill again beside the swapped cells
+# fill again
 remove_fillers
 set fill_masters {}
 foreach flavour {L R SL} {

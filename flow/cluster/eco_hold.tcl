@@ -11,9 +11,9 @@ source flow/cluster/flow_exceptions.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# The flavour stage changed no wire, so the ECO stage's extraction stands for its database. The
-# estimate goes first, and is made again after removing the fill, so that the resizer's
-# parasitics stay consistent (EST-0104).
+# The ECO stage's extraction stands, because the flavour stage changed no wire. The estimate
+# goes first, after the fill is removed, so that the resizer's parasitics stay consistent
+# (EST-0104).
 proc read_extraction {source} {
   global build liberty_corners
   estimate_parasitics -$source
@@ -27,20 +27,18 @@ open_eco
 read_extraction placement
 
 # hold on the extraction
-# The ECO stage repaired hold on estimates for the nets it changed, and the extraction read
-# tile outputs into u_monitor up to 35 ps short at FF (run cluster-final-3). The resizer's hold
-# repair timed the whole cluster again after each buffer here, about three minutes a buffer in
-# two trials, so delay cells go in by script instead: in each round every register, SRAM or
-# tile input short of the margin at any corner gets one hold cell in front of it, sized by the shortfall
-# and kept within the setup slack at SS.
+# The extraction read tile outputs into u_monitor up to 35 ps short at FF (run cluster-final-3).
+# Delay cells go in by script, because the resizer timed the whole cluster again after every
+# buffer here (about three minutes each). Each round puts one cell, sized by the shortfall and
+# kept within setup slack at SS, in front of every short input.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# Delays at FF with the early derate, at 10 ps input slew and 1 fF, from the Liberty tables. At
-# SS with the late derate each cell takes about 2.1 times as long.
+# Delays at FF with the early derate, 10 ps input slew and 1 fF. At SS with the late derate
+# each cell takes about 2.1 times as long.
 set cell_delay [dict create HB1xp67_ASAP7_75t_L 13 HB2xp67_ASAP7_75t_L 19 HB3xp67_ASAP7_75t_L 25 HB4xp67_ASAP7_75t_L 31]
 set setup_guard 5.0
 set ss_ratio 2.1
 
-# register inputs, SRAM inputs, and tile inputs whose net the flow may change
+# register, SRAM and tile inputs that the flow may change
 proc hold_endpoint {inst term} {
   global sram_master tile_master
   set master [$inst getMaster]
@@ -141,8 +139,6 @@ foreach corner $liberty_corners {
 report_cluster_stage 6_3_hold
 
 # detailed route of the changed nets
-# Only the nets whose pins changed or moved lose their wires, and the router takes up those
-# with the rest in place.
 set removed 0
 foreach name $changed {
   set net [$block findNet $name]
@@ -162,7 +158,7 @@ if {$violations > 0} {
   error "6_4_route: $violations routing violations left"
 }
 
-# fill with the flavour of the cell beside it
+# fill
 set fill_masters {}
 foreach flavour {L R SL} {
   lappend fill_masters {*}[string map [list _75t_L _75t_$flavour] $fill_cells]
@@ -172,7 +168,7 @@ global_connect
 check_placement -verbose
 
 # final database, DEF and netlist
-# The database is written before any extraction, which would drop the router's patch wires.
+# Write the database before any extraction, which would drop the router's patch wires.
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells [concat $fill_masters $tap_cell] $build/6_final.v

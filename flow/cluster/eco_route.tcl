@@ -1,8 +1,5 @@
-# Steps of the cluster's ECO on the routed database, in the order that the incremental router
-# and the detailed router need.
-
-# The placement estimate comes first, so that a net that an edit changes later is estimated
-# from its placement, while every other net keeps its extraction.
+# Estimate first, so that a net that an edit changes later has a placement estimate while
+# every other net keeps its extraction.
 proc read_routed_parasitics {spef} {
   global extraction_rules
   define_process_corner -ext_model_index 0 X
@@ -14,7 +11,7 @@ proc read_routed_parasitics {spef} {
   }
 }
 
-# a copy of a SPEF without the named nets
+# SPEF copy without the named nets
 proc spef_without {spef names copy} {
   set skip [dict create]
   foreach name $names {
@@ -51,7 +48,7 @@ proc net_driver {net} {
   return NULL
 }
 
-# every signal net's pins and their places, to find the nets that the edits changed
+# snapshot of every signal net's pins
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -89,9 +86,8 @@ proc open_eco {} {
   set eco_masters [inst_masters]
 }
 
-# Only new and resized cells move in legalisation. The nets whose pins changed or moved, and
-# those named in extra_nets, are routed again by the global router, and the names of the
-# changed nets are returned.
+# Lock all cells but new and resized ones while legalising, then route the changed nets and
+# extra_nets again.
 proc legalise_and_route {stage {extra_nets {}}} {
   global build eco_before eco_masters
   set block [ord::get_db_block]
@@ -119,7 +115,7 @@ proc legalise_and_route {stage {extra_nets {}}} {
   set changed [lsort -unique [concat [changed_nets] $extra_nets]]
   puts "$stage: [llength $changed] nets changed"
 
-  # The incremental router takes up only nets whose pins were connected anew.
+  # Reconnect a pin of each extra net, because the incremental router takes up only those.
   foreach name $extra_nets {
     set net [$block findNet $name]
     set iterm [lindex [$net getITerms] 0]
@@ -130,9 +126,8 @@ proc legalise_and_route {stage {extra_nets {}}} {
   return $changed
 }
 
-# Every net is estimated from the source named, placement or global routing, and then the
-# extraction is read again for each net outside changed. This also clears the estimator's list
-# of nets that edits made outside the resizer left without parasitics.
+# Estimate every net, then read the extraction back for the nets not changed. This also
+# clears the estimator's list of nets that edits outside the resizer left without parasitics.
 proc estimate_changed {changed spef source} {
   global build
   estimate_parasitics -$source
@@ -143,7 +138,7 @@ proc estimate_changed {changed spef source} {
   }
 }
 
-# the nets whose pins changed or moved since the last snapshot
+# nets changed since the snapshot
 proc changed_nets {} {
   global eco_before
   set after [net_pins]
@@ -156,9 +151,8 @@ proc changed_nets {} {
   return $changed
 }
 
-# Detailed routing on a database that keeps its old wires broke the connectivity of 751 nets
-# and crashed after the first iteration (run cluster-eco-1), so every signal wire is removed
-# and the router draws the whole design again on the updated guides.
+# Remove every signal wire before detailed routing, because routing over the old wires broke
+# 751 nets and crashed after the first iteration (run cluster-eco-1).
 proc route_again {stage} {
   global build fill_cells
   set block [ord::get_db_block]
@@ -177,7 +171,7 @@ proc route_again {stage} {
   }
   puts "$stage: $violations routing violations left"
 
-  # The filler beside a cell must carry that cell's threshold implant.
+  # fill of every flavour
   set fill_masters {}
   foreach flavour {L R SL} {
     lappend fill_masters {*}[string map [list _75t_L _75t_$flavour] $fill_cells]

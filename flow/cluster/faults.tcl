@@ -1,5 +1,3 @@
-# Broken copies of the cluster's floorplan inputs, one a session, each of which a stage
-# script must refuse.
 source flow/cluster/load.tcl
 set fault $::env(FAULT)
 set faults $build/faults

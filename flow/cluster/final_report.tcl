@@ -9,7 +9,7 @@ read_sdc $::env(SDC_FILE)
 source flow/cluster/flow_exceptions.tcl
 
 # parasitics
-# The kit has one set of extraction rules, so both corners read the same SPEF.
+# Both corners read the same SPEF because the kit has one set of extraction rules.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/6_final.spef

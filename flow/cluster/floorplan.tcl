@@ -10,7 +10,7 @@ proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# instances of a master in dictionary order of their names, which puts lane 10 after lane 9
+# dictionary order puts lane 10 after lane 9
 proc instances_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -32,9 +32,8 @@ set sram_width [microns [[$db findMaster $sram_master] getWidth]]
 set sram_height [microns [[$db findMaster $sram_master] getHeight]]
 
 # strip width
-# The SRAMs stack on whole rows at the east edge. Between the halos of the tiles and the
-# stack, the top's cells with the tile's allowance for the tree and repair, and five hold
-# buffers for each SRAM input, fill the core utilization target.
+# The strip between the tile and SRAM halos holds the top's cells with the growth allowance,
+# and hold buffers for every SRAM input, at the core utilization target.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -50,11 +49,10 @@ foreach mterm [[$db findMaster $sram_master] getMTerms] {
 }
 set hold_master [$db findMaster [lindex $buffer_cell 0]]
 set hold_area [expr {6 * $sram_inputs * $sram_hold_buffers * [microns [$hold_master getWidth]] * [microns [$hold_master getHeight]]}]
-# The SRAMs' signal pins lie on M4 at 12 nm above their origin modulo the 48 nm track pitch,
-# so an SRAM origin on the rows puts them on tracks only every 2.16 um, the least common
-# multiple of the row height and the M4 pitch. At a stack pitch of whole rows (42.12 um)
-# every pin missed its track (DRT-0418, DRT-0419) and the router's pin access failed. A caller
-# may give another grid, as the fault checks do with the row height alone.
+# Stack the SRAMs on a 2.16 um grid, the least common multiple of the row height and the M4
+# pitch, because their M4 pins sit 12 nm above the origin modulo the 48 nm pitch. At a pitch
+# of whole rows (42.12 um) every pin missed its track and pin access failed (DRT-0418,
+# DRT-0419). The fault checks override the grid.
 proc gcd {a b} {
   while {$b != 0} {
     lassign [list $b [expr {$a % $b}]] a b
@@ -74,11 +72,9 @@ set logic_width [expr {($cell_area * $growth_allowance + $hold_area) / $core_uti
 set strip_width [expr {ceil(($logic_width + 2 * $macro_halo + $sram_sites) / $strip_grid) * $strip_grid}]
 
 # outline
-# The column stands flush with the west and south core edges, with channels of a few um
-# between the tiles. Outside the core, channels below tile 0 and above tile 15 turn the ring,
-# monitor and scan wires into the strip, and a west margin leads each west port straight to
-# its tile pin.
-# A caller may give another grid, as the fault checks do with the row height alone.
+# The channels below tile 0 and above tile 15 lie outside the core and turn the ring, monitor
+# and scan wires into the strip. The west margin leads each west port straight to its tile
+# pin. The fault checks override the tile grid.
 if {[info exists ::env(TILE_GRID)]} {
   set tile_grid $::env(TILE_GRID)
 }
@@ -102,8 +98,8 @@ initialize_floorplan -site $site_name \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Macros go exactly on the site and row grid. place_macro would shift them onto the tracks
-# of their pins, off the rows.
+# Place macros by hand, because place_macro would shift them onto their pins' tracks and off
+# the rows.
 proc place_on_grid {inst x y} {
   global dbu site_width row_height core_left core_bottom
   set site [expr {round($site_width * $dbu)}]
@@ -140,7 +136,7 @@ foreach sram $srams {
 }
 puts [format "SRAM stack: pitch %.3f um on a grid of %.3f um, top slot at %.3f um" $sram_pitch $sram_grid $sram_top_slot]
 
-# every SRAM signal pin on a track of its layer, the SRAMs being unrotated (R0)
+# SRAM pins on tracks
 set sram_off_track 0
 set sram_pins 0
 set sram_tracks [dict create]

@@ -5,19 +5,19 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# synthesis buffers go, repair_design buffers the placed nets again
+# remove synthesis buffers
 remove_buffers
 
 source flow/cluster/ring_stages.tcl
 
-# Placement leaves the scan-enable paths out of its net weights, because the flow builds
-# their buffer tree itself once the flops are placed. The exception lives in this stage only.
+# Keep the scan-enable paths out of the net weights, because their tree is built by script
+# after placement. The exception is set in this stage only.
 set_false_path -from [get_ports scan_en]
 global_placement -timing_driven -routability_driven -density $place_density
 
-# The scan-enable tree is built for the top's flops. The tiles' pins then hang on the port
-# net again, where repair_design buffers the run up the column, and a tree buffer left
-# without loads goes.
+# scan-enable tree
+# The tiles' pins go back on the port net so that repair_design buffers the run up the column.
+# Tree buffers left without loads are removed.
 source flow/scan_enable_tree.tcl
 set emptied {}
 set tile_pins 0
@@ -44,7 +44,7 @@ puts "scan enable: $tile_pins tile pins on the port net, [llength $emptied] tree
 source flow/cluster/scan_stitch.tcl
 source flow/cluster/port_buffers.tcl
 
-# cells added since the power grid join the supplies
+# supplies of the new cells
 global_connect
 
 write_db $build/3_1_global.odb

@@ -84,8 +84,7 @@ def main():
         centre = db.DPoint(float(x) / units, float(y) / units)
         placed.shapes(layers["pin"]).insert(db.DBox(centre.x - 0.15, centre.y - 0.15, centre.x + 0.15, centre.y + 0.15))
 
-    # North to the right. The lower panel repeats the north end at a larger scale, cut off by
-    # the frame where the whole column ends.
+    # north to the right, the north end enlarged below
     width, height = die[2] - die[0], die[3] - die[1]
     gap = 8.0
     top = layout.create_cell("picture")

@@ -1,6 +1,6 @@
 source flow/load.tcl
 
-# macro timing: the tile's view of each corner, the SRAM's typical-only view at every corner
+# tile and SRAM timing views
 set tile_views $::env(TILE_VIEWS)
 foreach corner $liberty_corners {
   set corner_args [expr {[llength $liberty_corners] > 1 ? [list -corner $corner] : {}}]

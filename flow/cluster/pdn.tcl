@@ -1,9 +1,9 @@
 source flow/cluster/load.tcl
 read_db $build/2_2_floorplan.odb
 
-# taps, with rows cut around the tiles and SRAMs
-# The channels between the tiles carry wires alone, so their rows are cut with the tiles and
-# no tap, fill or rail stands between two tile edges.
+# taps
+# Cut the rows of the channels between tiles, which carry wires only, so that no tap, fill or
+# rail stands between two tile edges.
 set tile_bottoms {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $tile_master} {
@@ -22,7 +22,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: rails and straps in the strip, M7 over all, M8 and M9 mesh, pins on M9
+# core grid
 define_pdn_grid -name cluster -voltage_domains CORE -pins M9
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -33,16 +33,16 @@ foreach layer_name {M5 M6 M7 M8 M9} {
 add_pdn_connect -grid cluster -layers {M1 M2}
 add_pdn_connect -grid cluster -layers {M2 M5}
 add_pdn_connect -grid cluster -layers {M5 M6}
-# the deck's V6 and V8 spacing is wider than pdngen's default via arrays
+# V6 and V8 arrays need a wider cut pitch than the default for the deck's spacing
 add_pdn_connect -grid cluster -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid cluster -layers {M7 M8}
 add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 
-# tiles: their M6 pins meet the M7 straps
+# tile grid
 define_pdn_grid -name tiles -macro -cells $tile_master -grid_over_boundary
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: M5 and M6 straps over each macro reach its M4 supply stripes
+# SRAM grid to their M4 stripes
 define_pdn_grid -name srams -macro -cells $sram_master -grid_over_boundary
 add_pdn_stripe -grid srams -layer M5 -width $strap_width(M5) -spacing $strap_spacing(M5) \
   -pitch $sram_strap_pitch(M5) -offset 0.5
@@ -60,9 +60,7 @@ set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
 # bump sites
-# Two columns of 16 um pads on M9. Within a column the nets alternate every half pitch, and
-# the second column starts with the other net, so each rail has a bump every 50 um of each
-# column. A site feeds the M9 straps of its net under the pad.
+# The nets alternate every half pitch and the second column starts with the other net.
 set bumps [open $build/reports/2_3_bumps.csv w]
 puts $bumps "net,x_um,y_um,size_um,layer"
 set count 0
@@ -79,9 +77,9 @@ for {set column 0} {$column < $bump_columns} {incr column} {
 close $bumps
 puts "bump sites: $count, listed in $build/reports/2_3_bumps.csv"
 
-# no signal pin may touch a strap
-# Straps are grouped by layer with their common extent, so that the thousands of edge pins
-# outside it are passed over quickly.
+# no signal pin on a strap
+# Each layer's straps get a common extent so that the thousands of pins outside it are
+# skipped quickly.
 set clearance [expr {round($dbu * 0.032)}]
 set straps [dict create]
 foreach net_name {VDD VSS} {

@@ -8,7 +8,6 @@ proc layer_width {layer_name} {
   return [expr {double([$layer getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# A pin is given by its edge and the point where its centre line meets that edge.
 proc put_pin {name layer_name edge along} {
   global die_width die_height pin_depth
   set width [layer_width $layer_name]
@@ -21,7 +20,6 @@ proc put_pin {name layer_name edge along} {
   place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -placed_status
 }
 
-# the tile pin that a port's net reaches, with its layer and centre
 proc tile_pin {bterm} {
   global tile_master
   set net [$bterm getNet]
@@ -48,7 +46,7 @@ foreach bterm [$block getBTerms] {
 }
 set placed [dict create]
 
-# west, south and north edges: each port faces the tile pin that it drives or reads
+# west, south and north ports facing their tile pins
 foreach name $port_names {
   if {[regexp {^(dsp_|pi_code)} $name]} {
     set edge west
@@ -68,11 +66,9 @@ foreach name $port_names {
   dict set placed $name 1
 }
 
-# east edge, on M4
-# Tile 0's scan inputs enter near the south end and tile 15's scan outputs leave in the
-# north channel. Clock, reset and test controls sit at mid-height with clk_core in the
-# middle. The host port, clk_ring and chain 9 lie just south of the SRAM stack, next to the
-# ring controller, since the stack blocks M4 along its own height.
+# east ports on M4
+# The host port, clk_ring and chain 9 go just south of the SRAM stack, next to the ring
+# controller, because the stack blocks M4 along its height.
 set grid [$block findTrackGrid [$tech findLayer M4]]
 set tracks [lsort -integer -unique [$grid getGridY]]
 proc track_at {y} {
@@ -109,13 +105,10 @@ foreach name [lsort -dictionary $port_names] {
     lappend host_group $name
   }
 }
-# The group ends a halo below the lowest SRAM as placed. Every second track packed its 89
-# pins into 8.5 um, and the detailed router's markers gathered there: 2,851 of 3,199 after
-# its first iteration lay within 20 um of that corner. Every eighth track spreads the group,
-# its port buffers and the ring controller over 34 um of the edge.
+# Spread the host group over every eighth track (34 um). On every second track its 89 pins
+# took 8.5 um, and 2,851 of the router's 3,199 first-iteration markers lay within 20 um.
 set stack_bottom [expr {[lindex [lsort -integer [lmap sram $srams {[$sram getBBox] yMin}]] 0] / double($dbu)}]
-# A caller may shift the group by a number of tracks, as the fault checks do to put it under
-# the stack.
+# the fault checks shift the group under the stack
 set host_step 8
 set host_shift [expr {[info exists ::env(HOST_GROUP_SHIFT)] ? $::env(HOST_GROUP_SHIFT) : 0}]
 put_east_group $host_group [expr {[track_at [expr {$stack_bottom - $macro_halo}]] - $host_step * [llength $host_group] + $host_shift}] $host_step
@@ -126,8 +119,7 @@ foreach name $port_names {
   }
 }
 
-# no port under an SRAM or its halo (the west, south and north ports face their tile pins
-# across the margins on purpose)
+# no port under an SRAM
 set halo_dbu [expr {round($macro_halo * $dbu)}]
 set under_macro 0
 foreach bterm [$block getBTerms] {
@@ -148,7 +140,7 @@ if {$under_macro > 0} {
   error "$under_macro ports under an SRAM or its halo"
 }
 
-# every port on a routing track of its layer
+# ports on tracks
 set off_track 0
 set layer_tracks [dict create]
 foreach name $port_names {

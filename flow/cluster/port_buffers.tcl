@@ -1,7 +1,6 @@
-# A buffer at each port that meets the top's own logic, beside its pin: an input drives only
-# the buffer, an output is driven only by one. Ports that meet tile pins alone, the clock
-# ports, whose trees begin with buffers, and ports met by buffers or inverters alone stay as
-# they are.
+# port buffers beside the pins
+# Ports that meet only tile pins, buffers or inverters need none, nor do the clock ports,
+# whose trees begin with buffers.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set port_buffers 0

@@ -1,10 +1,6 @@
-# The four registers of the ring's downward path are found from tile 0's ring inputs, one
-# stage back at a time through inverters and buffers. Stage 3 drives the tile, and stage 0
-# is loaded by the ring master. The reset gate in front of each valid register hides it
-# from that walk, so the registers named down_*[stage] join their stage as well.
-# The stages cut the path from the south end of the SRAM stack, next to the master, down to
-# tile 0 into five equal hops, and are locked there as rows of flops across the strip
-# before global placement.
+# ring stage registers
+# The walk back from tile 0's ring inputs misses each valid register behind its reset gate,
+# so the registers named down_*[stage] are added by name.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -66,7 +62,9 @@ for {set stage [expr {$ring_stages - 1}]} {$stage >= 0} {incr stage -1} {
   set loads [lmap flop $flops {$flop findITerm D}]
 }
 
-# rows of flops on the site grid, clear of the row ends and the tiles' halo
+# stage rows
+# Lock the stages in rows across the strip that cut the path from the SRAM stack down to
+# tile 0 into five equal hops.
 set core [$block getCoreArea]
 set site [expr {round($site_width * $dbu)}]
 set row [expr {round($row_height * $dbu)}]

@@ -7,9 +7,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# swap each DFFHQN for the SDFH of the same drive and flavour
-# SDFH has no Q either, so the functional path keeps its polarity. SI stays open until
-# chains 8 and 9 are stitched after global placement.
+# DFFHQN to SDFH
+# SDFH has no Q either, so the functional path keeps its polarity. SI stays open until chains
+# 8 and 9 are stitched after global placement.
 set swapped 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive flavour]} {
@@ -32,8 +32,8 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# The reset synchronizers' asynchronous flops have no scan twin and stay off the chains.
-# Any other register left without scan is an error.
+# registers left without scan
+# Only the six reset synchronizer flops may stay, because they have no scan twin.
 set synchronizers 0
 set plain 0
 foreach inst [$block getInsts] {

@@ -1,8 +1,6 @@
-# Stitch chain 8 through the top's clk_core flops and chain 9 through its clk_ring flops, by
-# location, after global placement. Each chain snakes north through bands of four rows,
-# alternating direction in x, from scan_in to scan_out. SDFH has only QN, so every flop
-# inverts the shifted data. A chain must not end on a synchronizer's first stage, so such a
-# flop at the end changes places with the last flop that is not one.
+# chain 8 on clk_core, chain 9 on clk_ring
+# Each chain snakes north through bands of four rows. A chain must not end on a
+# synchronizer's first stage, so the last flop that is not one moves to the end.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set snake_height [expr {round(4 * $row_height * $dbu)}]
@@ -53,7 +51,7 @@ foreach {chain clock} {8 clk_core 9 clk_ring} {
     set previous_net $output_net
   }
 
-  # the rtl ties scan_out low; its driver goes once the port is taken away
+  # remove the rtl's tie-low on scan_out
   set tie_net [$scan_output getNet]
   $scan_output disconnect
   if {$tie_net ne "NULL"} {
@@ -75,7 +73,7 @@ foreach {chain clock} {8 clk_core 9 clk_ring} {
 }
 close $report
 
-# every scan flop of the top is on a chain
+# no flop left off the chains
 set open 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {

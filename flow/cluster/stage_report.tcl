@@ -1,7 +1,7 @@
-# Slack, clock arrivals and area of a cluster stage with the ss and ff corners loaded.
-# A tile's registers are clocked at the arrival at its pin plus the tile's own insertion
-# delay, which its view gives as the clock tree path arcs. The offset of that sum from the
-# mean arrival at the top's registers is what the tile's port budgets allow for.
+# tile insertion delay
+# A tile's registers are clocked at the arrival at its pin plus this delay, which the view
+# gives as its clock tree path arcs. The tile's port budgets allow for the offset of that sum
+# from the top's mean.
 proc tile_insertion_delay {corner} {
   global tile_views
   set text [read [open $tile_views/cdr_tile_$corner.lib]]
@@ -17,7 +17,7 @@ proc tile_insertion_delay {corner} {
   return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
 }
 
-# midway between the early and the late arrival, in ps
+# midway between early and late arrival, in ps
 proc pin_arrival {pin_name corner} {
   sta::worst_slack_cmd max
   set pin [get_pins $pin_name]

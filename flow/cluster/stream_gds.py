@@ -36,8 +36,8 @@ def main():
     technology.load(arguments.tech)
     options = technology.load_layout_options
 
-    # The technology file names its LEF relative to the DEF's folder, where it is not. Given
-    # that way, the DEF's vias are lost with only a warning, so every LEF is named in full.
+    # Name every LEF in full, because the technology file's relative LEF path misses and the
+    # DEF's vias are then lost with only a warning.
     options.lefdef_config.lef_files = [os.path.abspath(path) for path in arguments.lef]
     options.lefdef_config.read_lef_with_def = False
 
@@ -54,9 +54,9 @@ def main():
     for path in arguments.gds:
         layout.read(path)
 
-    # A block's layout brings its own copies of the kit's cells and of its vias. It is read
-    # with the clashing names renamed, its top cell takes the place of the empty one, and each
-    # copy that equals the cell of the same name is merged into it.
+    # block layouts
+    # A block brings its own copies of the kit's cells and vias. Clashing names are renamed on
+    # reading, and each copy equal to the cell of the same name is merged into it.
     block_copies = {}
     for path in arguments.block_gds:
         block_layout = db.Layout()
@@ -70,8 +70,8 @@ def main():
         block_options.cell_conflict_resolution = db.LoadLayoutOptions.RenameCell
         layout.read(path, block_options)
         block = layout.cell(block_top.name)
-        # each_parent_inst gives copies of the arrays; child_inst is the instance itself, and
-        # an instance left on the placeholder would go with it when it is deleted.
+        # Move each instance through child_inst, because each_parent_inst gives copies, and an
+        # instance left on the placeholder would be deleted with it.
         placed = 0
         for instance in list(placeholder.each_parent_inst()):
             instance.child_inst().cell_index = block.cell_index()

@@ -5,11 +5,11 @@ source flow/settings/cdr_cluster.tcl
 set top $::env(TOP)
 set build $::env(BUILD_DIR)
 
-# kit cells and the SRAM macro stay black boxes
+# cell libraries as black boxes
 read_liberty -overwrite -setattr liberty_cell -lib {*}$ss_libs
 read_liberty -overwrite -setattr liberty_cell -lib $sram_lib
 
-# the tile is hardened on its own and enters as a black box
+# rtl with the tile as a black box
 set slang_args [list -j 4 -D SYNTHESIS --top $top --blackboxed-module cdr_tile]
 foreach file_list $::env(FILE_LISTS) {
   lappend slang_args -f $file_list
@@ -18,8 +18,8 @@ read_slang {*}$slang_args
 setattr -unset init
 hierarchy -check -top $top
 
-# Mark register outputs before flattening, so that the flops are named after their rtl
-# registers rather than after a port or net of the same signal higher up.
+# Mark register outputs before flattening, so that flops keep their rtl register names rather
+# than those of a port or net higher up.
 yosys proc
 setattr -set register_output 1 t:\$*dff* %co w:* %i
 
@@ -36,9 +36,9 @@ dfflibmap -liberty $ss_flop_lib \
 opt
 setundef -zero
 
-# combinational mapping for the clock period
-# The map is delay-driven: the area script turns the histograms' 32-bit saturating
-# increment, which lies between SRAM read data and write data, into a slow ripple.
+# combinational mapping
+# Map for delay, because the area script turns the histograms' 32-bit saturating increment
+# between SRAM read and write data into a slow ripple.
 set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell [lindex $buffer_cell 0]"
 puts $constraints "set_load 3.898"
@@ -70,13 +70,13 @@ hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
 insbuf -buf {*}$buffer_cell
 check -assert -mapped
 
-# 16 tiles, 6 SRAMs and the six reset synchronizer flops must survive as instances
+# macro and synchronizer counts
 select -assert-count 16 t:cdr_tile
 select -assert-count 6 t:fakeram7_256x32
 select -assert-count 6 t:DFFASRHQNx1_ASAP7_75t_L
 
-# The black box carries the tile's elaboration parameters, a genvar among them, which the
-# netlist readers refuse. The tile is hardened at its defaults, so they go.
+# Drop the tile's parameters, which include a genvar that the netlist readers refuse. The
+# tile is hardened at its defaults.
 setparam -unset DETECTORS -unset k t:cdr_tile
 
 tee -o $build/reports/1_synth_stat.txt stat {*}$liberty_args

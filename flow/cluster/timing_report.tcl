@@ -1,8 +1,6 @@
-# Setup slack at the slow corner by kind of path. A tile pin is a start or end point of the
-# tile's timing view, so paths from tile to tile are the abutted ring, monitor, bus and scan
-# links, and paths with no tile pin are the top's own logic. The flow constraints leave
-# scan_en and test_mode free against clk_core, though both are static in every sign-off
-# mode, so their paths are counted apart.
+# setup slack by kind of path
+# Paths from scan_en and test_mode are counted apart because both are static in every
+# sign-off mode.
 proc path_kind {path_end} {
   if {[get_full_name [get_property $path_end startpoint]] in {scan_en test_mode}} {
     return "test controls"

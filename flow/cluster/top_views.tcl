@@ -1,12 +1,12 @@
-# One corner a session: with both loaded, the fast view gets the slow clock-to-output.
+# One corner a session, because with both loaded the fast view gets the slow clock-to-output.
 set corner $::env(VIEW_CORNER)
 set liberty_corners $corner
 source flow/cluster/load.tcl
 read_db $build/6_final.odb
 set ::clock_tree_built 1
-# The level above drives every port with its own cells, so the views go without the SDC's
-# driving cells, which write_timing_model would count into every arc. set_drive does not
-# replace a driving cell, so the command is set aside while the SDC is read.
+# Drop the SDC's driving cells, which write_timing_model would count into every arc, because
+# the level above drives every port with its own cells. set_drive cannot undo a driving cell,
+# so the command is disabled while the SDC is read.
 rename ::set_driving_cell ::set_driving_cell_kept
 proc ::set_driving_cell {args} {}
 read_sdc constraints/cdr_cluster_func.sdc

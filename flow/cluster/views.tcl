@@ -4,14 +4,15 @@ set build $::env(BUILD_DIR)
 set corner $::env(VIEW_CORNER)
 set_thread_count $::env(THREADS)
 
-# one corner a session, or the fast view gets the slow clock-to-output
+# one corner a session
 source $platform_dir/liberty_suppressions.tcl
 foreach lib $ss_libs {
   read_liberty [string map [list _SS_ _[string toupper $corner]_] $lib]
 }
 
-# The tile before routing stands in until its own views exist. From the clock tree on, its
-# views carry the tile's insertion delay, which the cluster's trunk is balanced against.
+# tile database
+# A database from the clock tree on gives the views the tile's insertion delay, which the
+# trunk is balanced against.
 set source $::env(TILE_BUILD)/$::env(TILE_VIEW_SOURCE).odb
 read_db $source
 set ::clock_tree_built [expr {$::env(TILE_VIEW_SOURCE) ne "3_place"}]

@@ -9,19 +9,17 @@ set core_utilization 0.58
 set growth_allowance 1.10
 set sram_hold_buffers 5
 set macro_halo 1.08
-# Margins and the strip width are multiples of the sites and of the M4 and M5 track pitches.
-# The tiles stack at a pitch of whole 8.64 um steps, the least common multiple of the row
-# height and the M4 and M6 track pitches, so that every tile's west pins lie on the cluster's
-# tracks. The bottom channel is one such step for the same reason.
+# The strip grid is the least common multiple of the site width and the M5 pitch. The tile
+# grid is that of the row height and the M4 and M6 pitches, so every tile's west pins land on
+# the cluster's tracks, and the bottom channel is one step of it for the same reason.
 set strip_grid 0.432
 set tile_grid 8.64
 set west_margin 1.296
 set channel_height 8.64
 
 # power grid
-# Rails, M5 and M6 straps in the strip repeat the tile's. M7 crosses the tiles' M6 pins, and
-# the M8 and M9 mesh takes the supply from the bump sites. M9 is thin in this kit, so the
-# mesh is dense and each rail has a bump every 50 um of each bump column.
+# M5 and M6 repeat the tile's straps, and M7 crosses the tiles' M6 pins. M9 is thin in this
+# kit, so the M8 and M9 mesh is dense and each rail has a bump every 50 um of a column.
 set strap_width(M5) 0.12
 set strap_spacing(M5) 0.072
 set strap_pitch(M5) 5.4
@@ -51,32 +49,26 @@ set bump_columns 2
 set place_density 0.60
 set ring_stages 4
 set ring_stage_pitch 30
-# Repeaters every 100 um at most on the strip's long nets. With the slew limit alone, placed
-# slack was 26 ps worse on the histogram paths and 41 ps worse into the tiles. repair_design
-# warns of any limit under 151 um (RSZ-0065).
+# Limit wires to 100 um, because with the slew limit alone placed slack was 26 ps worse on
+# the histogram paths and 41 ps worse into the tiles. The RSZ-0065 warning for limits under
+# 151 um is expected.
 set max_wire_length 100
 
 # clock tree
-# The trunk to the tiles is built by script from one buffer type, and the register tree by
-# the tree builder behind a tap at the trunk root. The tap is delayed by a chain of buffers
-# until the top's registers are clocked with the tiles' registers, whose insertion delay the
-# tile's view gives.
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_column_step 2.0
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10
-# Offset of the tiles' registers from the top's mean, in ps. With targets of -30 and 0 ps the
-# tiles' registers lay 46.9 ps before the mean at SS and 9.7 ps at FF after global route, and
-# tile 0's bus inputs missed setup by 44.5 ps, while the DSP inputs held by 47.5 ps at FF (run
-# cluster-gr-3). Targets of +10 and +30 ps gave five delay buffers and +21.0 and +33.0 ps after
-# the tree, which left the DSP inputs under the hold margin (run cluster-cts-4). Six buffers lie
-# between the two; global route moved the offsets by about -10 ps at SS and -7 ps at FF.
+# Offset of the tiles' registers from the top's mean, in ps. Targets of -30 and 0 ps left tile
+# 0's bus inputs 44.5 ps short of setup (run cluster-gr-3), and +10 and +30 ps left the DSP
+# inputs under the hold margin at FF (run cluster-cts-4). Global route moves the offsets by
+# about -10 ps at SS and -7 ps at FF.
 set balance_target {ss -5 ff 15}
 set hold_margin 10
 
 # routing
-# Signals stop at M7, M8 and M9 carry the supply mesh alone.
+# Signals stop at M7 because M8 and M9 carry the supply mesh alone.
 set min_routing_layer M2
 set min_clock_routing_layer M4
 set max_routing_layer M7
