@@ -49,7 +49,7 @@ pdn: $(BUILD_DIR)/2_3_pdn.odb
 $(BUILD_DIR)/2_3_pdn.odb: $(BUILD_DIR)/2_2_floorplan.odb flow/pdn.tcl $(SETTINGS)
 	$(TIME) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/logs/2_3_pdn.log
 
-# slice map and scripted register placement
+# slice map and register sites
 slices: $(BUILD_DIR)/2_4_slices.odb
 $(BUILD_DIR)/slice_map.csv: $(BUILD_DIR)/2_3_pdn.odb flow/slice_map.py flow/floorplan_facts.tcl
 	$(OPENROAD) flow/floorplan_facts.tcl 2>&1 | tee $(BUILD_DIR)/logs/2_4_facts.log
@@ -62,7 +62,7 @@ global: $(BUILD_DIR)/3_1_global.odb
 $(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_4_slices.odb flow/global_place.tcl flow/port_buffers.tcl flow/scan_enable_tree.tcl flow/scan_stitch.tcl $(SDC_FILE) $(SETTINGS)
 	$(TIME) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD_DIR)/logs/3_1_global.log
 
-# repair, detailed placement and reports
+# repair and detailed placement
 place: $(BUILD_DIR)/3_place.odb
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global.odb flow/detail_place.tcl flow/cell_report.tcl flow/slice_check.tcl $(SDC_FILE) $(SETTINGS)
 	$(TIME) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD_DIR)/logs/3_place.log
@@ -73,13 +73,13 @@ $(BUILD_DIR)/reports/3_place.png: $(BUILD_DIR)/3_place.odb flow/write_def.tcl fl
 	$(PYTHON) flow/layout_image.py --def $(BUILD_DIR)/3_place.def --slice-map $(BUILD_DIR)/slice_map.csv \
 	  $(foreach flavour,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) --output $@
 
-# global routing of the placed tile, for its overflow only
+# congestion estimate of the placement
 route_estimate: $(BUILD_DIR)/reports/3_place_groute.txt
 $(BUILD_DIR)/reports/3_place_groute.txt: $(BUILD_DIR)/3_place.odb flow/route_estimate.tcl
 	$(OPENROAD) flow/route_estimate.tcl 2>&1 | tee $(BUILD_DIR)/logs/3_place_groute.log | sed -n '/GRT-0096/,/GRT-0018/p' > $@
 	cat $@
 
-# clock tree and timing repair at both corners
+# clock tree and timing repair
 cts: $(BUILD_DIR)/4_cts.odb
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/stage_report.tcl flow/cell_report.tcl flow/slice_check.tcl $(SDC_FILE) $(SETTINGS)
 	$(TIME) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_cts.log
@@ -90,13 +90,13 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/stage_repor
 	$(TIME) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_route.log
 	sed -n '/GRT-0096/,/GRT-0018/p' $(BUILD_DIR)/logs/5_route.log > $(BUILD_DIR)/reports/5_route_groute.txt
 
-# fill, netlist, parasitics, threshold swaps on the extraction and final reports
+# fill, extraction and threshold swaps
 final: $(BUILD_DIR)/6_final.odb
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb flow/final.tcl flow/flavour.tcl flow/stage_report.tcl flow/cell_report.tcl $(SDC_FILE) $(SETTINGS)
 	$(TIME) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_final.log
 	$(OPENROAD) flow/flavour.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_flavour.log
 
-# layout stream with the platform's layer map and cell layouts
+# layout stream
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 gds: $(BUILD_DIR)/6_final.gds
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/stream_gds.py
@@ -106,7 +106,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/stream_gds.py
 	  $(foreach flavour,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
 	  --top $(TOP) --output $@ 2>&1 | tee $(BUILD_DIR)/logs/6_gds.log
 
-# timing views at SS, TT and FF, one session a corner, and the abstract with the slow one
+# timing views and abstract
 VIEWS := $(BUILD_DIR)/views
 views: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_tt.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP).lef
 $(VIEWS)/$(TOP)_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl constraints/$(LEVEL)_views.sdc
@@ -118,11 +118,11 @@ $(BUILD_DIR)/reports/6_final.png: $(BUILD_DIR)/6_final.gds flow/routed_image.py
 	$(PYTHON) flow/routed_image.py --gds $< --output $@
 	@test $$(stat -c %s $@) -lt 200000 || { echo "$@ is 200 kB or more"; exit 1; }
 
-# checks for continuous integration: synthesis through global placement
+# checks on the global placement
 ci: $(BUILD_DIR)/3_1_global.odb flow/checks.tcl
 	$(OPENROAD) flow/checks.tcl 2>&1 | grep -v 'INFO ODB' | tee $(BUILD_DIR)/logs/ci_checks.log
 
-# each broken copy must fail the checks with its own complaint
+# checks refusing broken copies
 FAULTS := $(BUILD_DIR)/faults
 ci_faults: $(BUILD_DIR)/3_1_global.odb flow/checks.tcl flow/checks_faults.tcl
 	$(OPENROAD) flow/checks_faults.tcl > $(BUILD_DIR)/logs/ci_faults.log 2>&1

@@ -12,13 +12,13 @@ set_clock_uncertainty -hold 300 [get_clocks clk_ring]
 
 # scan controls
 if {$timing_mode ne "flow"} {
-    # scan_en and test_mode are static in each sign-off mode: 0 in func, 1 in shift
+    # scan_en and test_mode are held at 0 in func and 1 in shift, because both change only
+    # between test patterns
     set_case_analysis [expr {$timing_mode eq "shift"}] [get_ports scan_en]
-    # test_mode is held with scan_en, because both change only between test patterns
     set_case_analysis [expr {$timing_mode eq "shift"}] [get_ports test_mode]
 } else {
-    # the flow leaves scan_en free so that shift paths get hold repair, while test_mode only
-    # bypasses the reset synchronizers and would otherwise be timed into clk_ring at 1 ns
+    # scan_en stays free so that the shift paths get hold repair. test_mode is held at 0, because
+    # it only bypasses the reset synchronizers and would otherwise be timed into clk_ring at 1 ns.
     set_case_analysis 0 [get_ports test_mode]
 }
 
@@ -28,7 +28,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the SRAMs have a typical view only
+# wider derate on the SRAMs, which have a typical view only
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
@@ -67,8 +67,8 @@ set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # scan chains, east edge
-# Chains 0 to 8 shift on clk_core and chain 9 on clk_ring. In func the scan ports carry no
-# data, but the kit's scan flops time SI whatever scan_en is, so they get a short budget.
+# chains 0 to 8 shift on clk_core and chain 9 on clk_ring. Outside shift the clk_core scan ports
+# carry no data but get a short budget, because the kit's scan flops time SI whatever scan_en is.
 set scan_budget [dict get {func 100 shift 4000 flow 100} $timing_mode]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
@@ -77,9 +77,9 @@ set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 if {$timing_mode eq "func"} {
-    # In func scan_en is 0, so every scan flop that a scan input reaches takes D and ignores SI
-    # (scripts/check_scan_ports.tcl shows this on the routed netlists), and the scan outputs are
-    # read only while shifting. The chains' end registers are timed to their ports in shift.
+    # the clk_core scan ports are not timed in func, because scan_en is 0 there and every scan flop
+    # that a scan input reaches takes D and ignores SI (check_scan_ports shows this on the
+    # netlists), and the scan outputs are read only while shifting. Shift times these ports.
     set_false_path -from $core_scan_inputs
     set_false_path -to $core_scan_outputs
 }
@@ -91,23 +91,23 @@ set_input_delay {*}$core_outside -max 100 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 
 # asynchronous resets, east edge
-# Both resets assert without a clock and are released through cdr_reset_sync. The bound
-# keeps assertion within one core cycle of every synchronizer, and removal is not checked.
+# both resets assert without a clock and are released through cdr_reset_sync, so assertion is
+# bounded to one core cycle at every synchronizer.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_core_n rst_ring_n}]
-# the synchronizers take the release at any phase of their clock
+# no removal check, because the synchronizers take the release at any phase of their clock
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # host side to core side
-# The request and hold levels cross through cdr_sync, and the request word is held from before
-# the request rises until it falls. One core cycle bounds both, so the word is settled before
-# the synchronized request lets the core side capture it.
+# the request and hold levels cross through cdr_sync, and the request word is held from before
+# the request rises until it falls. One core cycle bounds both, so the word settles before the
+# synchronized request lets the core side capture it.
 set ring_to_core [get_cells {u_ring_ctrl.u_host.request_reg u_ring_ctrl.u_host.hold_reg u_ring_ctrl.u_host.request_write_reg u_ring_ctrl.u_host.request_address* u_ring_ctrl.u_host.request_wdata*}]
 set_max_delay -ignore_clock_latency 1000 -from $ring_to_core -to [get_clocks clk_core]
 # the synchronizers and the request handshake replace the hold check
 set_false_path -hold -from $ring_to_core -to [get_clocks clk_core]
 
 # core side to host side
-# The acknowledge and core-ready levels cross through cdr_sync, and the response word is held
+# the acknowledge and core-ready levels cross through cdr_sync, and the response word is held
 # while the acknowledge is high. One core cycle bounds them, as in the other direction.
 set core_to_ring [get_cells {u_ring_ctrl.u_master.acknowledge_reg u_ring_ctrl.u_master.core_ready_reg u_ring_ctrl.u_master.response_rdata* u_ring_ctrl.u_master.response_error_reg}]
 set_max_delay -ignore_clock_latency 1000 -from $core_to_ring -to [get_clocks clk_ring]

@@ -7,9 +7,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # scan controls
 if {$timing_mode ne "flow"} {
-    # scan_en and test_mode are static in each sign-off mode: 0 in func, 1 in shift
+    # scan_en and test_mode are held at 0 in func and 1 in shift, because both change only
+    # between test patterns
     set_case_analysis [expr {$timing_mode eq "shift"}] [get_ports scan_en]
-    # test_mode is held with scan_en, because both change only between test patterns
     set_case_analysis [expr {$timing_mode eq "shift"}] [get_ports test_mode]
 }
 
@@ -20,8 +20,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # drivers and loads
-# The timing views go without driving cells, because the cluster adds its own drivers to
-# every arc of the view.
+# no driving cells in the views, because the cluster adds its own drivers to every arc
 if {$timing_mode ne "views"} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
@@ -29,7 +28,7 @@ set_load 4 [get_ports {pi_code[*] ring_out_* mon_out_* scan_out[*]}]
 set_load 10 [get_ports {bus_out_data[*] bus_out_valid}]
 
 # port budgets
-# Every data port gets a minimum delay of -20 ps, so that each tile holds alone against a
+# every port but the clock gets a -20 ps minimum delay, so that each tile holds alone against a
 # neighbour or the cluster's mean clocked up to 20 ps away from its own clock.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]

@@ -1,4 +1,4 @@
-# Platform paths and cell choices, shared by the Yosys and OpenROAD scripts.
+# platform paths
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 
@@ -19,8 +19,8 @@ foreach vt {LVT RVT SLVT} {
 set ss_flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 # cell choices
-# Scan flops keep SDFHx1 LVT: the resizer ignores the lock of a scripted register and would
-# widen it in place over its neighbour.
+# scan flops stay SDFHx1 LVT, because the resizer ignores the lock of a scripted register and
+# would widen it in place over its neighbour.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL* DHL* DLL*
   SDFHx2* SDFHx3* SDFHx4* SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_SL}
 set tie_high_cell {TIEHIx1_ASAP7_75t_L H}

@@ -4,7 +4,7 @@ read_db $build/3_1_global.odb
 set block [ord::get_db_block]
 set failures {}
 
-# constraints: every command of the sdc must find its objects
+# every sdc command finds its objects
 tee -quiet -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
 foreach line [split $sdc_messages \n] {
   if {[regexp -nocase {warning|error|not found} $line]} {
@@ -13,14 +13,13 @@ foreach line [split $sdc_messages \n] {
   }
 }
 
-# constraints: no unconstrained endpoint, unclocked register or unconstrained port
+# nothing left unconstrained
 if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
        -multiple_clock -loops -generated_clocks]} {
   lappend failures timing_setup
 }
 
-# fixed cells and macros: inside the core, on a row and its site grid, in the row's
-# orientation, and clear of each other
+# fixed cells and macros
 set core [$block getCoreArea]
 set rows {}
 foreach row [$block getRows] {
@@ -82,8 +81,8 @@ foreach inst [$block getInsts] {
 }
 puts "placement: [llength $fixed] fixed cells checked"
 
-# pins: each on its edge and layer, and every north pin straight above its south partner,
-# since the tiles abut
+# pin edges and layers
+# the tiles abut, so every north pin must lie straight above its south partner.
 set die [$block getDieArea]
 set pin_boxes [dict create]
 foreach bterm [$block getBTerms] {
@@ -128,7 +127,7 @@ dict for {name box} $pin_boxes {
   }
 }
 
-# supplies: every power and ground pin on VDD or VSS, and the grid joined to every cell
+# supply connections and grid
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set type [$iterm getSigType]

@@ -1,4 +1,3 @@
-# Broken copies of the placed tile and its constraints, each of which flow/checks.tcl must refuse.
 source flow/load.tcl
 set faults $build/faults
 file mkdir $faults/offgrid $faults/unpowered $faults/misaligned
@@ -9,7 +8,7 @@ puts $sdc "source [file normalize $::env(SDC_FILE)]"
 puts $sdc "set_false_path -to \[get_pins no_such_register/D\]"
 close $sdc
 
-# an output without a delay, so its paths are unconstrained
+# pi_code without output delays
 set source [open constraints/$top.sdc]
 set sdc [open $faults/$top.sdc w]
 foreach line [split [read $source] \n] {
@@ -48,7 +47,7 @@ set supply [[$inst findITerm VDD] getNet]
 write_db $faults/unpowered/3_1_global.odb
 [$inst findITerm VDD] connect $supply
 
-# a north bus pin one track away from its south partner
+# a bus pin off its partner
 set box [lindex [[lindex [[$block findBTerm {bus_out_data[7]}] getBPins] 0] getBoxes] 0]
 place_pin -pin_name {bus_out_data[7]} -layer M5 -placed_status -pin_size [list 0.024 0.3] \
   -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron] + 0.048}] \

@@ -1,5 +1,3 @@
-# continuous integration: make test
-
 CI_DIR := build/ci
 SIGNOFF ?= signoff
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -12,23 +10,23 @@ test: test_function_tile test_function_cluster test_flow_tile test_early_tile te
 $(CI_DIR):
 	mkdir -p $@
 
-# bench, coverage and mutants of each level
+# function checks of each level
 test_function_tile: | $(CI_DIR)
 	$(SIGNOFF) run signoff/cdr_tile.toml --only $(FUNCTION_CHECKS) -j 4 --out $(CI_DIR)/cdr_tile_function
 
 test_function_cluster: | $(CI_DIR)
 	$(SIGNOFF) run signoff/cdr_cluster.toml --only $(FUNCTION_CHECKS) -j 6 --out $(CI_DIR)/cdr_cluster_function
 
-# tile flow through global placement, its checks refusing broken copies, and the legalized placement
+# tile flow to placement
 test_flow_tile:
 	$(MAKE) LEVEL=cdr_tile ci ci_faults place
 
 test_early_tile: test_flow_tile | $(CI_DIR)
 	$(SIGNOFF) run signoff/cdr_tile.toml --early build/cdr_tile/3_place.odb -j 2 --out $(CI_DIR)/cdr_tile_early
 
-# The cluster is not placed in CI, so its early run reads the synthesized netlist. The netlist is
-# made here without the tile's views, which only the cluster's reports need, so that this run does
-# not wait for the tile's flow.
+# cluster synthesis for the early run
+# the cluster is not placed in CI, so its early run reads the synthesized netlist. It is made here
+# without the tile's views, which only the cluster's reports need, to avoid waiting for the tile's flow.
 CI_CLUSTER := $(CI_DIR)/cdr_cluster
 
 test_cluster_synth: | $(CI_DIR)
@@ -39,7 +37,7 @@ test_cluster_synth: | $(CI_DIR)
 test_early_cluster: test_cluster_synth | $(CI_DIR)
 	$(SIGNOFF) run signoff/cdr_cluster.toml --early $(CI_CLUSTER)/1_synth.v -j 6 --out $(CI_DIR)/cdr_cluster_early
 
-# floorplan and scan targets, and the same check refusing a broken database
+# floorplan and scan targets
 test_floorplan: test_flow_tile | $(CI_DIR)
 	python3 scripts/check_floorplan.py --level cdr_tile build/cdr_tile/3_place.odb
 	openroad -python -no_splash -exit tests/cases/break_placed_tile.py build/cdr_tile/3_place.odb $(CI_DIR)/broken_tile.odb

@@ -9,8 +9,8 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 hold_slice_map_cells $build/slice_map.csv
 
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on the upper layers, so it
-# is estimated as M5 (19 ohm/um), which gives the tree builder shorter buffer spacing to aim for.
+# the tree is routed on M4 and above, so its wires are estimated as M5 (19 ohm/um) rather than
+# at the platform's clock value of 51 ohm/um.
 set_wire_rc -clock -layer M5
 
 # clock tree
@@ -21,17 +21,17 @@ set_propagated_clock [all_clocks]
 global_connect
 detailed_placement
 
-# Port budgets count from the mean arrival of the built tree, so the SDC is read again.
+# the port budgets count from the mean arrival of the built tree, so the SDC is read again
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-# timing repair, setup at ss and hold at ff
+# timing repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-# Hold is repaired with the kit's delay cells alone, which the dont-use list bars with the other
-# fractional drives. Plain buffers took three times as many cells (5,200) for the input registers.
+# hold is repaired with the delay cells alone, taken off the dont-use list for this step, because
+# plain buffers took three times as many cells (5,200) on the input registers.
 set_dont_use [get_lib_cells {BUF*}]
 unset_dont_use [get_lib_cells $small_hold_cells]
 repair_timing -hold -hold_margin $hold_margin

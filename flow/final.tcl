@@ -7,8 +7,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # fill
-# The filler beside a cell must carry that cell's threshold implant, so every flavour of the
-# fill cells is offered.
+# every flavour of fill is offered, because a filler must carry the threshold implant of the
+# cell beside it.
 set fill_masters {}
 foreach flavour {L R SL} {
   lappend fill_masters {*}[string map [list _75t_L _75t_$flavour] $fill_cells]
@@ -17,14 +17,13 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-# Extraction drops the router's patches from the database, so the database, the DEF and the
-# netlist are written first.
+# write the database, DEF and netlist before extraction, which drops the router's patches
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells [concat $fill_masters $tap_cell] $build/6_final.v
 
 # parasitics
-# The kit has one set of extraction rules, so both corners read the same SPEF.
+# the kit has one set of extraction rules, so both corners read the same SPEF
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/6_final.spef

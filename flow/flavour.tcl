@@ -9,10 +9,10 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build/6_final.spef
 }
 
-# Threshold swaps on the extracted layout, with no wire changed. The global-route estimate
-# missed the extraction by up to 35 ps on long nets driven by delay cells, and by about 5 ps
-# of hold, so paths under the margins are mended here: a cell turns faster on a path short
-# of setup at ss and slower on one short of hold at ff, where the other check keeps its margin.
+# threshold swaps on the extracted layout
+# the global-route estimate missed the extraction by up to 35 ps on long nets driven by delay
+# cells, and by about 5 ps of hold. Paths under the margins are mended without touching a wire,
+# by a swap to L on a path short of setup at ss and to R on one short of hold at ff.
 set block [ord::get_db_block]
 set swaps 0
 
@@ -39,8 +39,7 @@ proc swap {inst master} {
   replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
 }
 
-# The cell of the path with the largest delay that has a twin in the wanted flavour, and
-# whose other check keeps its margin.
+# largest-delay cell of a path with a usable twin
 proc candidate {end flavour other other_target skip} {
   global block
   set best ""
@@ -63,8 +62,7 @@ proc candidate {end flavour other other_target skip} {
   return $best
 }
 
-# Each round takes the worst endpoint that still has a candidate and swaps that cell, undoing
-# the swap if the other check then falls under its margin.
+# one swap a round at the worst endpoint, undone if the other check falls under its margin
 proc mend {side flavour target other_target} {
   global swaps
   set other [expr {$side eq "max" ? "min" : "max"}]

@@ -6,11 +6,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The core holds the scan netlist, less the synthesis buffers that global placement removes,
-# with the growth measured from that netlist to the routed tile, at the target utilization.
-# The height is fixed at band_rows rows in each symbol band plus the bus band, which keeps the
-# tile on the cluster's pitch, and the width takes the rest. One empty row is kept inside the die
-# at the south and north edges, because pdngen drops the vias of a rail on the die edge.
+# the synthesis buffers are left out of the area, since global placement removes them. One empty
+# row is kept inside the die at the south and north edges, because pdngen drops the vias of a rail
+# on the die edge.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -24,9 +22,9 @@ set width_grid [expr {8 * $site_width}]
 set core_width [expr {ceil($core_area / $core_height / $width_grid) * $width_grid}]
 
 # bus band
-# The band must hold every bus flop and its inverter at the target utilization, over the width
-# that the bus pins span. Ring, monitor and scan pins take two M5 tracks each at the east end,
-# and the M5 straps take about a tenth of the tracks.
+# the band must hold every bus flop and its inverter at the target utilization within the bus
+# span, which leaves two M5 tracks to each ring, monitor and scan pin at the east end plus a tenth
+# for the straps.
 set bus_bits 0
 set east_pins 0
 foreach bterm [$block getBTerms] {

@@ -12,7 +12,7 @@ proc json_string {text} {
   return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
 
-# The register that a pass-through bus bit passes, with at most one inverter on either side.
+# register of a bus bit, with at most one inverter or buffer on either side
 proc bus_stage {south_name north_name} {
   set block [ord::get_db_block]
   set cells {}

@@ -7,11 +7,9 @@ set_dont_use $dont_use_cells
 # synthesis buffers go, repair_design buffers the placed nets again
 remove_buffers
 
-# Every port meets a buffer at its pin, as sign-off requires: an input drives only its buffer
-# and an output is driven only by its own. The buffer also gives the driver that the budget
-# assumes a single load, where ring_in_index[0] drove 30 pins directly and spent 100 ps on its
-# own net. The clock and scan enable get trees, and the scan ports are buffered once the chains
-# are stitched.
+# port buffers
+# sign-off wants a buffer at every port, and the buffer also gives the driver that the budget
+# assumes a single load. The clock and scan enable get trees, and the scan ports wait for the chains.
 source flow/port_buffers.tcl
 set block [ord::get_db_block]
 set port_buffers 0
@@ -22,8 +20,8 @@ foreach bterm [$block getBTerms] {
 }
 puts "ports buffered before placement: $port_buffers"
 
-# Placement leaves the scan-enable paths out of its net weights, because the flow builds
-# their buffer tree itself once the flops are placed. The exception lives in this stage only.
+# the scan-enable paths are kept out of the placer's net weights, because the flow builds their
+# tree itself once the flops are placed. The exception holds in this stage only.
 set_false_path -from [get_ports scan_en]
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -1,5 +1,3 @@
-# hand-off views of both levels for the chip's integration: make handoff
-
 HANDOFF := build/handoff
 HANDOFF_TILE := $(HANDOFF)/cdr_tile
 HANDOFF_CLUSTER := $(HANDOFF)/$(CLUSTER_TOP)
@@ -11,8 +9,8 @@ SPEF_CORNERS := ss tt ff
 .PHONY: handoff
 handoff: $(HANDOFF)/MANIFEST
 
-# the tile's products, built by the tile's own rules (LEVEL=cdr_tile)
-# The final stage writes its netlist and parasitics after the database.
+# tile products, from the tile's own rules
+# the final stage writes its netlist and parasitics after the database, so they hang on it.
 $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef: $(TILE_BUILD)/6_final.odb ;
 
 HANDOFF_TILE_COPIES := $(addprefix $(HANDOFF_TILE)/cdr_tile,.odb .gds .lef .v _ss.lib _tt.lib _ff.lib) \
@@ -26,7 +24,7 @@ $(HANDOFF_TILE)/cdr_tile_tt.lib: $(TILE_VIEWS)/cdr_tile_tt.lib
 $(HANDOFF_TILE)/cdr_tile_ff.lib: $(TILE_VIEWS)/cdr_tile_ff.lib
 $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_TILE)/cdr_tile_$(corner).spef): $(TILE_BUILD)/6_final.spef
 
-# the cluster's products
+# cluster products
 HANDOFF_CLUSTER_COPIES := $(addprefix $(HANDOFF_CLUSTER)/$(CLUSTER_TOP),.odb .gds .lef .v _ss.lib _tt.lib _ff.lib) \
   $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_CLUSTER)/$(CLUSTER_TOP)_$(corner).spef)
 $(HANDOFF_CLUSTER)/$(CLUSTER_TOP).odb: $(CLUSTER_BUILD)/6_final.odb
@@ -39,14 +37,14 @@ $(HANDOFF_CLUSTER)/$(CLUSTER_TOP)_ff.lib: $(CLUSTER_BUILD)/views/$(CLUSTER_TOP)_
 $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_CLUSTER)/$(CLUSTER_TOP)_$(corner).spef): $(CLUSTER_BUILD)/6_final.spef
 
 # copies
-# The kit has one set of extraction rules, so the SPEF of every corner is the same extraction.
-# The sign-off's own per-corner parasitics match it but for the date line.
+# the kit has one set of extraction rules, so one extraction serves as the SPEF of every corner.
+# The sign-off's per-corner parasitics differ from it in the date line only.
 $(HANDOFF_TILE_COPIES) $(HANDOFF_CLUSTER_COPIES):
 	mkdir -p $(@D)
 	cp $< $@
 
-# timing constraints of each mode, one mode a session, with the port budgets written against the
-# register that the routed clock tree puts nearest the mean arrival
+# constraints of each mode
+# the port budgets are written against the register nearest the mean arrival of the routed tree.
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TILE)/cdr_tile_$(mode).sdc $(HANDOFF_CLUSTER)/$(CLUSTER_TOP)_$(mode).sdc)
 $(HANDOFF)/logs:
 	mkdir -p $@

@@ -7,8 +7,8 @@ if {$::env(LEVEL) eq "cdr_cluster"} {
 }
 read_db $build/6_final.odb
 
-# The parasitics are read before the SDC, since each port budget takes as its reference the
-# register nearest the mean clock arrival, and that arrival is the extracted one.
+# read the parasitics before the SDC, because each port budget is referred to the register
+# nearest the mean extracted clock arrival
 foreach corner $liberty_corners {
   read_spef -corner $corner $build/6_final.spef
 }

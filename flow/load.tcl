@@ -6,7 +6,7 @@ set build $::env(BUILD_DIR)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 source $platform_dir/liberty_suppressions.tcl
 
-# Liberty of the corners that the caller names in liberty_corners, the slow one alone by default
+# Liberty of the caller's liberty_corners, ss alone by default
 if {![info exists liberty_corners]} {
   set liberty_corners ss
 }

@@ -17,8 +17,8 @@ proc track_list {layer_name axis} {
   return [lsort -real -unique $tracks]
 }
 
-# Drop the tracks that a supply strap pair of this layer covers, with room for wide-metal
-# spacing. The strap offset is the centre of the first strap, counted from the core origin.
+# tracks clear of the strap pairs, with room for wide-metal spacing
+# the strap offset is taken as the centre of the first strap, from the core origin.
 proc free_tracks {tracks layer_name origin} {
   global strap_width strap_spacing strap_pitch strap_offset
   if {![info exists strap_pitch($layer_name)]} {
@@ -39,8 +39,7 @@ proc free_tracks {tracks layer_name origin} {
   return $free
 }
 
-# Give each pin the free track nearest its wish, keeping the order of wishes and a minimum
-# gap between neighbours on the layer.
+# nearest free track to each wish, in order and a minimum gap apart
 proc assign_tracks {tracks wishes gap} {
   set result {}
   set last -1e9
@@ -64,7 +63,7 @@ proc assign_tracks {tracks wishes gap} {
   return $result
 }
 
-# A pin is given by the point where it meets the die edge.
+# pin by the point where it meets the die edge
 proc put_pin {name layer_name x y} {
   global die_width die_height
   set width [expr {double([[[[ord::get_db] getTech] findLayer $layer_name] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -87,10 +86,9 @@ foreach bterm [$block getBTerms] {
 }
 set placed [dict create]
 
-# west edge: samples on M4 and decisions on M6 in their symbol band, code and controls
-# between symbols 31 and 32
-# The M6 straps leave a band as few as 8 free M6 tracks, so only the two decision bits of a
-# symbol use M6.
+# west edge, each symbol in its band
+# only the two decision bits of a symbol use M6, because the M6 straps leave a band as few as
+# 8 free tracks. The code and controls sit between symbols 31 and 32.
 set west(M4) {}
 set west(M6) {}
 foreach name $port_names {
@@ -130,9 +128,9 @@ foreach layer_name {M4 M6} {
   }
 }
 
-# south and north edges: each input at the x of its registered output
-# The bus spreads over the west part of the width. Ring, monitor and scan pins sit near the
-# east end. Tiles abut, so a north pin lies exactly above its south pin.
+# south and north edges
+# the tiles abut, so a north pin lies exactly above its south pin. Ring, monitor and scan pins
+# take the east end, and the bus spreads over the rest.
 foreach name [lsort -dictionary $port_names] {
   if {[regexp {^(bus|ring|mon|scan)_in(.*)$} $name -> group rest]} {
     set partner ${group}_out$rest
@@ -189,7 +187,7 @@ foreach {south x} [assign_tracks $usable $wishes [expr {2 * $pitch}]] {
   dict set placed $north 1
 }
 
-# east edge: clock, reset and test controls at mid-height, the clock in the middle
+# east edge, at mid-height
 set tracks [track_list M4 y]
 set middle_index [lsearch -real -sorted -bisect $tracks [expr {$die_height / 2.0}]]
 foreach {name offset} {clk_core 0 rst_core_n -4 scan_en 4 test_mode 8} {

@@ -6,7 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 set site_dbu [expr {round($site_width * $dbu)}]
 set row_dbu [expr {round($row_height * $dbu)}]
 
-# Each cell of the map is put on its site and locked, so that no later stage moves it.
+# map cells on their sites, locked
 set map [open $build/slice_map.csv]
 set placed 0
 while {[gets $map line] >= 0} {

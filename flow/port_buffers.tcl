@@ -1,5 +1,4 @@
-# A buffer at a port's pin, between the port and the logic: inputs drive only it, outputs are
-# driven only by it. Ports already met by buffers or inverters alone are left as they are.
+# buffer between a port and its logic
 proc buffer_port {bterm} {
   set block [ord::get_db_block]
   set net [$bterm getNet]

@@ -10,15 +10,15 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 # global route, no overflow allowed
-# The clock keeps to M4 and above, as the tree was built for. Routed from M2 up, the spread
-# of its arrivals doubled to 30 ps.
+# the clock keeps to M4 and above, as its tree was built for, because routed from M2 up its
+# arrival spread doubled to 30 ps.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -verbose -congestion_report_file $build/reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_groute
 
-# repair with routed wires, hold with delay cells alone as after the tree
+# repair on routed wires
 hold_slice_map_cells $build/slice_map.csv
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -1,8 +1,3 @@
-# Buffer tree for scan_en, built by location after global placement.
-# repair_design strings the 1,700 scan-enable pins of the tile on one chain of buffers
-# (about 20 in series), since it repairs slew along the net's Steiner tree. The loads are
-# instead cut into clusters by recursive bisection, each cluster gets a buffer at its centre,
-# and the buffers are clustered again up to one root buffer beside the port.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_dbu [expr {round($site_width * $dbu)}]
@@ -39,8 +34,8 @@ proc place_on_site {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# The buffers that placement put on the net go, and their loads hang on the port's net.
-# This is done in odb: remove_buffers with a name it does not find strips every buffer.
+# placement buffers off the scan_en net
+# this is done in odb, because remove_buffers given a name it does not find strips every buffer.
 set port [$block findBTerm scan_en]
 set root_net [$port getNet]
 set nets [list $root_net]
@@ -76,7 +71,9 @@ foreach iterm $loads {
 }
 set load_count [llength $level_items]
 
-# leaves of 24 loads, branches of 8 leaves, one root
+# tree by recursive bisection
+# repair_design strings the scan-enable loads on one chain of about 20 buffers along the Steiner
+# tree, so they are bisected here into leaves of 24, branches of 8 leaves and a root at the port.
 set level 0
 set buffer_count 0
 foreach {limit master_name} {24 BUFx4f_ASAP7_75t_L 8 BUFx8_ASAP7_75t_L 1000 BUFx12f_ASAP7_75t_L} {
@@ -84,7 +81,7 @@ foreach {limit master_name} {24 BUFx4f_ASAP7_75t_L 8 BUFx8_ASAP7_75t_L 1000 BUFx
   set next_items {}
   set index 0
   foreach cluster [bisect $level_items $limit] {
-    # A net named like an instance breaks the SPEF: its nodes are read as that instance's pins.
+    # a net named like an instance breaks the SPEF, whose reader takes its nodes for the instance's pins
     set name scan_enable_${level}_$index
     set inst [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block ${name}_net]

@@ -16,7 +16,7 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
-# swap each DFFHQN for the SDFH of the same drive and flavour
+# DFFHQN to SDFH of the same drive and flavour
 # SDFH has no Q either, so the functional path keeps its polarity. SI stays open until the
 # chains are stitched after global placement.
 set swapped 0

@@ -1,6 +1,5 @@
-# Chains by location: one vertical strip of flops each, west to east, entered from scan_in[i]
-# on the south edge and left at scan_out[i] on the north edge. SDFH has only QN, so each
-# flop inverts the shifted data.
+# one chain a vertical strip, west to east
+# SDFH has only QN, so each flop inverts the shifted data.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -19,7 +18,7 @@ set report [open $build/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set strip [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
 
-  # order: rows of four cell heights from south to north, alternating direction in x
+  # snake through bands of four rows
   set ordered {}
   foreach flop $strip {
     lassign $flop inst x y
@@ -48,7 +47,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous_net $output_net
   }
 
-  # the rtl ties scan_out low; the tie cell goes once the port is taken away
+  # drop the rtl's tie cell on scan_out
   set tie_net [$scan_output getNet]
   $scan_output disconnect
   if {$tie_net ne "NULL"} {

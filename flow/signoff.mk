@@ -1,5 +1,3 @@
-# full sign-off of every level from a clean checkout, outside CI: make signoff
-
 SIGNOFF_THREADS ?= 8
 
 .PHONY: signoff signoff_tile signoff_cluster signoff_handoff signoff_verdicts
@@ -15,7 +13,7 @@ signoff_cluster: signoff_tile
 	$(MAKE) cluster_gds cluster_top_views cluster_bump_sources cluster_routed_image
 	-$(SIGNOFF) run signoff/cdr_cluster.toml -j $(SIGNOFF_THREADS)
 
-# hand-off views of both levels once both are built
+# hand-off views
 signoff_handoff: signoff_cluster
 	$(MAKE) LEVEL=cdr_tile handoff
 

@@ -1,4 +1,4 @@
-# Distance of each scripted cell from its slice-map site; fails beyond the allowed distance.
+# scripted cells near their slice-map sites
 proc check_slice_map {map_file limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -36,8 +36,8 @@ proc check_slice_map {map_file limit} {
   }
 }
 
-# The resizer ignores the lock of a scripted cell and would widen it in place over its neighbour.
-# Flops are held by the dont-use list, the other scripted cells here.
+# the resizer ignores the lock of a scripted cell and would widen it in place over its neighbour,
+# so the cells other than flops are marked do-not-touch. The flops are held by the dont-use list.
 proc hold_slice_map_cells {map_file} {
   set block [ord::get_db_block]
   set map [open $map_file]

@@ -105,7 +105,7 @@ def main():
     band_rows = (len(rows.orient) - facts["bus_band_rows"]) // facts["symbol_bands"]
     height = band_rows * facts["symbol_bands"] * rows.height
     cells = facts["cells"]
-    # netlist names keep the escapes of the verilog reader, the patterns match them without
+    # the patterns match netlist names without the verilog reader's escapes
     registers = {name.replace("\\", ""): name for name in facts["registers"]}
     entries = []
     counts = defaultdict(int)
@@ -130,7 +130,7 @@ def main():
 
     names = sorted(registers)
 
-    # symbol slices: input, slicer and detector registers inside band k
+    # symbol slices, one band each
     slices = defaultdict(lambda: defaultdict(list))
     for name in names:
         for group, pattern in SLICE_PATTERNS:
@@ -162,7 +162,7 @@ def main():
     first = registers[history[0]]
     column(history, "history", COLUMNS["detector"] * width + cells[first][1], 0, 2 * band_rows)
 
-    # vote tree: each register at the centre of the bands that feed it
+    # vote tree, centred on the bands that feed it
     low_detectors = (detector_count + 1) // 2
     slot_symbol = {}
     for detector in range(detector_count):
@@ -174,7 +174,7 @@ def main():
         symbols = [slot_symbol[slot] for slot in slot_range if slot in slot_symbol]
         return rows.bottom + (sum(symbols) / len(symbols) + 0.5) * band_height
 
-    # Synthesis stores the unpacked group_sum_q array as words of several groups, so a
+    # synthesis stores the unpacked group_sum_q array as words of several groups, so a
     # register's group follows from its flat bit index, not from the first subscript.
     stage1 = []
     halves = defaultdict(list)
@@ -199,7 +199,7 @@ def main():
         slots = range(0, TREE_SLOTS // 2) if half == "low" else range(TREE_SLOTS // 2, TREE_SLOTS)
         centred_column(sorted(half_names, key=natural), "tree_stage2", COLUMNS["tree_stage2"] * width, centre_of(slots))
 
-    # loop filter and code at mid-height, one column per register
+    # loop filter and code at mid-height, one column a group
     middle = defaultdict(list)
     for name in names:
         for group, pattern in MIDDLE_PATTERNS:
@@ -211,7 +211,7 @@ def main():
     for group, group_names in middle.items():
         centred_column(sorted(group_names, key=natural), group, COLUMNS[group] * width, rows.bottom + height / 2)
 
-    # bus stage: a band at the north edge, each bit under its pin, the inverter beside the flop
+    # bus stage at the north edge, each bit under its pin
     band = facts["bus_band_rows"]
     top_row = len(rows.orient) - 1
     for index, (pin, flop, extra) in enumerate(sorted(facts["bus"], key=lambda bit: facts["pins"][bit[0]][0])):

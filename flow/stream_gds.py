@@ -22,8 +22,8 @@ def main():
     technology.load(arguments.tech)
     options = technology.load_layout_options
 
-    # The technology file names its LEF relative to the DEF's folder, where it is not. Given
-    # that way, the DEF's vias are lost with only a warning, so every LEF is named in full.
+    # name every LEF in full, because the technology file gives it relative to the DEF's folder,
+    # where it is not, and the DEF's vias are then lost with only a warning
     options.lefdef_config.lef_files = [os.path.abspath(path) for path in arguments.lef]
     options.lefdef_config.read_lef_with_def = False
 

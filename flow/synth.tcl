@@ -17,14 +17,14 @@ read_slang {*}$slang_args
 setattr -unset init
 hierarchy -check -top $top
 
-# Mark register outputs before flattening, so that the flops are named after their rtl
-# registers rather than after a port or net of the same signal higher up.
+# mark register outputs before flattening, so that the flops are named after their rtl registers
+# rather than after a port or net of the same signal higher up
 yosys proc
 setattr -set register_output 1 t:\$*dff* %co w:* %i
 
 # generic synthesis
-# No full adders are extracted into the kit's FAx1 and HAxp5 cells and the generic ABC pass is
-# skipped, so that adders stay parallel-prefix logic and ABC maps all of it for delay.
+# no full adders are extracted and the generic ABC pass is skipped, so that adders stay
+# parallel-prefix logic and ABC maps all of it for delay.
 synth -flatten -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 select -assert-none t:\$_DLATCH*

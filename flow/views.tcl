@@ -1,10 +1,10 @@
-# One corner a session: with both loaded, the fast view gets the slow clock-to-output.
+# one corner a session, because with both loaded the fast view gets the slow clock-to-output
 set corner $::env(VIEW_CORNER)
 set liberty_corners $corner
 source flow/load.tcl
 read_db $build/6_final.odb
 
-# The views SDC has no driving cells, since the cluster adds its own to every arc.
+# views constraints and parasitics
 set ::clock_tree_built 1
 read_sdc constraints/$::env(LEVEL)_views.sdc
 read_spef $build/6_final.spef

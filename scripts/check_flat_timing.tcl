@@ -1,6 +1,3 @@
-# Flat timing of the cluster with the tiles' own netlists and parasitics, one corner a session.
-# CORNER=SS reports setup, CORNER=FF hold; the sign-off runs of both levels write the inputs.
-#   CORNER=SS sta -no_init -no_splash -exit scripts/check_flat_timing.tcl
 set corner $::env(CORNER)
 set signoff [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff"}]
 set check [dict get {SS max FF min} $corner]
@@ -11,7 +8,7 @@ proc fail {message} {
   exit 1
 }
 
-# inputs
+# sign-off products of both levels
 set inputs {}
 foreach level {cdr_tile cdr_cluster} {
   dict set inputs $level netlist $signoff/$level/layout/final.v

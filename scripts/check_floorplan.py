@@ -17,7 +17,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# targets from the specification
+# floorplan and scan targets
 TARGETS = {
     "cdr_tile": {
         "utilization": 0.58,
@@ -175,8 +175,8 @@ def check_outline(report, target, block, settings):
     used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
     utilization = used / (core.area() - blocked)
 
-    # Before the tree the outline must still hold the flow's allowance for the tree and hold
-    # repair. A tile already at the target would end above it.
+    # before the tree the utilization must leave room for the flow's growth allowance, since a
+    # tile already at the target would end above it
     growth = float(settings.get("growth_allowance", "nan"))
     goal = target["utilization"]
     if has_clock_tree(block):

@@ -1,7 +1,3 @@
-# Grounds the func-mode false paths on the scan ports of cdr_cluster.
-#   NETLIST=... TILE_NETLIST=... [SDC=constraints/cdr_cluster_func.sdc] sta -no_init -no_splash -exit scripts/check_scan_ports.tcl
-# Each scan input may reach only SI pins of scan flops whose SE pin the mode holds at 0 and whose
-# next state then ignores SI, and each scan output only the output of one register.
 set netlist $::env(NETLIST)
 set tile_netlist $::env(TILE_NETLIST)
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/cdr_cluster_func.sdc"}]
@@ -24,7 +20,7 @@ foreach path [list $netlist $tile_netlist $sdc] {
 }
 
 # libraries, both netlists and the mode
-# The tiles are read as netlists, since chains 0 to 7 enter tile 0 at its pins.
+# the tiles are read as netlists, since chains 0 to 7 enter tile 0 at its pins
 source flow/asap7.tcl
 foreach lib $ss_libs {
   read_liberty $lib
@@ -72,6 +68,7 @@ proc ignores_si {next_state} {
   return 1
 }
 
+# each scan input reaches only SI pins that ignore it with SE at 0
 set next_states [dict create]
 set ports 0
 set flops 0
@@ -110,7 +107,7 @@ if {$ports != 10} {
   fail "$ports scan inputs found, 10 expected"
 }
 
-# each scan output shows one register, through buffers and inverters only
+# each scan output shows exactly one register
 foreach port [get_ports scan_out*] {
   set port_name [get_full_name $port]
   set startpoints [get_fanin -to $port -startpoints_only -flat]

@@ -1,6 +1,4 @@
-# Clock arrival at the port registers of a tile, or at the clock pins of the tiles of a cluster,
-# at one corner. Prints "routed", "tree", "parasitics", "unannotated" and "clock drivers" lines and one
-# "arrival PIN EARLY LATE" line per pin, in ps, for scripts/check_tile_skew.py.
+# check_tile_skew.py parses every line printed here, with times in ps
 source flow/asap7.tcl
 set database $::env(DATABASE)
 set level $::env(LEVEL)
@@ -47,8 +45,8 @@ read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics
-# The report lists each driver that the SPEF leaves bare, and those on the clock paths are
-# printed below.
+# the drivers that the SPEF leaves bare are collected here, and those on clock paths are printed
+# at the end.
 set bare {}
 if {$spef ne ""} {
   read_spef $spef

@@ -14,7 +14,7 @@ OPTIMIZE = "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 # the kit's specify blocks, and cell outputs that the netlist leaves open
 QUIET = ["-Wno-SPECIFYIGN", "-Wno-PINMISSING"]
 
-# the register outputs that flow/checks.mk delays for Icarus
+# the delayed register outputs of the cell models
 DELAYED_OUTPUT = re.compile(r"^(\s*)buf #[0-9.]+ \((\w+), (\w+)\);$", re.M)
 HOLD = """
 module check_output_hold (output reg q, input a);
@@ -49,7 +49,7 @@ def run_bench(top, sources, work, defines=(), blocks=(), timeout=900):
 
     objects = work / "obj"
     shutil.rmtree(objects, ignore_errors=True)
-    # Verilation runs on one thread so that it never adds to the compiler jobs that make starts.
+    # verilate on one thread so that it never adds to the compiler jobs that make starts
     command = ["verilator", "--binary", "--timing", "--build-jobs", str(JOBS), "--verilate-jobs", "1",
                "-MAKEFLAGS", OPTIMIZE, "--timescale", "1ns/1ps", *QUIET, "--top-module", top, "-Mdir", str(objects)]
     command += [f"-D{define}" for define in defines]

@@ -1,8 +1,8 @@
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
-# Verilog has one name space for nets and instances, so a net named like an instance
-# (the port buffers of the flow) is renamed for this netlist only. The database keeps its names.
+# a net named like an instance is renamed for this netlist only, because Verilog has one name
+# space for nets and instances. The database is not written back.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]

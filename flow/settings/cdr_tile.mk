@@ -2,5 +2,5 @@ TOP := cdr_tile
 FILE_LIST := rtl/tile_files.f
 CLOCK_PERIOD := 1000
 
-# Six threads, fixed, so that a run repeats exactly.
+# fixed thread count, so that a run repeats exactly
 THREADS := 6
