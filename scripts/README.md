@@ -7,9 +7,9 @@ skew between tiles and flat timing across the hierarchy. Each script prints one 
 verdict, and exits with 1 on a miss, on a missing input, on a line it cannot parse and on a tool
 error. The make targets are in `flow/checks.mk` and write to `build/checks/`:
 
-    make -f Makefile -f flow/checks.mk checks_tile
-    make -f Makefile -f flow/checks.mk checks_cluster
-    make -f Makefile -f flow/checks.mk checks_refused
+    make checks_tile
+    make checks_cluster
+    make checks_refused
 
 Each check takes the newest database of its level, from `3_place.odb` on. The simulations run the
 netlist written from that database with the platform's cell models.
