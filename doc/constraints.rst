@@ -4,10 +4,9 @@ Kilkeel-CDR constraints
 The timing constraints of ``cdr_tile`` and ``cdr_cluster`` are written in SDC in the units of the ASAP7
 libraries (ps and fF). Each level has one file that holds every constraint, arranged by clock and
 interface, and a short file for each mode that names the mode and reads it. The clocks, periods,
-uncertainties and the cluster's port budgets are the specification's, as given in the Kilkeel-CDR
-specification, sections Clocks and modes and Targets. This document gives what the constraints add to
-them: the tile's port budgets, the budgets of the scan ports, and every timing exception with its
-reason.
+uncertainties, corners and the cluster's port budgets are the specification's, as given in the
+Kilkeel-CDR specification, sections Clocks and modes and Targets. The constraints add the tile's port
+budgets, the budgets of the scan ports and the timing exceptions, each with its reason.
 
 Files
 -----
@@ -38,16 +37,16 @@ the view a second time.
 Common settings
 ---------------
 
-* On-chip variation is 5% early and late on cell and net delays. The six ``fakeram7_256x32`` SRAMs of
-  the cluster have only a typical view and get 10% on their cell delays.
-* Every input port, clocks included, is driven by ``BUFx2_ASAP7_75t_L``. Outputs carry 10 fF on the
-  bus and 4 fF elsewhere.
+* On-chip variation is the specification's, early and late on cell and net delays. The six
+  ``fakeram7_256x32`` SRAMs of the cluster have only a typical view and get 10% on their cell delays.
+* Every input port of both levels, clocks included, is driven by ``BUFx2_ASAP7_75t_L``. Outputs carry
+  10 fF on the bus and 4 fF elsewhere.
 * Port delays count from the mean clock arrival at the registers of the level, which the SDC takes from
   the sign-off library (``at_mean_arrival``). Before the clock tree this is the ideal clock. A flow must
   read the SDC again between clock tree synthesis and timing repair, with ``::clock_tree_built`` set to
   1, so that the budgets then count from the built tree.
 * Minimum delays are 0 at the cluster ports, as in the specification's budgets, and -20 ps at every
-  data port of the tile (see Hold below).
+  data port of the tile (see Hold).
 
 Tile port budgets
 -----------------
@@ -59,9 +58,9 @@ with delay ``X`` it keeps ``T - u - X`` from the clock to the pin. ``T`` is the 
 
 The ``dsp_*`` and ``pi_code`` pins face the cluster's west ports, the bus enters tile 0 from the
 cluster's south edge, and tile 15's bus outputs leave at the cluster's north edge. These budgets are
-the cluster's plus 50 ps: 20 ps for the offset of a tile's clock from the cluster's mean arrival, as
-the trunk leaves it, and 30 ps for the cluster's port buffer and the short wire from the cluster port
-to the facing tile pin.
+the cluster's plus 50 ps. Of that, 20 ps is for the offset of a tile's clock from the cluster's mean
+arrival, as the trunk leaves it, and 30 ps for the cluster's port buffer and the short wire from the
+cluster port to the facing tile pin.
 
 Between tiles the bus, ring, monitor and scan ports abut, and the flat path from a register of one
 tile to a register of the next must fit in one period. With ``O`` kept for the output of the tile
@@ -132,10 +131,10 @@ The bus pair keeps 370 + 370 = 740 ps of the 970 ps. The bus register sits in th
 input keeps the crossing of the tile height and the output only the register and its inverter. The
 ring, monitor and scan pairs keep 570 + 320 = 890 ps. Their inputs get the larger share, because a
 ring packet is decoded between the pin and the configuration registers that it writes. In the first
-placed tile these write paths had the least setup slack of the tile, while the outputs used at most
-250 ps of the 370 ps that they then kept. Tile 0's
-inputs come from the cluster's own registers and tile 15's outputs go to them. The cluster times
-those paths through the tile's timing view.
+placed tile (run tile-place-1) these write paths had the least setup slack of the tile, while the
+outputs used at most 250 ps of the 370 ps that they then kept. Tile 0's inputs come from the cluster's
+own registers and tile 15's outputs go to them, and the cluster times those paths through the tile's
+timing view.
 
 ``rst_core_n`` is registered once near its pin, so it needs little time inside. ``scan_en`` and
 ``test_mode`` are held by case analysis in both sign-off modes, and their budget binds only in the
@@ -149,7 +148,7 @@ Hold
 
 Every data port of the tile has a minimum delay of -20 ps, inputs and outputs alike. An input path must
 then be 20 ps longer than the register's hold time and the 8 ps hold uncertainty require, and an output
-must not change within 28 ps of the clock edge. Each tile alone thus tolerates a neighbour, or the
+must not change within 28 ps of the clock edge. Each tile alone therefore tolerates a neighbour, or the
 cluster's mean, clocked up to 20 ps from its own clock. Between tiles 7 and 8, which lie on different
 halves of the trunk, the two sides together cover 48 ps of skew.
 
@@ -157,7 +156,7 @@ Cluster port budgets
 --------------------
 
 The functional budgets, drivers and loads are the specification's and apply in both modes. The scan
-ports and controls are set as follows. Their minimum delay is 0.
+ports and scan controls have the budgets below, with a minimum delay of 0.
 
 =============================  ====  ============  ==========  ===========  ======  =====================
 ports                          dir   clock         ``func``    ``shift``    load    note
@@ -172,9 +171,9 @@ ports                          dir   clock         ``func``    ``shift``    load
 In ``shift`` the scan ports have 4.0 ns of the 10 ns period, as the host ring port has, for a tester at
 the shift clock. In ``func`` they carry no data. The kit's ``SDFH`` checks setup on ``SI`` whatever the
 scan enable is, so the budgets of 100 ps stay in the SDC, but the paths from ``scan_in[8:0]`` and to
-``scan_out[8:0]`` are false in ``func`` (see Exceptions). Timed there, the two end registers of chain 8
-counted as port registers in ``func`` and lay 96.3 and 66.7 ps after the mean arrival at SS, against
-the specification's 50 ps (run cluster-final-2).
+``scan_out[8:0]`` are false in ``func`` (see Exceptions). Timed in ``func``, the two end registers of
+chain 8 counted as port registers and lay 96.3 and 66.7 ps after the mean arrival at SS, against the
+specification's 50 ps (run cluster-final-2).
 
 Exceptions
 ----------
@@ -194,11 +193,12 @@ Each exception in the SDC has its reason written above it, and none covers every
    * - ``set_false_path`` from ``scan_in[8:0]`` and to ``scan_out[8:0]``, in ``func`` only
      - cluster
      - with ``scan_en`` at 0 each scan flop that a scan input reaches loads ``D``, and its next state
-       does not depend on ``SI``. ``scripts/check_scan_ports.tcl`` shows this on the routed netlists of
-       both levels (``make check_scan_ports``): every endpoint of each scan input is an ``SI`` pin, its
-       flop's ``SE`` simulates to 0 under the mode's case analysis, and the flop's Liberty next state
-       with ``SE`` at 0 is the same for both values of ``SI``. With the shift SDC the check fails. Each
-       scan output shows one register through buffers only, and it is read only while shifting.
+       does not depend on ``SI``. ``make check_scan_ports`` (``scripts/check_scan_ports.tcl``) shows
+       this on the routed netlists of both levels. Every endpoint of each scan input is an ``SI`` pin,
+       its flop's ``SE`` simulates to 0 under the mode's case analysis, and the flop's Liberty next
+       state with ``SE`` at 0 is the same for both values of ``SI``. With the shift SDC the check
+       fails. Each scan output sees one register through buffers only, and it is read only while
+       shifting.
    * - ``set_max_delay -ignore_clock_latency 1000`` and ``set_false_path -hold`` from ``rst_core_n`` and
        ``rst_ring_n``
      - cluster
@@ -285,8 +285,8 @@ any miss, on a missing or unreadable input, or when OpenROAD ends without a verd
        monitor and scan pins in the east half, clock and controls at mid-height, no pin above the top
        signal layer
    * - macros
-     - none in the tile; at the cluster SRAMs and tiles in R0, the tiles in one column with channels of
-       at most 10 um
+     - none in the tile, and at the cluster the SRAMs and tiles in R0, the tiles in one column with
+       channels of at most 10 um
    * - scan
      - one chain for each ``scan_in`` bit, each traced through buffers and inverters from
        ``scan_in[i]`` to ``scan_out[i]``, every flop on exactly one chain except the reset
@@ -306,8 +306,8 @@ point more. Before the tree the window is therefore 48.8% to 58%. Below it the o
 the netlist needs, and above it the allowance is already spent. After the tree the window is 56% to
 60%. Two points either side are 3.4% of the core area, or about 1.5 um of the tile's width at its
 fixed height, and a larger miss means that the outline must be redone from the latest netlist. The
-check tells the two stages apart by the clock net: before the tree, the ``clk_core`` port drives only
-register clock pins and clock gates.
+check tells the two stages apart by the clock net, because before the tree the ``clk_core`` port drives
+only register clock pins and clock gates.
 
 The aspect ratio is checked between 1.6 and 2.5 rather than at 2. The height is fixed at 341 rows,
 which puts the tile on the cluster's 95.04 um pitch, and the width follows from the cell area, so the

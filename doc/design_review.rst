@@ -1,14 +1,12 @@
 Kilkeel-CDR design review
 =========================
 
-The plan of Kilkeel-CDR was reviewed against its requirements before any design work. Concrete cases
-were worked through it step by step for three kinds of failure: ordinary operation, limits and mode
-changes, and budgets (area and pin counts against the floorplan, timing across boundaries and corners,
-and the clock and power plans). Only faults that could be shown with a failing case were kept. The
-plan, which is now the Kilkeel-CDR specification, was changed for each of them.
-
-The changes to the loop filter and the clock gate that followed were reviewed again in the same way.
-The faults found then are rows R2-1 and R2-2.
+The plan of Kilkeel-CDR, which is now the Kilkeel-CDR specification, was reviewed against its
+requirements before any design work. Concrete cases were worked through it step by step for ordinary
+operation, for limits and mode changes, and for budgets (area and pin counts against the floorplan,
+timing across boundaries and corners, and the clock and power plans). Only faults that could be shown
+with a failing case were kept, and the plan was changed for each of them. The later changes to the loop
+filter and the clock gate were reviewed in the same way, and gave rows R2-1 and R2-2.
 
 Faults
 ------
@@ -77,10 +75,10 @@ The last column names the bench runs and checks that cover each fault. A bench r
        late response was taken as the answer to the next access. A packet could also be lost in a tile
        that was still in reset, which hung the ring master.
      - high
-     - Four-phase request and acknowledge. The ring side withdraws its request through its own
-       synchronized copy of the core reset, and the core side serves only after it has seen the
-       request low. Packets carry a sequence bit, and stale returns are discarded. The ring master
-       starts only after all tiles are out of reset.
+     - The request and acknowledge form a four-phase handshake. The ring side withdraws its request
+       through its own synchronized copy of the core reset, and the core side serves only after it
+       has seen the request low. Packets carry a sequence bit, and stale returns are discarded. The
+       ring master starts only after all tiles are out of reset.
      - Cluster runs ``test=core_reset``, ``test=ring_reset`` and ``test=host_reset``.
    * - DR7
      - A core reset cleared the bus valid bit in each tile. The neighbouring port then lost the 16
@@ -105,7 +103,7 @@ The last column names the bench runs and checks that cover each fault. A bench r
      - The integrator and the clamped increment are registered at edge 6, and the phase accumulator and
        the code register load together at edge 7. The latency stays 7 cycles. Parallel-prefix adders
        are used where needed.
-     - Placed timing of the tile, run ``tile-place-2`` of the run records, and the bench figure
+     - Placed timing of the tile (run ``tile-place-2``), and the bench figure
        ``loop_latency_cycles`` = 7.
    * - DR10
      - With the bus band at the south edge of the tile, the 110 um crossing lay on the launch side,
@@ -120,8 +118,8 @@ The last column names the bench runs and checks that cover each fault. A bench r
      - medium
      - The allowance is kept in the sum, and the outline is derived from the scan netlist's cell
        area with the growth measured after the clock tree and hold repair.
-     - The floorplan check: 54.4% placed, 57.9% after the clock tree and 58.3% routed, run
-       ``tile-final-2`` of the run records.
+     - The floorplan check, which reads 54.4% placed, 57.9% after the clock tree and 58.3% routed
+       (run ``tile-final-2``).
    * - DR12
      - Seven rows at the tile width hold about 6,500 sites, but the 257 bus flops with their inverters
        need about 7,200 sites, and about 12,400 at 58%.
@@ -135,9 +133,9 @@ The last column names the bench runs and checks that cover each fault. A bench r
        A write of ``ki`` 12 made it 25, a drift of 375 phase units per cycle until the integrator had
        learned the frequency again.
      - high
-     - Fixed binary point. The integrator adds ``S * 2**ki``, a left shift that discards nothing, and
-       the frequency term is ``F >>> 11``, a constant shift. A change of ``ki`` changes the loop's
-       response and keeps its frequency.
+     - The arithmetic uses a fixed binary point. The integrator adds ``S * 2**ki``, a left shift that
+       discards nothing, and the frequency term is ``F >>> 11``, a constant shift. A change of ``ki``
+       changes the loop's response and keeps its frequency.
      - Tile run ``test=gain_change``.
    * - R2-2
      - A closed datapath clock gate blocked the synchronous reset of a disabled lane. Every lane is
@@ -152,10 +150,15 @@ The last column names the bench runs and checks that cover each fault. A bench r
 Cases that close
 ----------------
 
-The following were worked through and close on the plan's numbers: the vote tree at edge 4, the
-history path from symbols 62 and 63 across the tile height, the histogram read-modify-write (which rests
-on the typical-only SRAM view), the DSP and interpolator port budgets, the 7-cycle loop latency, the
-count of west-edge pins on M4 and M6, and the bus's share of the M5 tracks.
+The following cases were worked through and close on the plan's numbers.
+
+* the vote tree at edge 4
+* the history path from symbols 62 and 63 across the tile height
+* the histogram read-modify-write, which rests on the typical-only SRAM view
+* the DSP and interpolator port budgets
+* the 7-cycle loop latency
+* the count of west-edge pins on M4 and M6
+* the bus's share of the M5 tracks
 
 The split of the static IR drop between tile and cluster was not checked, because it needs the layer
 resistances. It stays open until the IR analysis of both levels has run.

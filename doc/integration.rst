@@ -7,17 +7,16 @@ SRAMs forms a strip along the east edge, facing the port logic. A neighbouring p
 bus enters at the south edge and leaves at the north edge. The block is routed on M2 to M7, carries
 its own supply mesh on M8 and M9, and takes its supply from bump sites on M9.
 
-The ports and registers are defined in the Kilkeel-CDR interface, and the constraints with every
-exception in the Kilkeel-CDR constraints. Figures name the run that made them (runs/README.rst). Figures from the
-block's layout are those of the routed database of run cluster-hold-1, signed off in run
-cluster-final-5. That database holds the tile of run tile-final-1, 41.904 um wide. The tile of run
-tile-final-2, which the flow now builds, is 2.592 um wider at the same height and pitch, so a
-cluster built with it is 2.592 um wider, with its east-edge pins moved east by as much.
+The ports and registers are defined in the Kilkeel-CDR interface, and the constraints and their
+exceptions in the Kilkeel-CDR constraints. Every figure names the run that made it, and the runs are
+listed in Runs. The layout figures are those of the routed database of run cluster-hold-1, which holds
+the 41.904 um wide tile of run tile-final-1 and went through sign-off in run cluster-final-5. The flow
+now builds the tile of run tile-final-2, which is 2.592 um wider at the same height and pitch. A
+cluster built with it is 2.592 um wider, and its east-edge pins move east by as much.
 
-The cluster is not signed off. Its last sign-off run (cluster-final-5) gives SIGNOFF OPEN, with
-every check passed but the port-buffer item, which is held open as a fault of the check. The
-project's flat timing of both levels still misses hold at FF. The items are listed under Open items.
-
+The cluster is not signed off. Its last sign-off run (cluster-final-5) gives SIGNOFF OPEN, with every
+check passed except the port-buffer item, which is held open as a fault of the check. The project's
+flat timing of both levels still misses hold at FF. Both are listed under Open items.
 
 Outline and placement
 ---------------------
@@ -48,8 +47,8 @@ south    the neighbouring port's bus source      ``bus_in_*``
 north    the neighbouring port's bus sink        ``bus_out_*``, each at the x of its ``bus_in`` twin
 =======  ======================================  ====================================================
 
-The die keeps a west margin of 1.296 um and channels of 8.64 um below tile 0 and above tile 15
-inside its own outline. The ring, monitor and scan chains turn into the strip there, so a
+The die keeps a west margin of 1.296 um, and channels of 8.64 um below tile 0 and above tile 15,
+inside its own outline. The ring, monitor and scan chains turn into the strip in those channels, and a
 neighbour needs no spacing of its own.
 
 Pins
@@ -87,7 +86,7 @@ lies just below the SRAM stack, next to the ring controller, on every eighth M4 
 Routing layers and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block leaves no routing layer free over its outline. Signals use M2 to M7 (the clock M4 to M7),
+The block leaves no routing layer free over its outline. Signals use M2 to M7 (the clock M4 to M7).
 M7 also carries supply straps, and M8 and M9 carry the supply mesh alone. The abstract is written
 with every occupied layer blocked, so it holds obstructions on M1 to M9 over the whole die. The chip
 reaches the block only at its edge pins and at the M9 supply straps.
@@ -126,8 +125,8 @@ The chip's clock must deliver:
 * the chip's registers on each ``clk_core`` interface clocked at the block's mean arrival above. An
   offset between a chip register and that mean comes out of the budget of the paths it launches or
   captures, since the budgets below assume none.
-* jitter within the uncertainty that the block was timed with: 30 ps for setup and 8 ps for hold on
-  ``clk_core``, 300 ps on ``clk_ring``.
+* jitter within the uncertainty that the block was timed with, which is 30 ps for setup and 8 ps for
+  hold on ``clk_core`` and 300 ps on ``clk_ring``.
 * ``clk_ring`` with no phase or frequency relation to ``clk_core``. The ring port is timed against
   the mean arrival of ``clk_ring`` in the same way.
 
@@ -143,13 +142,9 @@ Resets
 ``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released through two-stage
 synchronizers inside the block, so the chip can release either at any phase of either clock. The
 SDC bounds the assertion from each pin to every synchronizer at 1,000 ps, and the Liberty views
-carry setup arcs on both pins, on ``rst_core_n`` against both clocks. The two domains can be reset alone. A core reset
-resets the tiles, the ring master, the status logic and the histograms and answers an open host
-access with an error. A ring reset holds the host port and abandons an open access, while tiles,
-histograms and the bus keep running. The outcome at the ports is defined in the Kilkeel-CDR
-interface, section Resets.
-
-After each release the ports accept the following.
+carry setup arcs on both pins, on ``rst_core_n`` against both clocks. Each domain can be reset alone,
+and the outcome at the ports is defined in the Kilkeel-CDR interface, section Resets. After each
+release the ports accept the following.
 
 ===================  ==========================================  ====================================
 port                 after ``rst_core_n``                        after ``rst_ring_n``
@@ -193,7 +188,8 @@ ports                                          clock       input       output   
 In ``shift`` the budgets are the same, and the scan ports have 4.0 ns of the 10 ns period. In
 ``func`` the scan ports carry no data, but their paths are timed, because the kit's scan flops check
 setup on their scan input whatever the scan enable is. The budgets of ``scan_en`` and ``test_mode``
-bind in the flow only, since both are held by case analysis in each sign-off mode.
+bind in the flow only, since both are held by case analysis in each sign-off mode. The reasons are
+given in the Kilkeel-CDR constraints, section Cluster port budgets.
 
 Scan
 ----
@@ -216,11 +212,11 @@ chain      registers                            clock         flops       at ``s
 The 10 chains hold 28,521 flops. Both clocks shift at 10 ns, so a load of the longest chain takes
 34.56 us.
 
-``scan_en`` and ``test_mode`` are held together: both 0 in functional operation and both 1 for
-shift. They change only between test patterns, because the sign-off holds them by case analysis
-and times no transition of either. ``scan_en`` opens every clock gate. ``test_mode`` holds the
-outputs of the reset synchronizers released, so neither reset pin disturbs shift or capture. A
-capture cycle with ``scan_en`` at 0 and ``test_mode`` at 1 is not one of the two timed modes.
+``scan_en`` and ``test_mode`` are held together, at 0 in functional operation and at 1 for shift.
+They change only between test patterns, because the sign-off holds them by case analysis and times
+no transition of either. ``scan_en`` opens every clock gate. ``test_mode`` holds the outputs of the
+reset synchronizers released, so neither reset pin disturbs shift or capture. A capture cycle with
+``scan_en`` at 0 and ``test_mode`` at 1 is not one of the two timed modes.
 
 Power
 -----
@@ -270,8 +266,8 @@ and each SRAM at 2.5 mW
 
 The 2.5 mW for each SRAM is the specification's assumption for the IR analysis, set in the sign-off
 configuration, and not a figure of a power model. ``fakeram7_256x32`` has a typical-only Liberty view
-and an abstract without layout. The following are therefore estimates: the SRAM power and with it
-the cluster's power and IR drop, and the timing of every path to or from an SRAM pin (the histogram
+and an abstract without layout. The SRAM power, and with it the cluster's power and IR drop, are
+therefore estimates. So is the timing of every path to or from an SRAM pin (the histogram
 read-modify-write), which is read at SS and FF on the typical view with 10% of derating. The cluster's
 GDS holds each SRAM as an empty cell with its pins.
 
@@ -367,15 +363,17 @@ stage of its level, and a new tile rebuilds the cluster from scan replacement on
      - ``make cluster_bump_sources``
      - the sign-off's feed points under the bump sites
 
-The slice map of the routed tile holds 1,623 cells in 13 groups: the input, slicer and detector
-registers of each symbol in its register band near the west edge, the history at the south end, the
-vote tree stages in columns at the centre of their groups, the loop filter and code registers at
-mid-height, and each bus flop with its inverter under its pin in the bus band. In the routed tile
-every mapped cell lies within 1 um of its site (``scripts/check_slice_sites.py``, run tile-final-2).
+The slice map of the routed tile holds 1,623 cells in 13 groups. The input, slicer and detector
+registers of each symbol lie in its register band near the west edge, and the history at the south
+end. The vote tree stages stand in columns at the centre of their groups, the loop filter and code
+registers at mid-height, and each bus flop with its inverter under its pin in the bus band. In the
+routed tile every mapped cell lies within 1 um of its site (``scripts/check_slice_sites.py``, run
+tile-final-2).
+
 ``scripts/check_floorplan.py`` holds a placed or routed database to the outline, pin, keep-out,
-macro, scan and layer rules of the Kilkeel-CDR specification. ``make cluster_faults`` gives the
-cluster's scan, floorplan and power-grid stages six broken copies, each of which must stop its
-stage.
+macro, scan and layer rules given in the Kilkeel-CDR constraints, section Floorplan and scan check.
+``make cluster_faults`` gives the cluster's scan, floorplan and power-grid stages six broken copies,
+each of which must stop its stage.
 
 Open items
 ----------
@@ -383,13 +381,13 @@ Open items
 =============================================  ==============================================  ==================
 item                                           figure                                          run
 =============================================  ==============================================  ==================
-cluster sign-off                               SIGNOFF OPEN, 28 checks passed, the port-buffer cluster-final-5
-                                               item open
+cluster sign-off                               SIGNOFF OPEN, 28 checks passed, the             cluster-final-5
+                                               port-buffer item open
 sign-off's port-buffer item                    10,914 ports wired straight to tile pins count  cluster-final-5
-                                               as unbuffered, a fault of the check; every
-                                               such pin meets the tile's own port buffer
+                                               as unbuffered, a fault of the check. Every
+                                               such pin meets the tile's own port buffer.
 flat timing of both levels                     hold -7.1 ps at FF on ``dsp_tap1_sign`` of      cluster-final-5 with
-                                               tiles 13, 12 and 1; setup +8.6 ps at SS         tile-final-1
+                                               tiles 13, 12 and 1, setup +8.6 ps at SS         tile-final-1
 cluster with the tile of tile-final-2          not built                                       
 =============================================  ==============================================  ==================
 

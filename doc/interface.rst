@@ -1,9 +1,11 @@
 Kilkeel-CDR interface
 =====================
 
-This document gives what is seen at the ports and registers of ``cdr_cluster`` and of its lane tile
-``cdr_tile``. It is written to verify from. The loop arithmetic and pipeline are defined in the
-Kilkeel-CDR specification, section Tile datapath, and are only summarized here.
+Besides its clocks and resets, ``cdr_cluster`` has four groups of ports. Each lane takes one vector of
+64 symbols per cycle from the RX DSP and returns a phase interpolator code, a neighbouring port's bus
+passes through, a host reaches every register over a ring port on its own clock, and scan ports serve
+the tester. The cluster is built from 16 copies of the lane tile ``cdr_tile``, whose ports and
+registers are given here too.
 
 Conventions
 -----------
@@ -11,7 +13,7 @@ Conventions
 Every port is synchronous to ``clk_core`` unless the tables say otherwise. Lane buses are packed
 vectors, and lane ``l`` of a bus of width ``W`` per lane uses bits ``[l*W +: W]``. Symbol ``k`` of a
 lane (0 to 63, symbol 0 the earliest) uses sample bits ``[k*8 +: 8]`` and decision bits ``[k*2 +: 2]``
-of that lane's slice. A sample is 8-bit two's complement. A decision is Gray coded:
+of that lane's slice. A sample is 8-bit two's complement. A decision is Gray coded as follows.
 
 =========  ===========  =============
 decision   PAM4 level   level index
@@ -108,27 +110,10 @@ connect them in the layout.
 Tile datapath
 -------------
 
-A vector captured by the input register at edge 0 reaches the code register at edge 7. The loop
-latency is therefore 7 cycles. The summary below gives what the bench observes at ``pi_code``.
-
-* The error of symbol ``k`` is ``e = sample - level[index(decision)]`` in 9 bits, with ``level`` the
-  four signed 8-bit values of register ``LEVELS``. Its sign bit is 1 when ``e < 0``.
-* Detector ``j`` (0 to ``DETECTORS - 1``) observes symbol ``k = floor(j * 64 / DETECTORS)``. Its vote
-  is ``(s(e[k]) * s(d[k-1]) - s(e[k-1]) * s(d[k])) / 2``, where ``s`` is +1 or -1 (an error of zero
-  counts +1, a decision by its sign bit). Symbols ``k-1`` and ``k-2`` below 0 are symbols 63 and 62 of
-  the previous valid vector.
-* The vote is forced to 0 unless ``MASK[{tap1_sign, d[k-2], d[k-1], d[k]}]`` is 1, the vector is
-  valid, and, for ``k`` below 2, the history is valid.
-* The vote sum ``S`` is the sum of all votes.
-* Proportional term ``P = floor(S * 2**kp / 16)``. Integrator update
-  ``F = sat24(F + S * 2**ki)``. Frequency term ``floor(F / 2048)``. Increment
-  ``clamp(P + floor(F / 2048), -4096, +4096)``. Phase ``phase = (phase + increment) mod 65536``.
-  Code ``pi_code = gray(phase[15:9])`` where ``gray(x) = x ^ (x >> 1)``.
-
-The history holds the decisions of symbols 62 and 63 and the error sign of symbol 63 of the last valid
-vector, and loads only on valid vectors. It is marked invalid by reset and on every gated clock edge
-while ``CONTROL.enable`` is 0, and that clear wins over a load. The last valid vector in flight when
-the lane is disabled therefore loses the votes of symbols 0 and 1.
+A vector captured by the input register at edge 0 reaches the code register at edge 7, so the loop
+latency is 7 cycles. Edges in this document are counted from that capture. The error slicer, the
+detectors with their mask and history, the vote sum and the loop filter that lead from the samples to
+``pi_code`` are defined in the Kilkeel-CDR specification, section Tile datapath.
 
 Lane enable, clock gate and reset
 ---------------------------------
@@ -137,10 +122,10 @@ While ``CONTROL.enable`` is 0 the tile captures every vector as invalid. When it
 clock gate stays open for 8 more cycles so that the pipeline drains, then closes. ``pi_code``,
 ``FREQUENCY`` and ``PHASE`` then hold. The gate is also open in every cycle in which the tile's
 registered reset is asserted, and in the cycle that loads a ``FREQUENCY`` write. A reset therefore
-clears a disabled lane too.
+also clears a disabled lane.
 
 ``rst_core_n`` of the tile is sampled by one register. While that register is asserted, the tile
-resets its control state:
+resets its control state as follows.
 
 ==================================  ===================================
 state                               after reset
@@ -170,17 +155,16 @@ Register ring
 -------------
 
 A ring packet carries the fields of the ``ring_*`` tile ports. Every tile registers the packet once
-(``ring_out_*``), so a packet takes one cycle per tile. On a packet with ``valid`` high and ``done``
-low, a tile acts as follows:
+(``ring_out_*``), so a packet takes one cycle per tile. A tile acts only on a packet with ``valid``
+high and ``done`` low. If ``hop`` is not 0, the tile passes the packet on with ``hop - 1``.
 
-* ``hop`` not 0: pass it on with ``hop - 1``.
-* ``hop`` is 0: serve it. For a read, ``data`` becomes the value that the register holds in the
-  cycle in which the tile serves the packet. For a write, ``data`` passes unchanged and the register
-  takes the written value one edge after the edge that registers the served packet in
-  ``ring_out_*``. ``done`` becomes 1. An unmapped index, or a write to a read-only register, sets
-  ``done`` and ``error`` and changes nothing.
+If ``hop`` is 0, the tile serves the packet and sets ``done``. For a read, ``data`` becomes the value
+that the register holds in the cycle in which the tile serves the packet. For a write, ``data`` passes
+unchanged, and the register takes the written value one edge after the edge that registers the served
+packet in ``ring_out_*``. An unmapped index, or a write to a read-only register, sets ``done`` and
+``error`` and changes nothing.
 
-Packets with ``done`` high, and packets with ``valid`` low, pass unchanged. ``sequence`` passes
+Packets with ``done`` high, and packets with ``valid`` low, pass unchanged. ``sequence`` always passes
 unchanged.
 
 Monitor chain
@@ -194,9 +178,9 @@ saturated 8-bit error (``e`` limited to -128 to +127) and the valid bit of its v
 The input register of a vector is edge 0. The tile's own word leaves ``mon_out_*`` at edge 2, and
 every tile to the north adds one cycle. The monitor valid is 0 whenever the tile's lane is disabled.
 
-Every tile shifts its lock bit into the lock vector: ``mon_out_lock = {lock, mon_in_lock[15:1]}``,
-registered. The lock bit is 0 while the lane is disabled. At the top, bit ``l`` of the vector is lane
-``l``.
+Every tile shifts its lock bit into the lock vector and registers it as
+``mon_out_lock = {lock, mon_in_lock[15:1]}``. The lock bit is 0 while the lane is disabled. At the top,
+bit ``l`` of the vector is lane ``l``.
 
 Tile registers
 --------------
@@ -216,8 +200,8 @@ index   name             kind  reset       fields
 0x05    ``MASK1``        RW    all ones    mask bits 63 to 32
 0x06    ``MASK2``        RW    all ones    mask bits 95 to 64
 0x07    ``MASK3``        RW    all ones    mask bits 127 to 96
-0x08    ``FREQUENCY``    RW    0           read: the integrator, sign-extended to 32 bits;
-                                           write: bits [23:0] load the integrator
+0x08    ``FREQUENCY``    RW    0           reads the integrator sign-extended to 32 bits,
+                                           a write of bits [23:0] loads it
 0x09    ``PHASE``        RO    0           [15:0] phase accumulator, [22:16] ``pi_code``
 0x0A    ``STATUS``       RO    0           [0] lock bit, [1] history valid
 ======  ===============  ====  ==========  ======================================================
@@ -274,11 +258,11 @@ addr    name                kind  reset   fields
 0x1011  ``EYE_COUNT``       RW    0       samples per window (0 and 1 both mean one)
 0x1012  ``EYE_STATUS``      RO    0       [0] ready, [1] active bank, [2] clearing, [3] active full
 0x1013  ``EYE_COMMAND``     WO            [0] write 1 to clear the inactive bank
-0x1014  ``EYE_OVERRUN``     RW    0       samples skipped while the active bank was full, saturating;
-                                          any write clears it
+0x1014  ``EYE_OVERRUN``     RW    0       samples skipped while the active bank was full,
+                                          saturating, cleared by any write
 0x1015  ``EYE_SAMPLES``     RO    0       samples in the active bank
-0x1020  ``ERROR_CONTROL``   RW    0       write: [3:0] start engine n, [7:4] stop engine n,
-                                          [11:8] clear engine n; read: [3:0] running, [7:4] clearing
+0x1020  ``ERROR_CONTROL``   RW    0       written [3:0] start, [7:4] stop and [11:8] clear engine
+                                          n, read [3:0] running and [7:4] clearing
 0x1021  ``ERROR_COUNT``     RW    0       samples per run of each engine, 0 for no limit
 0x1022  ``ERROR_SAMPLES0``  RO    0       samples of engine 0 in its current or last run
 0x1023  ``ERROR_SAMPLES1``  RO    0
@@ -295,10 +279,9 @@ Histograms
 The histograms count the monitor words that reach the top. A word is taken only in a sample slot. The
 slot bit is 0 in the first cycle after the top's core reset ends and toggles every cycle, and a slot is
 a cycle in which it is 1. A valid word in any other cycle is not counted. Each taken word is counted by
-read-modify-write: its bin is read at the end of the slot and written with the saturated increment
-(bins stop at 2**32 - 1) at the end of the next cycle.
-
-The bin of a sample or error value ``v`` is ``v + 128`` (offset binary).
+read-modify-write. Its bin is read at the end of the slot and written with the saturated increment
+(bins stop at 2**32 - 1) at the end of the next cycle. The bin of a sample or error value ``v`` is
+``v + 128`` (offset binary).
 
 From the cluster's ``dsp_*`` inputs of lane ``l`` at edge 0, the monitor word reaches the top's
 monitor register at edge ``18 - l``, and a slot at the top's monitor register takes it.
@@ -395,11 +378,12 @@ reset asserted                effect
                               access is abandoned, and its packet is discarded when it returns.
                               Because the reset asserts without a clock, a response can still
                               appear at the first ``clk_ring`` edge after ``rst_ring_n`` falls,
-                              carrying the access's own result, and none appears later. Tiles, histograms and the bus keep running.
+                              carrying the access's own result, and none appears later. Tiles,
+                              histograms and the bus keep running.
 ``rst_core_n`` alone          tiles, ring master, status and histograms reset. A taken access that
                               has not been answered gets a response with ``ring_rsp_error`` within
-                              two ``clk_ring`` cycles. ``ring_req_ready`` stays low until the core side and every tile
-                              are out of reset. The bus keeps running.
+                              two ``clk_ring`` cycles. ``ring_req_ready`` stays low until the core
+                              side and every tile are out of reset. The bus keeps running.
 both                          both of the above
 ============================  ====================================================================
 

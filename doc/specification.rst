@@ -13,8 +13,8 @@ lock and status collection, the histogram engines and six 256x32 SRAMs. Each til
 stage of a 257-bit pass-through bus that belongs to the neighbouring port, a stop of the register ring
 and a segment of the monitor chain. The tile never stalls and has no backpressure.
 
-What is observable at the ports and registers is defined in the Kilkeel-CDR interface and is not
-repeated here.
+The ports and registers, and everything that can be observed at them, are defined in the Kilkeel-CDR
+interface.
 
 Modules
 -------
@@ -22,7 +22,7 @@ Modules
 ===================  =========  =====================================================================
 module               instances  contents
 ===================  =========  =====================================================================
-``cdr_cluster``      1          top level: tile column, ring controller, status, histogram engines
+``cdr_cluster``      1          top level with the tile column, ring controller, status, histograms
 ``cdr_tile``         16         lane datapath, clock gate, bus stage, ring stop, monitor segment
 ``cdr_ring_ctrl``    1          host interface on ``clk_ring``, ring master on ``clk_core``
 ``cdr_status``       1          lock vector, loss-of-lock flags, summary
@@ -35,10 +35,10 @@ module               instances  contents
 ===================  =========  =====================================================================
 
 ``cdr_tile`` has one parameter, ``DETECTORS``, the number of phase detectors. It accepts 32 to 64 and
-is 64. Observations per cycle always equal ``DETECTORS``. The value was to be lowered if that brought
-the tile nearer its estimate of 24,000 cells. At 64 detectors the tile synthesizes to 18,324 cells, and
-each detector costs about 141 cells, so 24,000 cells would need about 104 detectors. That is above the
-allowed 64, so 64 is the value nearest the estimate.
+is set to 64. Observations per cycle always equal ``DETECTORS``. The value is the one that brings the
+tile nearest its estimate of 24,000 cells. At 64 detectors the tile synthesizes to 18,324 cells, and
+each detector costs about 141 cells (run tile-synth-1), so the estimate would need about 104
+detectors. The nearest allowed value is therefore 64.
 
 Clocks and modes
 ----------------
@@ -57,8 +57,8 @@ clock          ``func``     ``shift``     uncertainty setup / hold   use
 Targets
 -------
 
-The following are the specification's limits. The sign-off configuration of each level holds the
-ones that the sign-off command measures, and the project's scripts check the rest.
+The table gives the specification's limits. The sign-off configuration of each level holds the limits
+that the sign-off command measures, and the project's scripts check the rest.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +121,9 @@ ones that the sign-off command measures, and the project's scripts check the res
      -
      - in the routed tile
 
-Port budgets outside the cluster are counted from the mean clock arrival at the registers on the port's
-paths and bind in ``func``. The ports are driven by ``BUFx2_ASAP7_75t_L``.
+The port budgets below are the time outside the cluster. They are counted from the mean clock arrival
+at the registers on the port's paths and bind in ``func``. Every input is driven by
+``BUFx2_ASAP7_75t_L``.
 
 ===================================  ===========  ============  ======
 ports                                input        output        load
@@ -152,11 +153,10 @@ edge   stage                  registers
 7      phase and code         phase accumulator (16 bits, wrapping), ``pi_code`` (7 bits)
 =====  =====================  ========================================================================
 
-The loop latency is therefore 7 cycles, one less than the specification's limit of 8. The spare cycle
-is held in reserve for the vote tree or for the return of the code to the west edge. The integrator and
-the phase accumulator each close their recurrence in one cycle. The adders of the vote tree and the
-loop filter are parallel-prefix structures where the default carry logic does not close at the SS
-corner.
+The loop latency is therefore 7 cycles, one less than the limit in Targets. The spare cycle is held in
+reserve for the vote tree or for the return of the code to the west edge. The integrator and the phase
+accumulator each close their recurrence in one cycle. The adders of the vote tree and the loop filter
+are parallel-prefix structures where the default carry logic does not close at the SS corner.
 
 ``valid`` travels with each stage as one bit and is not a register enable in the datapath. The input
 register captures ``dsp_valid`` only while the lane is enabled and out of reset, and otherwise captures
@@ -167,12 +167,12 @@ simply sees no votes for it.
 Error slicer
 ~~~~~~~~~~~~
 
-The error of symbol ``k`` is the sample minus the level of its decision, computed in 9 bits:
-``e = sample - level[index(decision)]``. Both operands are 8-bit two's complement, so ``e`` lies in
--255 to +255 and never wraps. For example, a sample of -20 against a level of +112 gives -132, which
-8 bits would have turned into +124. The detectors take the sign from bit 8 of ``e``. The error sent on
-the monitor chain to the histograms is ``e`` saturated to -128 to +127, so the two end bins collect the
-overflow. The levels come from register ``LEVELS``.
+The error of symbol ``k`` is the sample minus the level of its decision (register ``LEVELS``),
+computed in 9 bits as ``e = sample - level[index(decision)]``. Both operands are 8-bit two's
+complement, so ``e`` lies in -255 to +255 and never wraps. For example, a sample of -20 against a level
+of +112 gives -132, which 8 bits would have turned into +124. The detectors take the sign from bit 8 of
+``e``. The error sent on the monitor chain to the histograms is ``e`` saturated to -128 to +127, so the
+two end bins collect the overflow.
 
 Detectors
 ~~~~~~~~~
@@ -227,15 +227,15 @@ sums. Edge 5 adds those into the vote sum ``S``, a 10-bit two's-complement value
 
 The saturation cannot act. Each vote lies in -1 to +1 and there are ``DETECTORS`` of them, so
 ``|S| <= DETECTORS <= 64``, and in the same way a group sum stays within -8 to +8 and a partial sum
-within -32 to +32. This is shown by the bound, not by a test. The saturating branch is kept because it
-costs a few gates, and it is excluded from code coverage with the reason that the bound makes it
-unreachable. A mutant that changes this branch and keeps it unreachable is equivalent to the design.
+within -32 to +32. This is shown by the bound, not by a test. The saturating branch costs only a few
+gates and is kept. It is excluded from code coverage (see Verification), and a mutant that changes it
+and keeps it unreachable is equivalent to the design.
 
 Loop filter
 ~~~~~~~~~~~
 
-The gains are 4-bit shifts from register ``GAINS``: ``kp`` and ``ki``, each 0 to 15. The arithmetic
-uses a fixed binary point. The integrator adds the vote sum itself, and no shift discards bits ahead
+The gains ``kp`` and ``ki`` are 4-bit shifts (0 to 15) from register ``GAINS``. The arithmetic uses a
+fixed binary point. The integrator adds the vote sum itself, and no shift discards bits ahead
 of an accumulator. Right shifts are arithmetic with floor rounding.
 
 * Edge 5 registers ``S`` and the proportional term ``P = floor(S * 2**kp / 16)``.
@@ -246,15 +246,14 @@ of an accumulator. Right shifts are arithmetic with floor rounding.
   the new phase, where ``gray(x) = x ^ (x >> 1)``.
 
 The frequency term ``F >>> 11`` is a constant shift. Changing ``ki`` on a running lane therefore
-changes how fast the integrator learns, and leaves the frequency that it has learned unchanged.
-``S * 2**ki`` is a left shift of at most 15 places into a 24-bit accumulator, so nothing is lost ahead
-of it.
+changes how fast the integrator learns and leaves the learned frequency unchanged. ``S * 2**ki`` is a
+left shift of at most 15 places into a 24-bit accumulator, and nothing is lost ahead of it.
 
 The phase accumulator counts in units of 1/512 of a code step. ``P`` places ``S`` at phase bit
 ``kp - 4``, so ``kp`` of 4 gives one phase unit per vote and ``kp`` below 4 floors ``P``. ``F`` holds
 the frequency in phase units per cycle with 11 fraction bits. The clamp keeps the increment within
-eight code steps, so ``pi_code`` moves by at most eight steps in a cycle.
-The widths below are the least that hold each range.
+eight code steps, so ``pi_code`` moves by at most eight steps in a cycle. The widths below are the
+least that hold each range.
 
 =================================  =====================  ===========================  =======
 quantity                           alignment              range                        width
@@ -306,10 +305,11 @@ The gate is the kit's ``ICGx1_ASAP7_75t_L`` behind ``cdr_clock_gate``, with its 
 * the tile's registered reset is asserted,
 * the ring stop holds a served ``FREQUENCY`` write, so that the edge that loads it is clocked.
 
-When the lane is disabled, the input register captures all vectors as invalid and the gate stays
+When the lane is disabled, the input register captures every vector as invalid and the gate stays
 open for eight more cycles. Eight edges flush the seven stages behind the input register, so all
-stage valid bits are 0 when the gate closes and no stale vector reaches the loop after the lane is
-enabled again. While the gate is closed, ``pi_code``, ``FREQUENCY`` and ``PHASE`` hold.
+stage valid bits are 0 when the gate closes, and no stale vector reaches the loop after the lane is
+enabled again. What the ports show while the gate is closed is given in the Kilkeel-CDR interface,
+section Lane enable, clock gate and reset.
 
 The phase accumulator and the code register load only while the lane is enabled, draining or in reset.
 In a cycle that opens the gate only for a ``FREQUENCY`` write, they hold, so ``pi_code`` does not move
@@ -318,9 +318,9 @@ vectors, and the increment register loads from the integrator before the write.
 
 A synchronous reset needs a clock edge, so the gate is open while the registered reset is asserted.
 A reset that reaches a tile lasts at least two cycles, because the reset synchronizer holds its
-output asserted over at least two edges after the reset input is released, and so at least one gated
-edge falls inside it. A reset therefore clears a disabled lane too: the integrator, the increment, the
-phase, ``pi_code`` and the history valid bit.
+output asserted over at least two edges after the reset input is released. At least one gated edge
+therefore falls inside it, and a reset also clears the integrator, the increment, the phase,
+``pi_code`` and the history valid bit of a disabled lane.
 
 Lock detector
 -------------
@@ -345,7 +345,8 @@ action of a stop are in the Kilkeel-CDR interface, section Register ring.
 The ring stop registers the write strobe, the index and the data of a served write, and the
 configuration register takes the value at the next edge, one edge after the edge that registers the
 served packet in ``ring_out_*``. Without that register, the path from the ring input pins through the
-serve decode to the configuration registers was the placed tile's worst path, at -12.2 ps.
+serve decode to the configuration registers was the placed tile's worst path, at -12.2 ps (run
+tile-place-1).
 
 The monitor segment selects one symbol of the vector at the input register (``CONTROL.monitor``
 symbol), registers its sample and decision at edge 1, and drives the word with its saturated 8-bit
@@ -410,86 +411,87 @@ The saturated 32-bit increment sits between the SRAM read data and its write dat
 Each SRAM has one user at a time. The engine writes only the bank that it is counting into, a clear
 writes only a bank that the engine does not count into, and the host reads only a bank that neither
 touches. The access rules that enforce this are in the Kilkeel-CDR interface, section Access rules.
-After every core reset the engines write zeros to all 256 bins of all six SRAMs together, which takes
-256 cycles, before the first word is counted. Bins therefore do not start from the random contents
-of a powered-up SRAM.
+After every core reset the engines clear all six SRAMs together before the first word is counted, so
+bins never start from the random contents of a powered-up SRAM. That section also gives the length of
+the clear.
 
-The eye histogram counts the sample value in one of two banks. Its protocol follows from the time that
-a host needs to read a bank. At about ten ``clk_ring`` cycles per access, reading 256 bins takes about
-25 us, while a window of 2,000 samples lasts 4 us. The banks are therefore not swapped on a count
-alone:
-
-* swap: the banks swap only between slots, and only when the active bank is full and the inactive bank
-  has been cleared since it was last active. A swap sets the ready flag, and the full bank can then be
-  read.
-* clear: the host clears the inactive bank after reading it. A clear writes one bin per cycle, and the
-  bank counts as cleared only when the last zero is written.
-* overrun: when the active bank is full and no swap is possible, the engine stops counting and counts
-  the words that it skips in ``EYE_OVERRUN`` instead, so that a slow host loses samples visibly.
-* stop: clearing ``EYE_CONTROL.run`` stops counting and makes the active bank readable. Setting it
-  again continues in the same bank.
+The eye histogram counts the sample value in one of two banks, and its protocol follows from the time
+that a host needs to read a bank. At about ten ``clk_ring`` cycles per access, reading 256 bins takes
+about 25 us, while a window of 2,000 samples lasts 4 us. The banks are therefore not swapped on a count
+alone. They swap only between slots, when the active bank is full and the inactive bank has been
+cleared since it was last active, and the swap tells the host that the full bank can be read. The host
+clears the inactive bank after reading it. A clear writes one bin per cycle, and the bank counts as
+cleared only when the last zero is written. When the active bank is full and no swap is possible, the
+engine stops counting and counts the skipped words in ``EYE_OVERRUN``, so that a slow host loses
+samples visibly. Clearing ``EYE_CONTROL.run`` stops counting and makes the active bank readable, and
+setting it again continues in the same bank.
 
 The four error engines, one per decision level, count the saturated error of the words whose decision
 is their level. An engine runs from a start command until it has counted ``ERROR_COUNT`` words or a
-stop command arrives, and then stops. It is read and cleared only while stopped, and a start does not
-clear it, so several runs can be added into one histogram. The exact rules of both histograms are in
-the Kilkeel-CDR interface, section Histograms.
+stop command arrives. It is read and cleared only while stopped, and a start does not clear it, so
+several runs can be added into one histogram. The rules of both histograms are in the Kilkeel-CDR
+interface, section Histograms.
 
 The compare of an engine's sample count with ``ERROR_COUNT`` is made on the next values of both and
 registered, which gives the same stop decision in every cycle. Made on the registered values, it was
-the worst path of the cluster's first placement, at -62.3 ps into the SRAM address.
+the cluster's worst placed path, at -62.3 ps into the SRAM address (run cluster-place-1).
 
 Resets
 ------
 
 Both resets are active low and asserted asynchronously at the cluster ports. Each is released through
 ``cdr_reset_sync``, two stages of ``DFFASRHQNx1_ASAP7_75t_L``, and everything behind the
-synchronizers resets synchronously. There are three synchronizers: ``rst_core_n`` on ``clk_core``,
+synchronizers resets synchronously. The three synchronizers release ``rst_core_n`` on ``clk_core``,
 ``rst_ring_n`` on ``clk_ring``, and a copy of ``rst_core_n`` on ``clk_ring`` for the ring side of the
 controller. The synchronized core reset is pipelined down the strip with the same number of register
 stages to every tile, and each tile registers it once more, so all 16 tiles leave reset in the same
 cycle. The core side of the ring controller leaves reset no earlier than the tiles.
 
-A reset clears control state only: valid bits, the history valid bit, the loop filter registers, the
-code register, the lock detector, the configuration registers and the ring and monitor valid bits.
-Datapath registers are not reset, and nothing they hold reaches an output until a valid vector has
-passed. The bus stage has no reset.
-
-Each clock domain can be reset alone. The outcome at the ports is given in the Kilkeel-CDR interface,
-section Resets, and is reached as follows.
-
-* Core reset alone: the ring side's copy of the core reset asserts asynchronously, without waiting for
-  the two synchronizer stages, and the ring side acts on it within two ``clk_ring`` cycles. It withdraws
-  its request, answers an unanswered access with ``ring_rsp_error`` and keeps ``ring_req_ready`` low.
-  After its reset the core side serves a request only after it has seen the request level low, so a
-  request word held from before the reset is never served twice. Packets that were on the ring are lost
-  in the tiles' reset or discarded by the sequence bit when they return. The ring side raises
-  ``ring_req_ready`` only when the core side reports, through a synchronizer, that it and every tile are
-  out of reset.
-* Ring reset alone: the ring side drops its request and holds ``ring_req_ready`` low. The core side
-  abandons the access when it sees the request fall, and a packet still on the ring is discarded when
-  it returns. The synchronizer outputs assert without a clock, so the ring side registers each of them
-  once before its logic acts on them, and drops ``ring_req_ready`` from them directly. A response can
-  therefore still leave at the first ``clk_ring`` edge after ``rst_ring_n`` falls, and none leaves
-  later. An abandoned access may already have been performed, so after a ring reset the host
-  repeats any write that it needs. After its reset the ring side raises ``ring_req_ready`` only once it
-  sees the acknowledge low. Tiles, histograms and the bus keep running.
+A reset clears only control state, which is the valid bits, the history valid bit, the loop filter
+registers, the code register, the lock detector, the configuration registers and the ring and monitor
+valid bits. Datapath registers are not reset, and nothing they hold reaches an output until a valid
+vector has passed. The bus stage has no reset.
 
 No port accepts a transfer while the logic behind it is in reset. The host port is held not ready, and
 a tile in reset captures each vector as invalid. The bus stage is not behind either reset.
+
+Each clock domain can be reset alone. The outcome at the ports is given in the Kilkeel-CDR interface,
+section Resets, and is reached as described below.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The ring side's copy of the core reset asserts asynchronously, without waiting for the two
+synchronizer stages, and the ring side acts on it within two ``clk_ring`` cycles. It withdraws its
+request, answers an unanswered access with ``ring_rsp_error`` and keeps ``ring_req_ready`` low. After
+its reset the core side serves a request only after it has seen the request level low, so a request
+word held from before the reset is never served twice. Packets that were on the ring are lost in the
+tiles' reset or discarded by the sequence bit when they return. The ring side raises
+``ring_req_ready`` only when the core side reports, through a synchronizer, that it and every tile are
+out of reset.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+The ring side drops its request and holds ``ring_req_ready`` low. The core side abandons the access
+when it sees the request fall, and a packet still on the ring is discarded when it returns. The
+synchronizer outputs assert without a clock, so the ring side registers each of them once before its
+logic acts on them, and drops ``ring_req_ready`` from them directly. A response can therefore still
+leave at the first ``clk_ring`` edge after ``rst_ring_n`` falls, and none leaves later. An abandoned
+access may already have been performed, so after a ring reset the host repeats any write that it
+needs. After its reset the ring side raises ``ring_req_ready`` only once it sees the acknowledge low.
+Tiles, histograms and the bus keep running.
 
 Scan and clock gating
 ---------------------
 
 The design is full scan. All registers except the six flops of the reset synchronizers are mapped to
-``DFFHQN`` cells and replaced by its ``SDFH`` scan twin after synthesis. The asynchronous
+``DFFHQN`` cells, and each is replaced by its ``SDFH`` scan twin after synthesis. The asynchronous
 ``DFFASRHQNx1`` has no scan twin, so the reset synchronizers stay off the chains, and ``test_mode``
 forces their outputs released so that shift and capture are not disturbed by the asynchronous resets.
-The force acts on the synchronizer's output without waiting for its two stages, so when ``test_mode``
-rises during a reset, ``ring_req_ready`` rises two ``clk_ring`` edges sooner than after a release of
-``rst_ring_n``.
-Scan replacement and stitching are done by the project's odb script, because ``scan_replace`` fails on
-ASAP7.
+The force acts on the synchronizer's output without waiting for its two stages, and its effect on
+``ring_req_ready`` is given in the Kilkeel-CDR interface, section Test mode. Scan replacement and
+stitching are done by the project's odb script, because ``scan_replace`` fails on ASAP7.
 
 =======  ===================================================  ======================================
 chain    registers                                            ports
@@ -505,7 +507,7 @@ to ``scan_out`` at the north edge, so the chains run tile to tile up the column.
 layout. ``SDFH`` has only a ``QN`` output, so each stage inverts the shifted data, and the scan shift
 simulation expects the inversion of each chain. A tile holds 1,721 registers, about 215 a chain, so
 chains 0 to 7 each hold about 3,440 registers across the column, and one load takes about 34 us at the
-10 ns shift clock.
+10 ns shift clock. The stitched lengths are given in the Kilkeel-CDR integration, section Scan.
 
 ``scan_en`` drives the scan enable of the clock gates, so all registers shift in ``shift``
 regardless of the functional gate enable. The six SRAMs are not on the chains. The logic between the
@@ -530,13 +532,13 @@ core, 341 rows tall                            44.496 x 92.070 um
 die                                            44.496 x 92.610 um
 =============================================  ==============================
 
-The core is 824 sites wide and 341 rows tall: 64 symbol bands of 5 rows and a bus band of 21 rows.
-The die keeps one empty row inside it at the south and north edges, because pdngen drops the vias of a
-rail that lies on the die edge. The height is fixed, since the 16 tiles stand on a 95.04 um pitch in the
-cluster's column, and the width follows from the area. The growth of 16.5% over the scan netlist was
-measured. The port cells, the clock tree, the hold repair and the taps took the tile from 2,031 um2 to
-2,365 um2 after the clock tree on the previous outline (a probe recorded in run tile-final-2), and the
-routed tile of that run reads 58.25%.
+The core is 824 sites wide and 341 rows tall, made of 64 symbol bands of 5 rows and a bus band of 21
+rows. The die keeps one empty row inside it at the south and north edges, because pdngen drops the vias
+of a rail that lies on the die edge. The height is fixed, since the 16 tiles stand on a 95.04 um pitch
+in the cluster's column, and the width follows from the area. The growth of 16.5% is that of the port
+cells, the clock tree, the hold repair and the taps, which took the tile from 2,031 um2 to 2,365 um2
+after the clock tree on the previous outline (run tile-final-2). The routed tile of that run reads
+58.25%.
 
 ===========================================  ===========
 stage                                        utilization
@@ -568,7 +570,8 @@ The bus register forms a band at the north edge, and each bus bit runs straight 
 x, with its south and north pins at the same offset. The long crossing from the south pins then lies on
 the capture side, where the tile's clock latency helps, and tile 15 launches right at the cluster's
 north edge. The ring, monitor and scan pins hold the east end of the M5 tracks, so the bus pins span
-about 31 um of the width, and the bus cells stay under them. The band holds those cells at 58%:
+about 31 um of the width, and the bus cells stay under them. The band is sized to hold those cells at
+58%.
 
 ==========================================  ======================================
 item                                        value
@@ -612,8 +615,10 @@ flops at four fifths, three fifths, two fifths and one fifth of the way from til
 SRAM stack, beside tiles 10, 8, 5 and 2. Each stage's valid register takes its reset from a register
 beside it that the leaf of that tile feeds. A leaf lies as many register stages behind the reset
 synchronizer as the top's own leaf, so each copy equals the top's core reset in every cycle, and no
-reset net spans the strip within one cycle. The first placed run had the top's core reset reach the
-last stage across 1.5 mm and missed setup by 74.6 ps there.
+reset net spans the strip within one cycle. When the stages took the top's core reset directly, that
+net reached the last stage across 1.5 mm and missed setup by 74.6 ps there (run cluster-place-2).
+
+The synthesis figures below are those of run cluster-place-1.
 
 =============================================  ================================
 item                                           value
@@ -661,9 +666,9 @@ strip. The SRAMs' M4 supply stripes are reached by straps over the macros. The M
 122 bump sites of 16 um, in two columns in which each rail has a site every 50 um. The cluster's
 power-grid script places and lists them.
 
-The static IR drop is at most 3% of each rail in total. The drops of the two levels add, so the limit
-is split into 0.8% inside the tile, from its M6 pins to its rails, and 2.2% in the cluster, from the
-mesh to the tile pins. Each SRAM counts 2.5 mW. The power of the tiles comes from the activity of the
+The drops of the two levels add, so the static IR drop limit of each rail is split between the tile,
+from its M6 pins to its rails, and the cluster, from the mesh to the tile pins. The shares and the
+power assumed for each SRAM are given in Targets. The power of the tiles comes from the activity of the
 sustained workload bench run.
 
 The SRAM macros have a typical-only Liberty view and an abstract model. Timing through their pins, the
@@ -675,25 +680,25 @@ stub, so the project uses a model of its own for ``fakeram7_256x32`` in simulati
 Port budgets
 ------------
 
-The cluster's budgets above are locked. The tile's budgets are derived from them and are not locked.
-The ``dsp_*`` and ``pi_code`` pins of a tile face the cluster ports on the west edge, and the bus enters
-tile 0 from the cluster's south edge and leaves tile 15 at its north edge, so these budgets carry over
-from the cluster with little change. Between tiles, the bus, ring, monitor and scan ports abut. The
-time that one tile keeps inside for an output and the next tile keeps inside for the matching input
-must together fit in one period, less uncertainty and setup. The derivation and the tile's budgets,
-with every timing exception and its reason, are in the Kilkeel-CDR constraints, section Tile port
-budgets.
+The cluster's budgets in Targets are locked. The tile's budgets are derived from them and are not
+locked. The ``dsp_*`` and ``pi_code`` pins of a tile face the cluster ports on the west edge, and the
+bus enters tile 0 from the cluster's south edge and leaves tile 15 at its north edge, so these budgets
+carry over from the cluster with little change. Between tiles, the bus, ring, monitor and scan ports
+abut. The time that one tile keeps inside for an output and the next tile keeps inside for the matching
+input must together fit in one period, less uncertainty and setup. The derivation and the tile's
+budgets, with every timing exception and its reason, are in the Kilkeel-CDR constraints, section Tile
+port budgets.
 
 Verification
 ------------
 
-The bench of each level measures the figures of the targets table in its sustained workload run
+The bench of each level measures the figures named in Targets in its sustained workload run
 (``FIGURE symbols_per_cycle``, ``FIGURE loop_latency_cycles``, ``FIGURE bus_latency_cycles``). Each
 fault of the design review has a bench run or flow run that covers it, listed in the Kilkeel-CDR design
 review. The project's scripts run a scan shift simulation through all chains and a short
 four-state reset simulation in which no control output, ``pi_code`` included, is unknown after reset.
 
-Some logic cannot be reached by any bench run and is excluded from code coverage with its reason:
+Logic that no bench run can reach is excluded from code coverage, with the reasons below.
 
 =====================================  ==============================================================
 logic                                  reason

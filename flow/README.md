@@ -60,7 +60,7 @@ scan pins at the east end. M5 and M6 pins keep clear of the supply straps. The f
 pair stands 1.8 um in from the west edge, so that the M4 pads of its via stacks stay clear of
 the west M4 pins.
 
-Every port meets a buffer at its pin before global placement: an input drives only its buffer,
+Every port meets a buffer at its pin before global placement. An input drives only its buffer,
 and an output is driven only by its own, unless a buffer or inverter already stands there (the
 bus outputs). The scan ports get theirs once the chains are stitched, and `clk_core` and
 `scan_en` get trees. The nets that the flow adds are named apart from their instances, since
@@ -68,12 +68,10 @@ the SPEF reader takes a node of a net named like an instance for a pin of that i
 
 ## Slice map
 
-`slice_map.py` gives each scripted register a site from its netlist name: input, slicer and
-detector registers in columns near the west edge within the register band of their symbol,
-the history of symbols 62 and 63 at the south end, each vote-tree stage in one column at the
-centre of the bands that feed it, the loop filter and code registers at mid-height, and each
-bus flop and its inverter under its pin in the bus band. The register bands share the core
-below the bus band. `place_registers.tcl` puts the cells on their sites and locks them.
+`slice_map.py` gives each scripted register a site from its netlist name, following the
+register placement of the Kilkeel-CDR specification, section Floorplan. The register bands
+share the core below the bus band. `place_registers.tcl` puts the cells on their sites and
+locks them.
 Scan flops keep `SDFHx1` LVT throughout, since the resizer would otherwise widen a locked flop
 in place.
 
@@ -85,28 +83,28 @@ behind the lane's clock gate against the free branch with delay buffers. The SDC
 again with `::clock_tree_built` set, so that the port budgets count from the mean arrival of the
 built tree, and setup is repaired before hold, with 15 ps of margin (`setup_margin`).
 
-Every input register of a symbol takes its data straight from its pin, and the tile's -20 ps
-minimum input delay leaves each about 35 ps short of hold at FF. The port buffer of each `dsp_*`
-input is therefore `HB4xp67` RVT, the kit's slowest delay cell, rather than `BUFx2`. Hold is
-repaired with the kit's delay cells alone, which the dont-use list bars otherwise, and with no
-plain buffer: first with `HB1xp67` and `HB2xp67` RVT, then with all of them for what is left.
-Offered all four at once, the repair put `HB4xp67` on every miss, two on each input register.
-The repair keeps 12 ps of margin (`hold_margin`). The scripted cells of the slice map other than
-flops are marked dont-touch before any repair, and the slice map is checked again after each
-legalization.
+The port buffer of each `dsp_*` input is `HB4xp67` RVT, the kit's slowest delay cell, rather
+than `BUFx2`, because the input registers take their data straight from the pins and are short
+of hold at FF (Kilkeel-CDR specification, section Floorplan). Hold is repaired with the kit's
+delay cells alone, which the dont-use list bars otherwise, and with no plain buffer. The repair
+runs first with `HB1xp67` and `HB2xp67` RVT, then with all delay cells for what is left,
+because with all four offered at once it put two `HB4xp67` on each input register (run
+tile-final-1). The repair keeps 12 ps of margin (`hold_margin`). The scripted cells of the slice
+map other than flops are marked dont-touch before any repair, and the slice map is checked again
+after each legalization.
 
 ## Routing and final stage
 
 The clock is routed on M4 to M6 and the signals on M2 to M6. Global routing must end without
 overflow, and its congestion tables go to `reports/5_route_groute.txt`. Setup and hold are
 repaired once more with the global-route parasitics before detailed routing. The router's
-markers are written to `reports/5_route_drc.rpt` and counted in `reports/5_route_summary.txt`. The final stage fills every
-row with decap and filler cells, writes the database, DEF and netlist, and only then extracts
-the parasitics, because extraction drops the router's patches from the database. The kit has one
-set of extraction rules, so both corners read the same SPEF.
+markers are written to `reports/5_route_drc.rpt` and counted in `reports/5_route_summary.txt`.
+The final stage fills every row with decap and filler cells, writes the database, DEF and
+netlist, and only then extracts the parasitics, because extraction drops the router's patches
+from the database. The kit has one set of extraction rules, so both corners read the same SPEF.
 
-`flavour.tcl` then times the written database on that SPEF and swaps threshold flavours, with no
-wire changed: a cell on a path under 10 ps of setup at SS (`final_setup_margin`) turns LVT, and
+`flavour.tcl` then times the written database on that SPEF and swaps threshold flavours with no
+wire changed. A cell on a path under 10 ps of setup at SS (`final_setup_margin`) turns LVT, and
 one on a path under the hold margin at FF turns RVT, each only where the other check keeps its
 margin. The global-route estimate missed the extraction by up to 35 ps of setup on long nets
 driven by delay cells. The fill is placed again beside the swapped cells, and the database, DEF
@@ -118,7 +116,7 @@ layout, an unplaced cell or a layout without vias. The views are written in one 
 corner from `constraints/cdr_tile_views.sdc`, which has no driving cells, with the routed
 parasitics, and the abstract LEF in the SS session.
 
-## Hand-off
+## Cluster
 
 The cluster's stages are in `cluster.mk`, with scripts in `flow/cluster/` and their products in
 `build/cdr_cluster/`. After synthesis, scan, floorplan, power grid, placement, the clock tree
@@ -140,17 +138,14 @@ inputs short of the margin at any corner, on the same extraction, and routes onl
 nets again. A stage that extracts does so after writing its database, since extraction drops the
 router's patch wires from the database in memory.
 
+## Hand-off
+
 `make handoff` (in `handoff.mk`) collects the products of both levels in `build/handoff/cdr_tile/`
-and `build/handoff/cdr_cluster/` under the name of the top: the routed database (`.odb`), the GDS,
-the abstract LEF, the netlist without fill and taps, the Liberty views (SS, TT and FF for the tile,
-SS and FF for the cluster), a SPEF for each of SS, TT and FF, and the SDC of the modes `func` and
-`shift`. It depends on the targets that build each file, so a missing or outdated product is built
-by its own stage first. The kit has one set of extraction rules, so the three SPEF files of a level
-are copies of one extraction. The mode SDC is the only view that the flow did not already write.
-`handoff_sdc.tcl` reads the mode's constraints on the routed database with its parasitics, one mode
-a session, and writes them with `write_sdc`, which resolves each port budget to a delay against a
-named register clock pin. These files keep the sign-off's driving cells, unlike the SDC from which
-the Liberty views were written. `build/handoff/MANIFEST` lists every file with its size and SHA-256.
+and `build/handoff/cdr_cluster/` under the name of the top. It depends on the targets that build
+each file, so a missing or outdated product is built by its own stage first. The mode SDC is the
+only view that the flow did not already write, and `handoff_sdc.tcl` writes it one mode a session.
+The files and the way each view is written are listed in the Kilkeel-CDR integration, section
+Hand-off views.
 
 ## Checks
 

@@ -1,11 +1,11 @@
 # Project checks
 
 The sign-off command judges most of Kilkeel-CDR. The scripts here cover the targets of the
-Kilkeel-CDR specification that it does not measure: the scan shift, the four-state reset, the
-share of SLVT cells, the sites of the scripted registers, the tile column of the cluster, the clock
-skew between tiles and flat timing across the hierarchy. Each script prints one line per item and a
-verdict, and exits with 1 on a miss, on a missing input, on a line it cannot parse and on a tool
-error. The make targets are in `flow/checks.mk` and write to `build/checks/`:
+Kilkeel-CDR specification that it does not measure, which are the scan shift, the four-state reset,
+the share of SLVT cells, the sites of the scripted registers, the tile column of the cluster, the
+clock skew between tiles and flat timing across the hierarchy. Each script prints one line per item
+and a verdict, and exits with 1 on a miss, on a missing input, on a line it cannot parse and on a
+tool error. The make targets are in `flow/checks.mk` and write to `build/checks/`:
 
     make checks_tile
     make checks_cluster
@@ -33,9 +33,10 @@ names into `build/checks/cells/`. Flop and latch outputs in that copy switch 20 
 clock, so that a netlist's clock tree, which has no delay in simulation, settles before any
 register output moves. Verilator cannot keep a delay inside a block that it compiles once for all
 16 tiles, so `verilator.py` holds each of those outputs back by a nonblocking assignment instead.
-Verilator models 0 and 1 only: an undriven scan path shows as a constant, which still fails,
-while a short between two drivers may go unseen. Verilog has one name space for nets and instances, so `write_netlist.tcl` renames a net that
-shares its name with an instance (the flow's port buffers do) in the written netlist only.
+Verilator models 0 and 1 only. An undriven scan path shows as a constant, which still fails,
+but a short between two drivers may go unseen. Verilog has one name space for nets and
+instances, so `write_netlist.tcl` renames a net that shares its name with an instance (the
+flow's port buffers do) in the written netlist only.
 
 The scan bench runs the shift mode (`scan_en` and `test_mode` at 1, one 10 ns clock on both clock
 ports) and drives each `scan_in` with its own pseudo-random sequence for the longest chain plus 256
@@ -45,9 +46,9 @@ cluster's chains 0 to 7 run through the 16 tiles, so each is 16 times the tile's
 
 The reset bench starts every register and input unknown and holds `rst_core_n` (and `rst_ring_n`)
 low with the clocks running. The data inputs stay unknown throughout, and so does `dsp_valid`,
-which a disabled lane ignores. The valid inputs of the
-neighbours and the host go low in cycle 2, and the bus valid is checked once it has crossed the
-stages behind it (1 at the tile, 16 at the cluster).
+which a disabled lane ignores. The valid inputs of the neighbours and the host go low in cycle 2,
+and the bus valid is checked once it has crossed the stages behind it (1 at the tile, 16 at the
+cluster).
 
 | level | reset held | checked from | outputs |
 | --- | --- | --- | --- |
