@@ -131,8 +131,7 @@ The bus pair keeps 370 + 370 = 740 ps of the 970 ps. The bus register sits in th
 input keeps the crossing of the tile height and the output only the register and its inverter. The
 ring, monitor and scan pairs keep 570 + 320 = 890 ps. Their inputs get the larger share, because a
 ring packet is decoded between the pin and the configuration registers that it writes. In the first
-placed tile (run tile-place-1) these write paths had the least setup slack of the tile, while the
-outputs used at most 250 ps of the 370 ps that they then kept. Tile 0's inputs come from the cluster's
+placed tile (run tile-place-1) these write paths had the least setup slack of the tile. Tile 0's inputs come from the cluster's
 own registers and tile 15's outputs go to them, and the cluster times those paths through the tile's
 timing view.
 

@@ -160,5 +160,6 @@ The following cases were worked through and close on the plan's numbers.
 * the count of west-edge pins on M4 and M6
 * the bus's share of the M5 tracks
 
-The split of the static IR drop between tile and cluster was not checked, because it needs the layer
-resistances. It stays open until the IR analysis of both levels has run.
+The split of the static IR drop between tile and cluster (0.8% and 2.2% of a 3% total) is checked by
+the IR analysis of each level's sign-off. Run ``tile-final-2`` read 0.55% in the tile and run
+``cluster-final-5`` 0.99% in the cluster, 1.54% together.

@@ -186,8 +186,9 @@ ports                                          clock       input       output   
 =============================================  ==========  ==========  ==========  ==================
 
 In ``shift`` the budgets are the same, and the scan ports have 4.0 ns of the 10 ns period. In
-``func`` the scan ports carry no data, but their paths are timed, because the kit's scan flops check
-setup on their scan input whatever the scan enable is. The budgets of ``scan_en`` and ``test_mode``
+``func`` the paths from ``scan_in[8:0]`` and to ``scan_out[8:0]`` are false, because ``scan_en`` is
+held at 0 and no scan input is selected (``make check_scan_ports`` grounds this on the routed
+netlists). The budgets of ``scan_en`` and ``test_mode``
 bind in the flow only, since both are held by case analysis in each sign-off mode. The reasons are
 given in the Kilkeel-CDR constraints, section Cluster port budgets.
 
@@ -299,7 +300,7 @@ stands for ``cdr_tile`` or ``cdr_cluster``.
      - netlist without fill and taps
      - ``final``, ``cluster_top_views``
    * - ``TOP_ss.lib``, ``TOP_tt.lib``, ``TOP_ff.lib``
-     - timing views at SS and FF, and at TT for the tile
+     - timing views at SS, TT and FF
      - ``views``, ``cluster_top_views``
    * - ``TOP_ss.spef``, ``TOP_tt.spef``, ``TOP_ff.spef``
      - parasitics of each corner

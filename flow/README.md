@@ -120,7 +120,7 @@ parasitics, and the abstract LEF in the SS session.
 
 The cluster's stages are in `cluster.mk`, with scripts in `flow/cluster/` and their products in
 `build/cdr_cluster/`. After synthesis, scan, floorplan, power grid, placement, the clock tree
-(`cts.tcl`, `clock_trunk.tcl`), global route and detailed route (`5_3_fill.odb`), three stages work
+(`cts.tcl`, `clock_trunk.tcl`), global route and detailed route (`5_3_fill.odb`), four stages work
 on the routed database:
 
 | target | script | output |
