@@ -571,16 +571,16 @@ x, with its south and north pins at the same offset. The long crossing from the 
 the capture side, where the tile's clock latency helps, and tile 15 launches right at the cluster's
 north edge. The ring, monitor and scan pins hold the east end of the M5 tracks, so the bus pins span
 about 31 um of the width, and the bus cells stay under them. The band is sized to hold those cells at
-58%.
+about 58%, and its 21 whole rows come to about 60%.
 
-==========================================  ======================================
+==========================================  =========================================
 item                                        value
-==========================================  ======================================
+==========================================  =========================================
 cells per bit                               ``SDFHx1`` (25 sites) and ``INVx1`` (3)
 row length for 257 bits                     about 389 um
 row length at 58%                           about 670 um
-rows over the 31 um span                    21, that is 5.67 um
-==========================================  ======================================
+rows over the 31 um span                    21 (5.67 um, 651 um of row, about 60%)
+==========================================  =========================================
 
 Spread over the whole width, the bus cells would fit in 14 rows. Over the span of the bus pins, 14 rows
 would be about 90% full with the bus cells alone.
