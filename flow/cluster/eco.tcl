@@ -187,7 +187,7 @@ set eco_masters [inst_masters]
 set clocks [clock_table $build/reports/6_2_balance.txt]
 foreach corner {ss ff} {
   lassign [dict get $clocks $corner] register_mean tile_registers
-  set gap($corner) [expr {$tile_registers - $register_mean - [dict get $balance_target $corner]}]
+  set gap($corner) [expr {$tile_registers - $register_mean - [dict get $eco_balance_target $corner]}]
 }
 proc driver_cell {net} {
   set driver [net_driver $net]

@@ -65,6 +65,11 @@ set balance_tolerance 10
 # inputs under the hold margin at FF (run cluster-cts-4). Global route moves the offsets by
 # about -10 ps at SS and -7 ps at FF.
 set balance_target {ss -5 ff 15}
+# The ECO stage takes one more delay buffer out of the tap chain than these targets ask for,
+# which clocks the tiles about 25 ps earlier at SS and 15 ps at FF. The tile of tile-final-2
+# has less delay behind its DSP pins, and on the routed cluster of cluster-final-5 its DSP
+# inputs read 6.2 ps short of hold at FF, while the tile inputs kept 44.7 ps of setup at SS.
+set eco_balance_target {ss -30 ff 0}
 set hold_margin 10
 
 # routing
