@@ -227,6 +227,27 @@ foreach corner {ss ff} {
 }
 puts "delay chain of [llength $chain] buffers changes by $best"
 
+# delay buffer in front of one clock pin
+# The resizer's insert_buffer stops here with EST-0104, since the parasitics are part extracted
+# and part estimated, so the buffer goes in by odb and its nets are estimated with the others.
+proc place_delay_buffer {master_name feed load_iterm x y name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  set kept [$feed isDoNotTouch]
+  $feed setDoNotTouch 0
+  $load_iterm disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  $load_iterm connect $output
+  $feed setDoNotTouch $kept
+  $output setDoNotTouch $kept
+  return $buffer
+}
+
 set tap [$block findInst clk_core_tap]
 for {set index 0} {$index > $best} {incr index -1} {
   set last [lindex [delay_chain] 0]
@@ -245,9 +266,8 @@ for {set index 0} {$index < $best} {incr index} {
   set feed [[$tap findITerm A] getNet]
   $feed setDoNotTouch 0
   lassign [$tap getLocation] tap_x tap_y
-  insert_buffer -buffer_cell $delay_buffer -net [$feed getName] -load_pins [get_pins clk_core_tap/A] \
-    -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu + ($index + 1) * $row_height}]] \
-    -buffer_name clk_core_delay_eco_$index -net_name clk_core_delay_eco_${index}_net
+  place_delay_buffer $delay_buffer $feed [$tap findITerm A] $tap_x \
+    [expr {$tap_y + round(($index + 1) * $row_height * $dbu)}] clk_core_delay_eco_$index
 }
 foreach buffer [delay_chain] {
   [[$buffer findITerm A] getNet] setDoNotTouch 1
@@ -343,9 +363,7 @@ foreach inst_name $port_registers {
   } else {
     set count [expr {int(round(($mean_ss - $arrival) / $chain_step(ss)))}]
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $delay_buffer -net [[$clock_pin getNet] getName] -load_pins [get_pins $pin_name] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clk_port_delay_${port_index}_$index -net_name clk_port_delay_${port_index}_${index}_net
+      place_delay_buffer $delay_buffer [$clock_pin getNet] $clock_pin $x $y clk_port_delay_${port_index}_$index
     }
     puts [format "port register %s: %.1f ps at SS, mean %.1f ps, %d delay buffers" $inst_name $arrival $mean_ss $count]
   }
