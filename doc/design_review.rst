@@ -111,7 +111,8 @@ The last column names the bench runs and checks that cover each fault. A bench r
      - medium
      - The bus band is at the north edge. The crossing is then on the capture side, and tile 15
        launches at the cluster's north edge.
-     - Cluster timing of the bus ports. Open until the cluster is routed.
+     - Cluster timing of the bus ports at sign-off (run ``cluster-final-6``), where the tile inputs
+       keep 27.6 ps of setup at SS in the final report.
    * - DR11
      - The tile area sum had dropped its 10% for clock tree and repair. 3,170 um2 of cells on a
        50 x 100 um core is 63% utilization, not 58%.

@@ -9,13 +9,11 @@ its own supply mesh on M8 and M9, and takes its supply from bump sites on M9.
 
 The ports and registers are defined in the Kilkeel-CDR interface, and the constraints and their
 exceptions in the Kilkeel-CDR constraints. Every figure names the run that made it, and the runs are
-listed in Runs. The layout figures are those of the routed database of run cluster-hold-1, which holds
-the 41.904 um wide tile of run tile-final-1 and went through sign-off in run cluster-final-5. The flow
-now builds the tile of run tile-final-2, which is 2.592 um wider at the same height and pitch. A
-cluster built with it is 2.592 um wider, and its east-edge pins move east by as much.
+listed in Runs. The layout figures are those of release 1.0, whose cluster (run cluster-final-6)
+holds the tile of run tile-final-2.
 
-The cluster is not signed off. Its last sign-off run (cluster-final-5) gives SIGNOFF OPEN, with every
-check passed except the port-buffer item, which is held open as a fault of the check. The project's
+The cluster is not signed off. Its sign-off run of release 1.0 (cluster-final-6) gives SIGNOFF OPEN,
+with every check passed except the port-buffer item, which is held open as a fault of the check. The project's
 flat timing of both levels still misses hold at FF. Both are listed under Open items.
 
 Outline and placement
@@ -24,13 +22,13 @@ Outline and placement
 ==========================================  ===============================================
 item                                        value
 ==========================================  ===============================================
-die                                         60.912 x 1,535.490 um
-core                                        59.616 x 1,518.210 um, origin at (1.296, 8.640)
-tiles                                       41.904 x 92.610 um, R0, x = 1.296 um,
+die                                         63.504 x 1,535.490 um
+core                                        62.208 x 1,518.210 um, origin at (1.296, 8.640)
+tiles                                       44.496 x 92.610 um, R0, x = 1.296 um,
                                             y = 8.640 + 95.04 l um for lane ``l``
 channels between tiles                      2.43 um
 strip                                       17.712 um wide, east of the tile column
-SRAM stack                                  six SRAMs in R0 at x = 52.542 um, from
+SRAM stack                                  six SRAMs in R0 at x = 55.134 um, from
                                             y = 1,265.760 to 1,523.760 um
 ==========================================  ===============================================
 
@@ -68,8 +66,8 @@ west    M4      ``dsp_tap1_sign``                     16       one per tile
 west    M6      ``dsp_valid``                         16       one per tile
 west    M4, M6  ``pi_code``, bits 0, 2, 4 and 6 on    112      0.192 (0.336) on      between symbols 31
                 M4, bits 1, 3 and 5 on M6                      M4, 0.32 on M6        and 32 of each tile
-south   M5      ``bus_in_data``, ``bus_in_valid``     257      0.096                 x 2.364 to 32.220
-north   M5      ``bus_out_data``, ``bus_out_valid``   257      0.096                 x 2.364 to 32.220
+south   M5      ``bus_in_data``, ``bus_in_valid``     257      0.096                 x 2.364 to 34.716
+north   M5      ``bus_out_data``, ``bus_out_valid``   257      0.096                 x 2.364 to 34.716
 east    M4      ``scan_in[8:0]``                      9        0.096                 y 10.620 to 11.388
 east    M4      ``rst_core_n``, ``clk_core``,         4        0.192                 y 767.532 to 768.108
                 ``scan_en``, ``test_mode``
@@ -102,26 +100,27 @@ enters the east edge in the host group and drives a small tree for the ring side
 Each port budget counts from the mean arrival of its clock at the top's own registers, the tiles and
 SRAMs left out. The SDC takes that mean from the sign-off library (``at_mean_arrival``), and the SDC
 that ``make handoff`` writes names the register nearest the mean as the reference pin of every port
-delay. The tiles' registers are balanced to the same mean. The arrivals of the routed database, from
-its final stage report (run cluster-hold-1), are as follows, in ps from the clock pin.
+delay. The tiles' registers are clocked ahead of that mean, so that the DSP inputs, which reach the
+tiles with no cell of the block's, keep their hold at FF. The arrivals of the routed database, from
+its final stage report (run cluster-final-6), are as follows, in ps from the clock pin.
 
 ==================================================  =================  =================
 arrival                                             SS                 FF
 ==================================================  =================  =================
-top's ``clk_core`` registers, mean                  492.5              322.0
-top's ``clk_core`` registers, earliest to latest    444.2 to 615.6     281.8 to 427.7
-tile clock pins, mean and spread                    316.1, 15.2        217.4, 17.2
-tile's own insertion delay, from its view           166.1              102.5
-tiles' registers against the top's mean             -10.3              -2.1
-SRAM clock pins against the top's mean              +46.3 to +151.0    +35.2 to +126.9
-``clk_ring`` registers, least and greatest clock    64.2 to 79.7       41.4 to 52.7
+top's ``clk_core`` registers, mean                  531.8              348.7
+top's ``clk_core`` registers, earliest to latest    457.5 to 711.5     293.4 to 500.3
+tile clock pins, mean and spread                    322.3, 12.0        221.4, 13.5
+tile's own insertion delay, from its view           164.1              101.8
+tiles' registers against the top's mean             -45.4              -25.6
+SRAM clock pins against the top's mean              +17.2 to +109.8    +7.5 to +89.4
+``clk_ring`` registers, least and greatest clock    68.2 to 87.4       45.3 to 60.0
 tree path of the Liberty view
 ==================================================  =================  =================
 
 The chip's clock must deliver:
 
 * ``clk_core`` at the east pin, driven like ``BUFx2_ASAP7_75t_L``, which the SDC sets on every input
-  and with which the trunk was built. The pin loads 4.1 fF at SS and 4.6 fF at FF.
+  and with which the trunk was built. The pin loads 4.1 fF at SS and 4.7 fF at FF.
 * the chip's registers on each ``clk_core`` interface clocked at the block's mean arrival above. An
   offset between a chip register and that mean comes out of the budget of the paths it launches or
   captures, since the budgets below assume none.
@@ -199,7 +198,7 @@ The block is full scan except the six flops of its three reset synchronizers, an
 on the chains. Every register is an ``SDFH`` flop, which has only a ``QN`` output, so each stage
 inverts the shifted data. A chain of ``n`` flops returns its input ``n`` cycles later, inverted when
 ``n`` is odd. The lengths are those of the chain lists of the stitching stages, and the shift
-simulation of the routed database passed through all 10 chains with them (run cluster-hold-1).
+simulation of the routed database passed through all 10 chains with them (run cluster-final-6).
 
 =========  ===================================  ============  ==========  ===============
 chain      registers                            clock         flops       at ``scan_out``
@@ -231,7 +230,7 @@ cluster straps             M5 and M6 in the strip, M7 at a pitch of 5.4 um over 
 mesh                       M8 (horizontal) and M9 (vertical), straps 1.6 um wide at 2.4 um
                            spacing, each net every 8.0 um
 bump sites                 122 sites of 16 um on M9, 61 for each net, in two columns at
-                           x = 15.228 and 45.684 um
+                           x = 15.876 and 47.628 um
 site pitch                 one site every 25 um of a column from y = 25 um to 1,525 um, the nets
                            alternating and the columns starting with opposite nets, so each
                            net has a site every 50 um of each column
@@ -249,8 +248,8 @@ of it. The analysis runs at 0.70 V.
 =========================  =======  ===============  ===============  =================
 drop                       limit    ``VDD``          ``VSS``          run
 =========================  =======  ===============  ===============  =================
-tile                       0.8%     0.57% (4.0 mV)   0.66% (4.6 mV)   tile-final-1
-cluster                    2.2%     0.91% (6.4 mV)   0.99% (6.9 mV)   cluster-final-5
+tile                       0.8%     0.51% (3.6 mV)   0.55% (3.8 mV)   tile-final-4
+cluster                    2.2%     0.95% (6.7 mV)   1.11% (7.8 mV)   cluster-final-6
 =========================  =======  ===============  ===============  =================
 
 Power is read at TT with the activity of each level's sustained workload bench run
@@ -259,10 +258,8 @@ Power is read at TT with the activity of each level's sustained workload bench r
 =================================================  ============  ===============
 figure                                             value         run
 =================================================  ============  ===============
-tile                                               11.58 mW      tile-final-1
-tile of the new outline                            11.07 mW      tile-final-2
-cluster, with 16 tiles of tile-final-1             221.1 mW      cluster-final-5
-and each SRAM at 2.5 mW
+tile                                               11.07 mW      tile-final-4
+cluster, with 16 tiles and each SRAM at 2.5 mW     213.0 mW      cluster-final-6
 =================================================  ============  ===============
 
 The 2.5 mW for each SRAM is the specification's assumption for the IR analysis, set in the sign-off
@@ -289,7 +286,7 @@ stands for ``cdr_tile`` or ``cdr_cluster``.
      - made by
    * - ``TOP.odb``
      - routed database
-     - ``final``, ``cluster_eco_flavour``
+     - ``final``, ``cluster_eco_hold``
    * - ``TOP.gds``
      - layout, the cluster's with its 16 tiles placed
      - ``gds``, ``cluster_gds``
@@ -382,20 +379,19 @@ Open items
 =============================================  ==============================================  ==================
 item                                           figure                                          run
 =============================================  ==============================================  ==================
-cluster sign-off                               SIGNOFF OPEN, 28 checks passed, the             cluster-final-5
+cluster sign-off                               SIGNOFF OPEN, 27 checks passed, the             cluster-final-6
                                                port-buffer item open
-sign-off's port-buffer item                    10,914 ports wired straight to tile pins count  cluster-final-5
+sign-off's port-buffer item                    10,914 ports wired straight to tile pins count  cluster-final-6
                                                as unbuffered, a fault of the check. Every
                                                such pin meets the tile's own port buffer.
-flat timing of both levels                     hold -7.1 ps at FF on ``dsp_tap1_sign`` of      cluster-final-5 with
-                                               tiles 13, 12 and 1, setup +8.6 ps at SS         tile-final-1
-cluster with the tile of tile-final-2          not built                                       
+flat timing of both levels                     hold -6.1 ps at FF on ``dsp_sample`` inputs of  cluster-final-6 with
+                                               tiles 15 and 14, setup +3.2 ps at SS            tile-final-4
 =============================================  ==============================================  ==================
 
-The DSP inputs reach the tiles with no cell of the cluster's, so their hold at the tile rests on the
-tile's own margin and on the trunk, which clocks tiles 12 and 13 7.8 and 11.9 ps after the tiles'
-mean at FF. The routed database, GDS and views in the build folder are those of run cluster-hold-1,
-with the tile of tile-final-1, and pass the sign-off's routing, LVS and drc.
+The DSP inputs reach the tiles with no cell of the block's, so their hold at the tile rests on the
+tile's own margin and on the trunk, which clocks tiles 14 and 15 9.4 and 9.8 ps after the tiles' mean
+at FF. The block's own timing through the tile's views holds them, and flat timing reads them up to
+6.1 ps short. A chip that times the block flat must allow for this.
 
 Beyond these, the four-state and scan simulations use the platform's RVT cell models renamed for the
 other flavours, and the capture state of scan (``scan_en`` 0, ``test_mode`` 1) is not timed.

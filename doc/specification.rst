@@ -604,8 +604,8 @@ below tile 0 and above tile 15 turn the ring, the monitor chain and the scan cha
 The strip east of the column is 17.7 um wide. It carries the clock trunk, the downward ring path with
 its pipeline registers and, near the north end, the ring controller, the status logic, the histogram
 engines and the six SRAMs. The SRAMs are ``fakeram7_256x32`` (8.36 x 42 um, single port, all signal
-pins on the west edge on M4). They stand on whole rows in a stack of 252.7 um at the east side of the
-strip, near its north end, in orientation R0, so their pins face west towards the engines. The strip
+pins on the west edge on M4). They stand at a pitch of 43.2 um, on a 2.16 um grid that is common to the
+rows and the M4 tracks, in a stack of 258.0 um at the east side of the strip, near its north end, in orientation R0, so their pins face west towards the engines. The strip
 width is derived like the tile's outline. The top's cells after synthesis (about 864 um2) with the 10%
 allowance, and five hold buffers on each SRAM input, fill 58% of 7.1 um beside the stack. With the
 macro halos and the SRAM width this gives 17.7 um.
@@ -618,16 +618,14 @@ synchronizer as the top's own leaf, so each copy equals the top's core reset in 
 reset net spans the strip within one cycle. When the stages took the top's core reset directly, that
 net reached the last stage across 1.5 mm and missed setup by 74.6 ps there (run cluster-place-2).
 
-The synthesis figures below are those of run cluster-place-1.
-
-=============================================  ================================
-item                                           value
-=============================================  ================================
-top's cells at synthesis, no buffers or ties   5,577 (estimate 12,000)
-cells counting 16 tiles, at synthesis          262,601
-core                                           59.616 x 1,518.210 um
-die                                            60.912 x 1,535.490 um
-=============================================  ================================
+=============================================  ================================  ===============
+item                                           value                             run
+=============================================  ================================  ===============
+top's cells at synthesis, no buffers or ties   5,577 (estimate 12,000)           cluster-place-1
+cells counting 16 tiles, at synthesis          262,601                           cluster-place-1
+core                                           62.208 x 1,518.210 um             cluster-final-6
+die                                            63.504 x 1,535.490 um             cluster-final-6
+=============================================  ================================  ===============
 
 Clock plan
 ----------

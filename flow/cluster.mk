@@ -171,7 +171,7 @@ cluster_routed_image: $(CLUSTER_BUILD)/reports/6_final.png $(CLUSTER_BUILD)/repo
 $(CLUSTER_BUILD)/reports/6_final.png: $(CLUSTER_BUILD)/6_final.gds flow/routed_image.py
 	$(PYTHON) flow/routed_image.py --gds $< --rotate --width 1600 --output $@
 $(CLUSTER_BUILD)/reports/6_final_north.png: $(CLUSTER_BUILD)/6_final.gds flow/routed_image.py
-	$(PYTHON) flow/routed_image.py --gds $< --rotate --window 0 1150 61 1536 --width 1200 --output $@
+	$(PYTHON) flow/routed_image.py --gds $< --rotate --window 0 1150 64 1536 --width 1200 --output $@
 
 # cluster views, one corner a session
 CLUSTER_OWN_VIEWS = $(addprefix $(CLUSTER_BUILD)/views/$(CLUSTER_TOP),.lef .v .sdc .spef _ss.lib)
