@@ -9,8 +9,10 @@ Both levels were built from empty build folders on clean checkouts of main and s
   cluster_bump_sources cluster_routed_image`` (run cluster-final-6), through detailed route. The same
   command resumed at 3d5e556 from the ECO stage on, through the flavour and hold stages, the final
   report, the GDS and the views.
-* Tile sign-off at d71b576: ``signoff run signoff/cdr_tile.toml --record``, then ``--release``.
-* Cluster sign-off at 3d5e556: ``signoff run signoff/cdr_cluster.toml -j 10 --record``.
+* Tile sign-off at d71b576: ``signoff run signoff/cdr_tile.toml --record``, then ``--release``,
+  and ``--release`` again at 9c647d6, whose constraints differ in comments only.
+* Cluster sign-off at 3d5e556: ``signoff run signoff/cdr_cluster.toml -j 10 --record``, then
+  ``--release -j 12``.
 * Own checks and hand-off views at 3d5e556: ``make checks_tile checks_cluster``,
   ``python3 scripts/check_floorplan.py --level cdr_tile build/cdr_tile/6_final.odb`` and
   ``make LEVEL=cdr_tile handoff``.
@@ -34,8 +36,9 @@ run                      verdict                                                
 =======================  ==============================================================  ==========
 tile, ``--record``       SIGNOFF PASS, 26 checks passed                                  d71b576
 tile, ``--release``      SIGNOFF PASS, 27 checks passed                                  d71b576
+tile, ``--release``      SIGNOFF PASS, 27 checks passed                                  9c647d6
 cluster, ``--record``    SIGNOFF OPEN, 27 checks passed, ``electrical`` open             3d5e556
-cluster, ``--release``   not recorded at this commit                                     3d5e556
+cluster, ``--release``   SIGNOFF FAIL, 28 checks passed, ``electrical`` failed           3d5e556
 =======================  ==============================================================  ==========
 
 The cluster's one open item is ``port_buffers`` of ``electrical``, tried again in this run::
@@ -152,8 +155,9 @@ one corner a session, SPEF for each corner, and the ``func`` and ``shift`` SDCs.
 Not run or open
 ---------------
 
-* The cluster's sign-off with the release bars is not recorded at this commit. By the command's
-  rule an open item fails a release run, and the cluster has one ('tool:' row).
+* The cluster's sign-off with the release bars fails on its one open item, the port-buffer 'tool:'
+  row, since the release bars allow no open item. Every other check passed in that run too, the
+  record check among them (18 of 18 figures agree with runs/signoff.csv).
 * ``make signoff`` was not run as one command. Its parts ran by hand as listed above, from empty
   build folders.
 * The flat hold miss above, and the port-buffer 'tool:' row.

@@ -12,9 +12,10 @@ status collection, and the eye and error histogram engines of one monitored lane
 
 The routed tile at 58.25% utilization, from its GDS (release 1.0, run tile-final-4).
 
-**Release 1.0, built at commits d71b576 and 3d5e556, is not tagged yet, since the cluster's sign-off with the release bars is not recorded.** The tile is signed off: SIGNOFF
+**Release 1.0 is the commit tagged `v1.0`. Its databases were built at commits d71b576 and 3d5e556.** The tile is signed off: SIGNOFF
 PASS, also with the release bars. The cluster is not signed off: its sign-off gives SIGNOFF OPEN, with
-27 checks passed and the port-buffer item open as a fault of the check ('tool:' row), and the
+27 checks passed and the port-buffer item open as a fault of the check ('tool:' row). With the
+release bars it gives SIGNOFF FAIL on that row alone, with 28 checks passed. The
 project's flat timing of both levels misses hold at FF by 6.1 ps on DSP inputs of the north tiles.
 The release record is runs/release-1.0.rst.
 
