@@ -11,6 +11,17 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# Content decides staleness, not dates: each unchanged source file gets back the date it had at the
+# last run, so that a fresh checkout beside a kept build folder redoes only the stages whose inputs
+# changed. Only the outermost make does it.
+ifeq ($(MAKELEVEL),0)
+SOURCE_DATES := $(shell python3 flow/source_dates.py build/source_dates.tsv 2>&1)
+ifneq ($(.SHELLSTATUS),0)
+$(error $(SOURCE_DATES))
+endif
+$(info $(SOURCE_DATES))
+endif
+
 YOSYS ?= yosys
 THREADS ?= 4
 export THREADS

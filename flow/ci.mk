@@ -2,9 +2,10 @@ CI_DIR := build/ci
 SIGNOFF ?= signoff
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: test test_function_tile test_function_cluster test_flow_tile test_early_tile test_early_cluster test_floorplan test_cluster_synth
+.PHONY: test test_function_tile test_function_cluster test_flow_tile test_early_tile test_early_cluster test_floorplan test_cluster_synth \
+  test_source_dates
 
-test: test_function_tile test_function_cluster test_flow_tile test_early_tile test_early_cluster test_floorplan
+test: test_function_tile test_function_cluster test_flow_tile test_early_tile test_early_cluster test_floorplan test_source_dates
 	@echo "test: every CI check passed"
 
 $(CI_DIR):
@@ -44,3 +45,7 @@ test_floorplan: test_flow_tile | $(CI_DIR)
 	! python3 scripts/check_floorplan.py --level cdr_tile $(CI_DIR)/broken_tile.odb > $(CI_DIR)/broken_tile.log 2>&1
 	grep -q FAIL $(CI_DIR)/broken_tile.log
 	@echo "check_floorplan refused the broken tile"
+
+# dates of unchanged sources after a fresh checkout
+test_source_dates: | $(CI_DIR)
+	bash tests/cases/source_dates_case.sh $(CI_DIR)/source_dates

@@ -1,23 +1,48 @@
 SIGNOFF_THREADS ?= 8
 
-.PHONY: signoff signoff_tile signoff_cluster signoff_handoff signoff_verdicts
+.PHONY: signoff signoff_tile_flow signoff_tile signoff_cluster_flow signoff_cluster signoff_handoff signoff_checks \
+  signoff_verdicts
 
-signoff: signoff_tile signoff_cluster signoff_handoff checks signoff_verdicts
+signoff: signoff_tile signoff_cluster signoff_handoff signoff_checks signoff_verdicts
 
-# a failing level still lets the next one run, and the verdicts are judged at the end
-signoff_tile:
+# Each level's sign-off report is a file target, so that a run that was stopped takes up again at
+# the first stage whose inputs changed. The sign-off reads the level's products and every source
+# that its configuration names. A failing level still lets the next one run, and the verdicts are
+# judged at the end.
+SIGNOFF_SOURCES = $(wildcard designs/*.json constraints/*.sdc rtl/* tb/* sim/* tests/cases/* signoff/*.toml)
+TILE_SIGNOFF_REPORT := build/signoff/cdr_tile/report.json
+CLUSTER_SIGNOFF_REPORT := build/signoff/cdr_cluster/report.json
+
+signoff_tile_flow:
 	$(MAKE) LEVEL=cdr_tile gds views routed_image
+
+signoff_tile: signoff_tile_flow
+	$(MAKE) $(TILE_SIGNOFF_REPORT)
+
+$(TILE_SIGNOFF_REPORT): $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds $(SIGNOFF_SOURCES)
 	-$(SIGNOFF) run signoff/cdr_tile.toml -j $(SIGNOFF_THREADS)
 
-signoff_cluster: signoff_tile
+# the cluster's flow needs only the tile's products, so it starts beside the tile's sign-off under make -j 2
+signoff_cluster_flow: signoff_tile_flow
 	$(MAKE) cluster_gds cluster_top_views cluster_bump_sources cluster_routed_image
+
+signoff_cluster: signoff_cluster_flow
+	$(MAKE) $(CLUSTER_SIGNOFF_REPORT)
+
+$(CLUSTER_SIGNOFF_REPORT): $(CLUSTER_BUILD)/1_synth.v $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.gds \
+  $(TILE_VIEWS)/cdr_tile.lef $(TILE_VIEWS)/cdr_tile_ss.lib $(TILE_VIEWS)/cdr_tile_tt.lib $(TILE_VIEWS)/cdr_tile_ff.lib \
+  $(TILE_BUILD)/6_final.gds $(SIGNOFF_SOURCES)
 	-$(SIGNOFF) run signoff/cdr_cluster.toml -j $(SIGNOFF_THREADS)
 
 # hand-off views
 signoff_handoff: signoff_cluster
 	$(MAKE) LEVEL=cdr_tile handoff
 
-signoff_verdicts: signoff_tile signoff_cluster
+# the project's own checks read the sign-off's netlists and parasitics
+signoff_checks: signoff_tile signoff_cluster
+	$(MAKE) checks
+
+signoff_verdicts: signoff_tile signoff_cluster signoff_checks
 	@for level in cdr_tile cdr_cluster; do \
 	  python3 -c "import json, sys; print('$$level', json.load(open('build/signoff/$$level/report.json'))['verdict'])" || exit 1; \
 	done

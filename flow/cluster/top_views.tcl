@@ -24,6 +24,8 @@ if {$corner eq "ss"} {
   write_verilog -remove_cells [concat $fill_masters $tap_cell] $build/views/$top.v
   write_sdc -no_timestamp $build/views/$top.sdc
   file copy -force $build/6_final.spef $build/views/$top.spef
+  # dated now, as the group's other files are, since the copy keeps the source's date
+  file mtime $build/views/$top.spef [clock seconds]
 }
 
 write_timing_model -library_name ${top}_$corner -cell_name $top $build/views/${top}_$corner.lib
