@@ -14,7 +14,8 @@ holds the tile of run tile-final-2.
 
 The cluster is not signed off. Its sign-off run of release 1.0 (cluster-final-6) gives SIGNOFF OPEN,
 with every check passed except the port-buffer item, which is held open as a fault of the check. The project's
-flat timing of both levels still misses hold at FF. Both are listed under Open items.
+flat timing of both levels still misses by 6.1 ps, and the Liberty views carry no on-chip variation.
+These are listed under Open items.
 
 Outline and placement
 ---------------------
@@ -317,8 +318,15 @@ session. The kit has one set of extraction rules, so the three SPEF files of a l
 extraction, and the sign-off's own parasitics of each corner match it but for the date line. The
 mode SDC files are read on the routed database with its parasitics and written with ``write_sdc``,
 which resolves each budget to a delay against a named register clock pin. They keep the sign-off's
-driving cells. ``make signoff`` also builds the hand-off views, once the sign-off runs of both
-levels have ended.
+driving cells.
+
+The Liberty views carry no on-chip variation on the block's own paths: ``write_timing_model`` ignores
+``set_timing_derate``, and the tile's SS view written with and without the 5% derates came out
+byte-identical (run flat-timing-1). A chip that times the block through its views and applies its
+own derate to the block's cells sees the block's boundary paths without the derate inside the
+block. On the tile's boundary paths this read 18.7 ps (setup at SS) and 16.3 ps (hold at FF) better
+than flat timing of the same netlists. ``make -j 2 signoff`` also builds the hand-off views, once the sign-off runs of
+both levels have ended.
 
 Placement scripts and slice map
 -------------------------------
@@ -384,14 +392,18 @@ cluster sign-off                               SIGNOFF OPEN, 27 checks passed, t
 sign-off's port-buffer item                    10,914 ports wired straight to tile pins count  cluster-final-6
                                                as unbuffered, a fault of the check. Every
                                                such pin meets the tile's own port buffer.
-flat timing of both levels                     hold -6.1 ps at FF on ``dsp_sample`` inputs of  cluster-final-6 with
-                                               tiles 15 and 14, setup +3.2 ps at SS            tile-final-4
+flat timing of both levels                     budgets as the sign-off resolved them: setup    cluster-final-6 with
+                                               -6.1 ps at SS on ``bus_in_data`` into tile 0,   tile-final-4,
+                                               hold +4.9 ps at FF; mean measured in the flat   flat-timing-1
+                                               netlist: hold -6.1 ps at FF on ``dsp_sample``
+                                               into tiles 15 and 14, setup +3.2 ps at SS
 =============================================  ==============================================  ==================
 
-The DSP inputs reach the tiles with no cell of the block's, so their hold at the tile rests on the
-tile's own margin and on the trunk, which clocks tiles 14 and 15 9.4 and 9.8 ps after the tiles' mean
-at FF. The block's own timing through the tile's views holds them, and flat timing reads them up to
-6.1 ps short. A chip that times the block flat must allow for this.
+The DSP and bus inputs reach the tiles with no cell of the block's, so their timing at the tile
+rests on the tile's own margin and on the trunk, which clocks tiles 14 and 15 9.4 and 9.8 ps after
+the tiles' mean at FF. The block's own timing through the tile's views meets them, and flat timing
+reads them up to 6.1 ps short, since the views carry no derate. A chip that times the block flat
+must allow for this.
 
 Beyond these, the four-state and scan simulations use the platform's RVT cell models renamed for the
 other flavours, and the capture state of scan (``scan_en`` 0, ``test_mode`` 1) is not timed.

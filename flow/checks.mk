@@ -133,9 +133,15 @@ check_tile_skew: | $(CHECKS)/logs
 	  --tile-liberty $(TILE_VIEW) --tile-liberty-ff $(TILE_VIEW_FF) | tee $(CHECKS)/logs/tile_skew.log
 
 # flat timing across both levels
+# with the budgets as the cluster's sign-off resolved them, and as measured again in the flat netlist
+# every run goes ahead, and any that fails fails the target
 check_flat_timing: | $(CHECKS)/logs
-	CORNER=SS sta -no_init -no_splash -exit scripts/check_flat_timing.tcl | tee $(CHECKS)/logs/flat_timing_ss.log
-	CORNER=FF sta -no_init -no_splash -exit scripts/check_flat_timing.tcl | tee $(CHECKS)/logs/flat_timing_ff.log
+	status=0; \
+	for run in SS_signoff FF_signoff SS_flat FF_flat; do \
+	  CORNER=$${run%_*} BUDGETS=$${run#*_} sta -no_init -no_splash -exit scripts/check_flat_timing.tcl \
+	    | tee $(CHECKS)/logs/flat_timing_$$run.log || status=1; \
+	done; \
+	exit $$status
 
 # scan-port false paths of func
 check_scan_ports: $(CLUSTER_NETLIST) $(TILE_NETLIST) | $(CHECKS)/logs
@@ -178,6 +184,12 @@ checks_refused: $(CELL_MODELS) $(CLUSTER_NETLIST) $(TILE_NETLIST) | $(BAD)
 	! CORNER=SS SIGNOFF_DIR=$(BAD)/no_signoff sta -no_init -no_splash -exit scripts/check_flat_timing.tcl \
 	  > $(BAD)/flat_timing.log
 	grep -q 'final.v is missing' $(BAD)/flat_timing.log
+	mkdir -p $(BAD)/no_resolved/cdr_tile $(BAD)/no_resolved/cdr_cluster
+	for level in cdr_tile cdr_cluster; do for part in layout parasitics; do \
+	  ln -sfn $(abspath build/signoff)/$$level/$$part $(BAD)/no_resolved/$$level/$$part; done; done
+	! CORNER=FF SIGNOFF_DIR=$(BAD)/no_resolved sta -no_init -no_splash -exit scripts/check_flat_timing.tcl \
+	  > $(BAD)/flat_timing_resolved.log
+	grep -q 'effective.sdc is missing' $(BAD)/flat_timing_resolved.log
 	! $(CHECK_ODB_PYTHON) scripts/check_tile_port_buffers.py $(CLUSTER_DB) build/cdr_tile/2_1_scan.odb > $(BAD)/tile_port_buffers.log
 	grep -q 'FAIL, .* tile pins without a buffer' $(BAD)/tile_port_buffers.log
 	! SDC=constraints/cdr_cluster_shift.sdc NETLIST=$(CLUSTER_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \

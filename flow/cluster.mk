@@ -146,8 +146,8 @@ $(CLUSTER_BUILD)/6_2_flavour.odb: $(CLUSTER_BUILD)/6_1_eco.odb $(CLUSTER_BUILD)/
 cluster_eco_hold: $(CLUSTER_BUILD)/6_final.odb
 $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.v &: $(CLUSTER_BUILD)/6_2_flavour.odb $(CLUSTER_BUILD)/6_1_eco.spef \
   flow/cluster/eco_hold.tcl flow/cluster/eco_route.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
-	$(CLUSTER_ENV) THREADS=$(CLUSTER_ROUTE_THREADS) $(CLUSTER_TIME) openroad -no_init -no_splash -exit -threads $(CLUSTER_ROUTE_THREADS) \
-	  flow/cluster/eco_hold.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_hold.log
+	$(CLUSTER_ENV) THREADS=$(CLUSTER_ROUTE_THREADS) /usr/bin/time -f '%e s, %M kB' -o $(CLUSTER_BUILD)/logs/6_hold.time \
+	  openroad -no_init -no_splash -exit -threads $(CLUSTER_ROUTE_THREADS) flow/cluster/eco_hold.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_hold.log
 
 # parasitics and final reports
 cluster_final: $(CLUSTER_BUILD)/6_final.spef

@@ -50,6 +50,7 @@ cluster-final-5  a1c8217  cdr_cluster  sign-off        +8.6        0        +7.6
 tile-final-3     b783424  cdr_tile     detailed route  +10.2       0        +13.3                                       tile-final-2.rst
 tile-final-4     d71b576  cdr_tile     sign-off        +22.4       0        +8.4        0         0        2,362        release-1.0.rst
 cluster-final-6  3d5e556  cdr_cluster  sign-off        +3.2        0        +4.9        0         0        1,314 (top)  release-1.0.rst
+flat-timing-1    3d5e556  both levels  flat timing     -6.1        -14.8    -6.1                                        flat-timing-1.rst
 ===============  =======  ===========  ==============  ==========  =======  ==========  ========  =======  ===========  =======================
 
 RTL freeze

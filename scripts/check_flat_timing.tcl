@@ -1,11 +1,19 @@
 set corner $::env(CORNER)
 set signoff [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff"}]
+# budgets: 'signoff' reads the cluster's constraints as its sign-off resolved them at this corner,
+# each port budget against the register that the sign-off found nearest the mean arrival among the
+# cluster's own registers; 'flat' reads the cluster's SDC here, so that the mean counts the
+# tiles' registers too and the reference falls inside a tile.
+set budgets [expr {[info exists ::env(BUDGETS)] ? $::env(BUDGETS) : "signoff"}]
 set check [dict get {SS max FF min} $corner]
 set tiles 16
 
 proc fail {message} {
-  puts "check_flat_timing $::corner: FAIL, $message"
+  puts "check_flat_timing $::corner $::budgets: FAIL, $message"
   exit 1
+}
+if {$budgets ni {signoff flat}} {
+  fail "BUDGETS is '$budgets', not signoff or flat"
 }
 
 # sign-off products of both levels
@@ -13,6 +21,10 @@ set inputs {}
 foreach level {cdr_tile cdr_cluster} {
   dict set inputs $level netlist $signoff/$level/layout/final.v
   dict set inputs $level spef $signoff/$level/parasitics/$corner.spef
+}
+set resolved $signoff/cdr_cluster/timing/func/$corner/effective.sdc
+if {$budgets eq "signoff"} {
+  dict set inputs cdr_cluster constraints $resolved
 }
 dict for {level files} $inputs {
   dict for {kind path} $files {
@@ -44,9 +56,19 @@ foreach inst $tile_instances {
 }
 
 # budgets count from the built tree
+# OpenSTA gives a path from a port no reconvergence credit between the reference pin's clock path
+# and the capture clock path, so a reference inside a tile reads the shared trunk early at launch
+# and late at capture.
 set clock_tree_built 1
-read_sdc constraints/cdr_cluster_func.sdc
-set_propagated_clock [all_clocks]
+if {$budgets eq "signoff"} {
+  # the sign-off writes its constraints in ns and fF
+  set_cmd_units -time ns -capacitance fF
+  read_sdc $resolved
+  set_cmd_units -time ps -capacitance fF
+} else {
+  read_sdc constraints/cdr_cluster_func.sdc
+  set_propagated_clock [all_clocks]
+}
 
 report_parasitic_annotation
 report_checks -path_delay $check -group_path_count 5 -digits 1
@@ -70,4 +92,4 @@ set name [dict get {max setup min hold} $check]
 if {$worst_ps < 0} {
   fail [format "worst %s slack %.1f ps" $name $worst_ps]
 }
-puts [format "check_flat_timing %s: PASS, worst %s slack %.1f ps" $corner $name $worst_ps]
+puts [format "check_flat_timing %s %s: PASS, worst %s slack %.1f ps" $corner $budgets $name $worst_ps]

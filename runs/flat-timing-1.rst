@@ -1,0 +1,103 @@
+Flat timing against the tile's views
+====================================
+
+Run flat-timing-1 read the release databases (cluster-final-6 with tile-final-4, commit 3d5e556)
+again in OpenSTA, one corner a session and one thread: both final netlists and the sign-off's
+extraction of each level, the tile's once for each of the 16 instances, with the 5% derates and the
+specification's uncertainty. It also timed the same paths with the tiles as their Liberty views, as
+the cluster's sign-off times them, and wrote the tile's SS view twice. It asked why flat timing
+missed hold at FF by 6.1 ps while the cluster's sign-off passed. It ran
+``scripts/check_flat_timing.tcl`` as changed below, and short sessions that printed the paths below
+with ``report_checks -format full_clock_expanded``.
+
+Where the budgets refer
+-----------------------
+
+Every port budget of the cluster refers to the register nearest the mean arrival of ``clk_core``
+(``at_mean_arrival``). The cluster's sign-off sees each tile as a block, so its mean counts the top's
+registers only; the resolved constraints name ``u_hist_eye.response_data[28]_reg/CLK`` at SS and
+``u_reset_tree.quarter_n[1]_reg/CLK`` at FF. Measured again in the flat netlist, the mean counts the
+tiles' 27,536 registers as well, and the reference fell inside tile 12. The earlier flat check used
+that second reference, and its FF miss runs from it::
+
+   165.9 ^ clk_trunk_12_15/Y (BUFx12f_ASAP7_75t_SL)          launch clock, early
+   305.1 ^ g_lane[12].u_tile/g_symbol[41].u_slice.slice_sign_q_reg/CLK
+   374.5   data arrival time (dsp_sample[8191] into g_lane[15])
+   189.9 ^ clk_trunk_12_15/Y (BUFx12f_ASAP7_75t_SL)          capture clock, late
+   368.8 ^ g_lane[15].u_tile/g_symbol[63].u_slice.capture_sample_q[7]_reg/CLK
+     0.0   clock reconvergence pessimism
+    -6.1   slack (VIOLATED)
+
+The two clock paths share the trunk down to ``clk_trunk_12_15``, read 24.0 ps apart at its output
+(early at launch, late at capture), and OpenSTA gives a path from a port no reconvergence credit
+against the reference pin's clock path. On the same run, a register-to-register path got -3.2 ps of
+credit.
+
+With the resolved references of the cluster's sign-off, the same flat netlists read:
+
+==========  =========================  ======================================================
+corner      worst slack                path
+==========  =========================  ======================================================
+SS, setup   -6.1 ps (FAIL)             ``bus_in_data[69]`` into ``g_lane[0].u_tile/bus_out_data[69]_reg``;
+                                       -6.0 ps on ``bus_in_data[18]``, -2.7 ps on ``bus_in_data[144]``
+FF, hold    +4.9 ps (PASS)             top path ``u_ring_ctrl.u_master.access_wdata[29]_reg`` to
+                                       ``down_data[0][29]_reg``, the sign-off's own worst;
+                                       ``dsp_sample`` into tile 15 +13.2 ps, into tile 14 +13.7 ps
+==========  =========================  ======================================================
+
+The miss moves from FF hold to SS setup with the reference, so flat timing fails with either.
+
+What the views leave out
+------------------------
+
+The same two paths with the tiles as their views (the cluster's netlist and extraction, the tile's
+Liberty of the corner, the resolved constraints of the cluster's sign-off):
+
+==================================  ===============  ==============  ===========
+path                                through views    flat            gap
+==================================  ===============  ==============  ===========
+``bus_in_data[69]`` into tile 0,    +12.6 ps         -6.1 ps         18.7 ps
+setup at SS
+``dsp_sample[8191]`` into tile 15,  +29.5 ps         +13.2 ps        16.3 ps
+hold at FF
+==================================  ===============  ==============  ===========
+
+The tile's SS view was written twice from the routed tile, once with the views' 0.95 and 1.05
+derates and once with both set to 1.0. The two files are byte-identical: ``write_timing_model``
+writes undereated delays and ignores ``set_timing_derate``. The views therefore carry no on-chip
+variation on the tile's own paths, and the cluster's sign-off, which reads them, times each tile
+boundary path without it.
+
+On the setup path the tile's share is 267.1 ps of data behind the pin (two hold cells and the port
+buffer) and 174.1 ps of capture clock from the pin, so 5% of each accounts for about 20 ps of the
+18.7 ps gap. On the hold path, 120 ps of capture clock and 68 ps of data account for about 9 ps of
+the 16.3 ps gap; the rest has not been split. In flat timing the first clock buffer of tile 15 sees a
+75.9 ps edge at FF after the trunk's last segment, where the view was written with an ideal edge at
+the pin.
+
+Both paths are port nets wired straight to a tile pin, with no cell of the cluster's, so only the
+tile or the clock arrival at the tile can change them. Moving the tiles' clock trades SS setup on
+the bus against FF hold on the DSP inputs, and at the present figures no offset passes both.
+
+Changes made
+------------
+
+* ``scripts/check_flat_timing.tcl`` now times both references, the sign-off's resolved constraints
+  (``BUDGETS=signoff``, read from ``timing/func/CORNER/effective.sdc`` of the cluster's sign-off)
+  and the mean measured again in the flat netlist (``BUDGETS=flat``), at SS and FF, and fails if any
+  of the four fails. It refuses a sign-off folder without the resolved constraints
+  (``checks_refused``). On the release databases: SS signoff -6.1 ps FAIL, FF signoff +4.9 ps PASS,
+  SS flat +3.2 ps PASS, FF flat -6.1 ps FAIL.
+* The integration manual says that the views carry no derate.
+
+Not done
+--------
+
+No database was changed. The fixes that follow from the cause need a new tile and a new cluster:
+
+* views whose setup and hold tables at each input pin carry 5% of that pin's data delay and clock
+  latency inside the tile, measured in the tile's own timing (output delays cannot carry early and
+  late in one view), so that the cluster closes against them;
+* or margin in the tile on its boundary paths of that size, through an earlier clock branch for the
+  DSP input registers and the pass-through bus registers rather than more delay cells, since the
+  tile must stay within one point of 58% utilization.

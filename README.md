@@ -16,7 +16,9 @@ The routed tile at 58.25% utilization, from its GDS (release 1.0, run tile-final
 PASS, also with the release bars. The cluster is not signed off: its sign-off gives SIGNOFF OPEN, with
 27 checks passed and the port-buffer item open as a fault of the check ('tool:' row). With the
 release bars it gives SIGNOFF FAIL on that row alone, with 28 checks passed. The
-project's flat timing of both levels misses hold at FF by 6.1 ps on DSP inputs of the north tiles.
+project's flat timing of both levels misses by 6.1 ps: setup at SS on bus inputs of the south tile
+with the sign-off's budget references, hold at FF on DSP inputs of the north tiles with the mean
+measured again in the flat netlist. The tile's views carry no on-chip variation (run flat-timing-1).
 The release record is runs/release-1.0.rst.
 
 ## Targets and results
@@ -45,7 +47,7 @@ ECO stage on). Bench, coverage and mutant figures come from the sign-off runs of
 | cluster register clock-pin slew at TT | at most 60 ps | 40.7 ps, none of 991 pins over | 3d5e556 | cluster-final-6 |
 | cluster routing, LVS and drc | sign-off drc, lvs, routing | PASS (0 of 26,422 nets open, 0 violations), PASS (7 of 7), PASS (258 rules) | 3d5e556 | cluster-final-6 |
 | skew between tiles at their port registers | at most 20 ps | 12.0 ps at SS, 13.5 ps at FF | 3d5e556 | cluster-final-6, scripts/check_tile_skew.py |
-| flat timing across both levels | setup and hold not negative at SS and FF | setup +3.2 ps at SS (PASS); hold -6.1 ps at FF on DSP sample inputs of tiles 15 and 14 (FAIL, open) | 3d5e556 | cluster-final-6 with tile-final-4, scripts/check_flat_timing.tcl |
+| flat timing across both levels | setup and hold not negative at SS and FF | budgets as the sign-off resolved them: setup -6.1 ps at SS on bus inputs of tile 0 (FAIL, open), hold +4.9 ps at FF (PASS); mean measured again in the flat netlist: setup +3.2 ps at SS (PASS), hold -6.1 ps at FF on DSP sample inputs of tiles 15 and 14 (FAIL, open) | 3d5e556 | cluster-final-6 with tile-final-4, flat-timing-1, scripts/check_flat_timing.tcl |
 | cluster outline | at most 100,000 um2 | 63.504 x 1,535.49 um, 97,510 um2 | 3d5e556 | cluster-final-6 |
 | channels between tiles | at most 10 um | 2.43 um, every cluster database from the floorplan to the routed one | 3d5e556 | cluster-final-6, scripts/check_tile_channels.py |
 | SLVT share | at most 25% of cells | 1.53% routed tile; 3.63% routed top | 3d5e556 | tile-final-4, cluster-final-6, scripts/check_vt_share.py |
@@ -109,13 +111,23 @@ Open:
   cluster-final-6 and still counts them, so it stays open as a fault of the check ('tool:' row in
   signoff/pending), and scripts/check_tile_port_buffers.py stands in for it (PASS: every such pin
   meets only the tile's own port buffer).
-- Flat timing across both levels (scripts/check_flat_timing.tcl, cluster-final-6 with tile-final-4):
-  setup passes (+3.2 ps at SS), hold fails at FF by 6.1 and 5.6 ps on `dsp_sample` inputs of tiles 15
-  and 14. These port nets go straight to the tiles, so their hold rests on the tile, and the north
-  trunk clocks tiles 14 and 15 9.4 and 9.8 ps after the tiles' mean at FF. Three attempts are listed
-  with the row in signoff/pending: the tile's hold margin and DSP port cells (tile-final-2), a larger
-  margin (tile-final-3, not kept), and tiles clocked 15 ps earlier at FF by the ECO stage's balance
-  (cluster-final-6, from -7.1 ps in cluster-final-5).
+- Flat timing across both levels (scripts/check_flat_timing.tcl, cluster-final-6 with tile-final-4,
+  run flat-timing-1). With the port budgets referred as the cluster's sign-off resolved them, setup
+  misses at SS by 6.1 ps on `bus_in_data` into tile 0 and hold passes at FF (+4.9 ps). With the mean
+  measured again in the flat netlist, the reference falls inside tile 12, and hold misses at FF by
+  6.1 and 5.6 ps on `dsp_sample` into tiles 15 and 14, while setup passes (+3.2 ps). The cause of the
+  gap to the cluster's sign-off: `write_timing_model` ignores `set_timing_derate` (the tile's SS view
+  came out byte-identical with and without the derates), so the views carry no on-chip variation on
+  the tile's own paths, and the sign-off reads these two boundary paths 18.7 and 16.3 ps better than
+  flat timing. Both are port nets wired straight to tile pins, so only the tile or its clock arrival
+  can change them. Three attempts are listed with the row in signoff/pending: the tile's hold margin
+  and DSP port cells (tile-final-2), a larger margin (tile-final-3, not kept), and tiles clocked 15 ps
+  earlier at FF by the ECO stage's balance (cluster-final-6, from -7.1 ps in cluster-final-5). The
+  fixes that follow from the cause need a new tile: views that carry the derate on their input
+  setup and hold tables, or boundary margin through an earlier clock branch.
+- `make -j 2 signoff` from an empty build folder on a clean checkout was started at commit 8fd9e81
+  (run full-1) and had not ended when this README was written; its parts ran by hand for release
+  1.0.
 - Clock structure: the analysis of the interface paths (runs/cluster-clock-1.rst) shows that most of
   the old hold miss into the monitor capture was derate on clock paths that share only the port, and
   that the tap chain scales differently from the trunk between corners. Moving the trunk spacing,
@@ -136,9 +148,7 @@ Weaknesses found and not yet addressed:
 - The tile's threshold swap on the extraction (`flow/flavour.tcl`) turns an SLVT cell on a path short of
   setup into LVT, which is slower; only hold is checked before a swap is kept.
 - The hold stage's round log prints "worst 0.0 ps" once every input is non-negative but under the
-  margin, and the hold stage and the final report write the same time file.
-- The cluster's SS view group copies the SPEF with its date, so make takes the group as stale and
-  writes the SS views again on each later run (about two minutes).
+  margin.
 - A capture cycle (`scan_en` 0 with `test_mode` 1) has no mode of its own in the constraints.
 - The four-state and scan simulations use the platform's RVT models renamed for the other flavours.
 
@@ -158,7 +168,11 @@ Verilog, KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-s
                                    # stages cluster_eco, cluster_eco_flavour, cluster_eco_hold
     make handoff                   # views of both levels for integration, in build/handoff
     make checks                    # the project's own checks on the newest databases
-    make signoff                   # every level to GDS and the signoff command on each (hours)
+    make -j 2 signoff              # every level to GDS, the signoff command on each, the
+                                   # hand-off views and the own checks (about 7 hours; the
+                                   # cluster's flow runs beside the tile's sign-off, and a
+                                   # stopped run takes up again at the first stage whose
+                                   # inputs' content changed)
 
 `build/` holds every generated file and is not committed.
 

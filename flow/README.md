@@ -3,7 +3,10 @@
 The flow takes a level of Kilkeel-CDR from RTL to a routed database, its GDS and its timing
 views with Yosys, OpenROAD and KLayout, one script per stage. Each stage reads the previous
 stage's file from `build/LEVEL/` and writes its own, so `make` resumes from the first stage
-whose inputs changed. `LEVEL` selects the settings in `flow/settings/LEVEL.mk` and
+whose inputs changed. Content decides, not dates: at each outer `make`, `flow/source_dates.py`
+gives every tracked file whose SHA-256 matches `build/source_dates.tsv` the date recorded there, so
+a fresh checkout beside a kept build folder redoes nothing that its content leaves unchanged
+(tested in CI by `tests/cases/source_dates_case.sh`). To force a stage, remove its output. `LEVEL` selects the settings in `flow/settings/LEVEL.mk` and
 `flow/settings/LEVEL.tcl` and defaults to `cdr_tile`. The tile's tools run on 6 threads
 (`THREADS` in its settings), so that a run repeats exactly.
 

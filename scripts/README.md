@@ -22,7 +22,7 @@ netlist written from that database with the platform's cell models.
 | `check_slice_sites` | `check_slice_sites.py` | tile database, `slice_map.csv` | each mapped register present and within 1 um of its site |
 | `check_tile_channels` | `check_tile_channels.py` | cluster databases from the floorplan on | tiles in one column in lane order, channels 0 to 10 um |
 | `check_tile_skew` | `check_tile_skew.py`, `clock_arrivals.tcl` | newest database of both levels from the clock tree on, with the SPEF beside it once routed | each tile's mean arrival at its port registers within 20 ps of the mean of all tiles, at SS and at FF |
-| `check_flat_timing` | `check_flat_timing.tcl` | sign-off netlists and parasitics of both levels | no negative setup slack at SS and no negative hold slack at FF |
+| `check_flat_timing` | `check_flat_timing.tcl` | sign-off netlists and parasitics of both levels, the cluster's resolved sign-off constraints | no negative setup slack at SS and no negative hold slack at FF, with either reference of the port budgets |
 | `check_tile_port_buffers` | `check_tile_port_buffers.py` | newest cluster database, routed tile database | every cluster port wired straight to a tile pin meets only a buffer inside the tile (stands in for the sign-off's port-buffer item, which sees the tile through its Liberty view) |
 
 ## Simulation
@@ -68,7 +68,18 @@ a built tree, and a routed one without its SPEF, fail the check.
 
 `check_flat_timing.tcl` reads the final netlists and parasitics that the sign-off runs of both
 levels write, the tile's once for each of the 16 instances, and times the cluster's `func` mode in
-OpenSTA. It also prints the worst slack of the paths through the south-edge pins of each tile.
+OpenSTA. It also prints the worst slack of the paths through the south-edge pins of each tile. The
+port budgets refer to the register nearest the clock's mean arrival, and the check times them
+against two such references, each at SS and FF (`make check_flat_timing` runs all four and fails
+if any fails):
+
+- `BUDGETS=signoff`: the constraints as the cluster's sign-off resolved them at that corner
+  (`timing/func/CORNER/effective.sdc` in its folder), whose reference is among the cluster's own
+  registers, as at the chip's integration;
+- `BUDGETS=flat`: the cluster's SDC read in the flat netlist, whose mean counts the tiles' registers
+  too, so that the reference falls inside a tile. OpenSTA gives a path from a port no reconvergence
+  credit against the reference pin's clock path, so this reading carries the pessimism of the trunk
+  that both clock paths share (24.0 ps at FF in run flat-timing-1).
 
 ## Bad inputs
 
@@ -76,4 +87,5 @@ OpenSTA. It also prints the worst slack of the paths through the south-edge pins
 expects the check to fail with its own complaint: two broken scan chains, a `pi_code` register that
 reset does not reach, a netlist with 37.5% SLVT cells, a scripted register moved by 1.5 um and one
 renamed, a 12 um channel with a tile out of the column, a tile database without a clock tree, a
-routed tile database without its SPEF, and missing sign-off outputs.
+routed tile database without its SPEF, missing sign-off outputs, and a sign-off folder without the
+cluster's resolved constraints.
