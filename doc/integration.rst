@@ -324,7 +324,7 @@ The Liberty views carry no on-chip variation on the block's own paths: ``write_t
 ``set_timing_derate``, and the tile's SS view written with and without the 5% derates came out
 byte-identical (run flat-timing-1). A chip that times the block through its views and applies its
 own derate to the block's cells sees the block's boundary paths without the derate inside the
-block. On the tile's boundary paths this read 18.7 ps (setup at SS) and 16.3 ps (hold at FF) better
+block. On the tile's boundary paths this read 18.7 ps (setup at SS) and 14.9 ps (hold at FF) better
 than flat timing of the same netlists. ``make -j 2 signoff`` also builds the hand-off views, once the sign-off runs of
 both levels have ended.
 

@@ -42,7 +42,7 @@ SS, setup   -6.1 ps (FAIL)             ``bus_in_data[69]`` into ``g_lane[0].u_ti
                                        -6.0 ps on ``bus_in_data[18]``, -2.7 ps on ``bus_in_data[144]``
 FF, hold    +4.9 ps (PASS)             top path ``u_ring_ctrl.u_master.access_wdata[29]_reg`` to
                                        ``down_data[0][29]_reg``, the sign-off's own worst;
-                                       ``dsp_sample`` into tile 15 +13.2 ps, into tile 14 +13.7 ps
+                                       ``dsp_sample`` into tile 15 +14.6 ps, into tile 14 +15.0 ps
 ==========  =========================  ======================================================
 
 The miss moves from FF hold to SS setup with the reference, so flat timing fails with either.
@@ -58,8 +58,8 @@ path                                through views    flat            gap
 ==================================  ===============  ==============  ===========
 ``bus_in_data[69]`` into tile 0,    +12.6 ps         -6.1 ps         18.7 ps
 setup at SS
-``dsp_sample[8191]`` into tile 15,  +29.5 ps         +13.2 ps        16.3 ps
-hold at FF
+``dsp_sample`` into tile 15,        +29.5 ps         +14.6 ps        14.9 ps
+hold at FF, worst pin
 ==================================  ===============  ==============  ===========
 
 The tile's SS view was written twice from the routed tile, once with the views' 0.95 and 1.05
@@ -71,13 +71,37 @@ boundary path without it.
 On the setup path the tile's share is 267.1 ps of data behind the pin (two hold cells and the port
 buffer) and 174.1 ps of capture clock from the pin, so 5% of each accounts for about 20 ps of the
 18.7 ps gap. On the hold path, 120 ps of capture clock and 68 ps of data account for about 9 ps of
-the 16.3 ps gap; the rest has not been split. In flat timing the first clock buffer of tile 15 sees a
+the 14.9 ps gap; the rest has not been split. In flat timing the first clock buffer of tile 15 sees a
 75.9 ps edge at FF after the trunk's last segment, where the view was written with an ideal edge at
 the pin.
 
 Both paths are port nets wired straight to a tile pin, with no cell of the cluster's, so only the
-tile or the clock arrival at the tile can change them. Moving the tiles' clock trades SS setup on
-the bus against FF hold on the DSP inputs, and at the present figures no offset passes both.
+tile or the clock arrival at the tile can change them.
+
+Clock offsets
+-------------
+
+The worst slack through the DSP and bus inputs of each tile, flat, with either reference:
+
+========  ==========================  ==========================  ==========================  ==========================
+tile      SS setup, sign-off ref.     FF hold, sign-off ref.      SS setup, flat mean         FF hold, flat mean
+========  ==========================  ==========================  ==========================  ==========================
+0         dsp +134.7, bus -6.1        dsp +24.8, bus +22.1        dsp +168.6, bus +27.8       dsp +4.2, bus +1.5
+1         dsp +134.8                  dsp +24.7                   dsp +168.6                  dsp +4.1
+7         dsp +130.0                  dsp +28.8                   dsp +163.9                  dsp +8.2
+12        dsp +127.7                  dsp +22.2                   dsp +161.5                  dsp +1.6
+14        dsp +131.7                  dsp +15.0                   dsp +165.5                  dsp -5.6
+15        dsp +132.2                  dsp +14.6                   dsp +166.0                  dsp -6.1
+========  ==========================  ==========================  ==========================  ==========================
+
+On the bus path into tile 0 the two references lie 34.0 ps apart at SS and 20.6 ps at FF. As a
+what-if, the trunk buffer of tiles 0 and 1 (``clk_trunk_0_1``) was given a derate of 1.56, which
+clocks both tiles about 17 ps later at SS and 8 ps at FF. With the sign-off's references flat timing
+then passed at both corners (SS +3.2 ps, FF +4.9 ps, the bus into tile 0 at +11.1 and +14.2 ps), and
+the cluster's own timing through the views kept +29.9 ps at SS and +26.8 ps at FF on tile 0. The
+same shift costs the flat mean's reading on tile 0 about as much at FF, where it has +1.5 ps, and for
+tile 0 that reading carries almost no shared trunk (the two clock paths part at ``clk_trunk_0_15``).
+No clock offset passes both readings, so the fix lies in the tile. The what-if changed no database.
 
 Changes made
 ------------

@@ -118,7 +118,7 @@ Open:
   6.1 and 5.6 ps on `dsp_sample` into tiles 15 and 14, while setup passes (+3.2 ps). The cause of the
   gap to the cluster's sign-off: `write_timing_model` ignores `set_timing_derate` (the tile's SS view
   came out byte-identical with and without the derates), so the views carry no on-chip variation on
-  the tile's own paths, and the sign-off reads these two boundary paths 18.7 and 16.3 ps better than
+  the tile's own paths, and the sign-off reads these two boundary paths 18.7 and 14.9 ps better than
   flat timing. Both are port nets wired straight to tile pins, so only the tile or its clock arrival
   can change them. Three attempts are listed with the row in signoff/pending: the tile's hold margin
   and DSP port cells (tile-final-2), a larger margin (tile-final-3, not kept), and tiles clocked 15 ps
