@@ -70,6 +70,7 @@
       "+test=registers",
       "+test=eye",
       "+test=error",
+      "+test=error_count",
       "+test=monitor",
       "+test=lane_disable",
       "+test=ring_reset",

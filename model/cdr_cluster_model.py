@@ -204,6 +204,7 @@ class ErrorEngine:
 
     def reset(self):
         self.running = False
+        self.ending = False
         self.samples = 0
         self.clear_remaining = 0
 
@@ -211,8 +212,11 @@ class ErrorEngine:
     def clearing(self):
         return self.clear_remaining > 0
 
+    def idle(self):
+        return not (self.running or self.ending or self.clearing)
+
     def start(self):
-        if self.running or self.clearing:
+        if not self.idle():
             return
         self.running = True
         self.samples = 0
@@ -221,7 +225,7 @@ class ErrorEngine:
         self.running = False
 
     def clear(self):
-        if self.running or self.clearing:
+        if not self.idle():
             return
         self.clear_remaining = CLEAR_CYCLES
 
@@ -230,21 +234,21 @@ class ErrorEngine:
             self.bins[CLEAR_CYCLES - self.clear_remaining] = 0
             self.clear_remaining -= 1
 
-    def count(self, error, limit):
-        if not self.running:
-            return
+    def reached(self, limit):
+        return self.running and limit != 0 and self.samples >= limit
+
+    def count(self, error):
         bin_index = (error + 128) & 0xFF
         self.bins[bin_index] = min(self.bins[bin_index] + 1, WORD_MASK)
         self.samples = min(self.samples + 1, WORD_MASK)
-        if limit and self.samples >= limit:
-            self.running = False
 
 
 class ClusterTop:
     """Top registers, status and histogram engines, stepped once per clk_core cycle.
 
-    Host accesses are applied with access() in the cycle in which they are served. Words are
-    the monitor words that reach the top's monitor register, as (sample, decision, error) or None.
+    Host accesses are applied with access() between two steps, at the edge that ends the cycle in
+    which the top executes them. Words are the monitor words that reach the top's monitor
+    register, as (sample, decision, error) or None.
     """
 
     def __init__(self):
@@ -271,6 +275,13 @@ class ClusterTop:
         return (self.reset_clear > 0 or self.eye.clearing is not None
                 or any(engine.clearing for engine in self.engines))
 
+    def stopping_any(self):
+        return any(engine.reached(self.error_count) for engine in self.engines)
+
+    def busy(self):
+        return (self.swap_pending or self.clearing_any() or self.stopping_any()
+                or any(engine.ending for engine in self.engines))
+
     def summary(self):
         stopped_with_samples = any((not e.running) and e.samples > 0 for e in self.engines)
         return (int(self.lock_vector == 0xFFFF) | int(self.loss_of_lock != 0) << 1
@@ -279,6 +290,11 @@ class ClusterTop:
 
     def step(self, word, lock_vector=None):
         """One clk_core cycle: clears, slot, swap and lock vector."""
+        # an engine at or past ERROR_COUNT, by its last word or by a write of the count, takes no
+        # word in this cycle and stops at its end, because the RTL registers the compare
+        stopping = [engine.reached(self.error_count) for engine in self.engines]
+        for engine in self.engines:
+            engine.ending = False
         if self.swap_pending:
             self.eye.swap()
             self.swap_pending = False
@@ -294,10 +310,17 @@ class ClusterTop:
             engine.tick()
         if self.slot_bit and not self.reset_clear:
             if word is not None:
-                engine = self.engines[LEVEL_INDEX[word[1] & 3]]
-                engine.count(word[2], self.error_count)
+                level = LEVEL_INDEX[word[1] & 3]
+                engine = self.engines[level]
+                if engine.running and not stopping[level]:
+                    engine.count(word[2])
             self.swap_pending = self.eye.slot(word)
         self.slot_bit ^= 1
+        # a command in the cycle in which an engine stops still finds it running
+        for engine, stop in zip(self.engines, stopping):
+            if stop:
+                engine.running = False
+                engine.ending = True
         if lock_vector is not None:
             fallen = self.lock_vector & ~lock_vector & 0xFFFF
             self.loss_of_lock |= fallen
@@ -306,8 +329,7 @@ class ClusterTop:
     def idle_steps(self, cycles):
         """Steps with no word; skips ahead while nothing but the slot bit changes."""
         while cycles > 0:
-            busy = self.swap_pending or self.clearing_any()
-            if busy:
+            if self.busy():
                 self.step(None)
                 cycles -= 1
                 continue
@@ -395,15 +417,13 @@ class ClusterTop:
         if address == ERROR_CONTROL:
             if write:
                 for n, engine in enumerate(self.engines):
-                    was_stopped = not engine.running
-                    started = False
+                    idle = engine.idle() and not self.reset_clear
                     if wdata >> (4 + n) & 1:
                         engine.stop()
-                    elif wdata >> n & 1 and not self.reset_clear:
-                        started = not engine.running and not engine.clearing
+                    elif wdata >> n & 1 and idle:
                         engine.start()
-                    cleared = wdata >> (8 + n) & 1 and was_stopped and not started
-                    if cleared and not self.reset_clear:
+                        continue
+                    if wdata >> (8 + n) & 1 and idle:
                         engine.clear()
                 return 0, 0
             running = sum(int(e.running) << n for n, e in enumerate(self.engines))

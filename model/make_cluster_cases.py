@@ -387,7 +387,7 @@ class ScriptRunner:
 
     def advance(self, target):
         while self.time < target:
-            if self.feeding(self.time) or self.top.swap_pending or self.top.clearing_any():
+            if self.feeding(self.time) or self.top.busy():
                 self.top.step(self.word_at(self.time))
                 self.time += 1
                 continue
@@ -1005,6 +1005,74 @@ def scenario_error():
     return s
 
 
+COUNT_LANE = 4
+COUNT_SYMBOL = 29
+COUNT_WORDS = 120
+
+
+def level_words(lane, symbol, first, words):
+    """Words of each decision level in a burst of the histogram runs."""
+    counts = [0] * 4
+    for index in range(first, first + words):
+        counts[cm.LEVEL_INDEX[lane_symbol(lane, index, symbol)[1]]] += 1
+    return counts
+
+
+def scenario_error_count():
+    s = Script()
+    lane = COUNT_LANE
+    s.write(tile_address(lane, cm.LOCK), 0x0040_007F)
+    s.write(tile_address(lane, cm.CONTROL), control(1, 1, COUNT_SYMBOL))
+    s.pi_mode(1 << lane, PI_FREE)
+    s.wait(400)
+    index = 0
+
+    # count written between bursts, equal to one engine's samples and below two others
+    s.write(cm.ERROR_CONTROL, 0x00F)
+    s.burst(lane, REF_NOW, 40, first=index)
+    s.stop(lane, REF_NOW, 40 + 2 * COUNT_WORDS)
+    held = level_words(lane, COUNT_SYMBOL, index, COUNT_WORDS)
+    index += COUNT_WORDS
+    s.wait_idle()
+    ranked = sorted(held)
+    count = ranked[1]
+    assert ranked[0] < count < ranked[2], f"engine samples {held} leave no engine below the count"
+    s.write(cm.ERROR_COUNT, count)
+    s.read(cm.ERROR_CONTROL)
+    s.read(cm.SUMMARY)
+    for n in range(4):
+        s.read(cm.ERROR_SAMPLES + n)
+        s.read(cm.ERROR_BANK_BASE + 0x100 * n + 0x80, error=int(held[n] < count))
+
+    # the engine left below the count stops on reaching it, the others take no further word
+    s.burst(lane, REF_NOW, 40, first=index)
+    index += 40
+    s.stop(lane, REF_NOW, 120)
+    s.wait_idle()
+    s.read(cm.ERROR_CONTROL)
+    for n in range(4):
+        s.read(cm.ERROR_SAMPLES + n)
+    for n in range(4):
+        s.bank(cm.ERROR_BANK_BASE + 0x100 * n, full=n == 0)
+
+    # count lowered below every engine's samples while words arrive
+    s.write(cm.ERROR_COUNT, 1000)
+    s.write(cm.ERROR_CONTROL, 0x00F)
+    s.plan(400)
+    s.burst(lane, REF_PLAN, -200, first=index)
+    index += 300
+    s.stop(lane, REF_PLAN, 400)
+    s.write(cm.ERROR_COUNT, 8, flags=AT_PLAN)
+    s.wait_idle()
+    s.read(cm.ERROR_CONTROL)
+    s.read(cm.SUMMARY)
+    for n in range(4):
+        s.read(cm.ERROR_SAMPLES + n)
+    for n in range(4):
+        s.bank(cm.ERROR_BANK_BASE + 0x100 * n)
+    return s
+
+
 MONITOR_SOUTH = 3
 MONITOR_NORTH = 12
 
@@ -1165,6 +1233,7 @@ SCENARIOS = {
     "registers": scenario_registers,
     "eye": scenario_eye,
     "error": scenario_error,
+    "error_count": scenario_error_count,
     "monitor": scenario_monitor,
     "lane_disable": scenario_lane_disable,
 }

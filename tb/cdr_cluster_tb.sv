@@ -1562,7 +1562,8 @@ module cdr_cluster_tb;
       "bus_reset": test_bus_reset();
       "core_reset": test_core_reset();
       "host_reset": test_host_reset();
-      "registers", "eye", "error", "monitor", "lane_disable": run_script(test_name);
+      "registers", "eye", "error", "error_count", "monitor", "lane_disable":
+        run_script(test_name);
       default: case_failure({"unknown test ", test_name});
     endcase
     wait_core(40);
