@@ -89,6 +89,16 @@ Closed:
 - The Python reference model and self-checking benches of both levels; coverage and mutants pass at both
   levels and run in CI.
 - Constraints of both levels in `func` and `shift`; early sign-off passes at both levels.
+- The error engines' stop on a written `ERROR_COUNT`. The reference model makes the compare on the
+  registered sample count and count, as the RTL does, so an engine whose count is written at or
+  below its samples takes no further word and stops at the end of the next cycle. Cluster run
+  `test=error_count` (tests/cases/cluster_error_count.hex) writes the count between bursts equal to
+  one running engine's samples and below two others', and in mid-burst below every engine's samples.
+  It checks the running bits, the sample counts, `SUMMARY` and the banks. The cluster's function
+  checks at commit 7566c03 (lock, design, bench, coverage and mutants) give SIGNOFF PARTIAL with
+  every check that ran passing: 11 of 11 bench runs, 99.1% of lines and 98.9% of branches, and
+  30 of 30 and 20 of 20 mutants. Against the model before the change, the run gives 16 mismatches.
+  The full sign-off and the release databases were not run again.
 - The tile flow to GDS and hand-off views, with the input registers' port cells taking most of their
   hold, a two-pass hold repair and threshold swaps on the extraction (runs/tile-final-2.rst). Rebuilt
   from an empty build folder, it gives the same netlist, DEF, SPEF, abstract and views.
@@ -136,9 +146,15 @@ Open:
   over 60 ps at TT at global route, so the branch is not merged and the cluster is still routed twice.
 
 Weaknesses found and not yet addressed:
-- The reference model stops an error engine only when it counts a word, while the RTL, as the
-  specification says, stops it once `ERROR_COUNT` is written at or below its sample count; no bench
-  run writes `ERROR_COUNT` below a running engine's count, so the two have not been compared there.
+- The bench cannot place a host command in a chosen cycle, so two cycles of an error engine are
+  compared with the RTL only outside it: a command in the cycle in which the engine stops on its
+  count, and one in the last cycle of its clear. A comparison of `cdr_hist_error` with the model
+  over 400,000 cycles of random words and commands, run by hand with three seeds and not kept,
+  agreed in every cycle on the running and clearing bits and the sample counts. Each seed gave
+  about 1,100 stops by a written `ERROR_COUNT` and 450 to 480 commands in a stopping cycle, and
+  kept commands out of the last cycle of a clear. A fourth run that placed commands there showed
+  that the model takes a start or clear command in that cycle, which the RTL ignores, as the
+  interface says. The model is not yet changed for it.
 - The ECO stages name changed nets for re-estimation by their database names, and the extraction
   file escapes bus brackets, so changed nets with brackets keep their old extracted parasitics in the
   stage reports (STA-1651 warnings in the hold stage). The final reports and the sign-off extract
