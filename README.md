@@ -149,8 +149,8 @@ Weaknesses found and not yet addressed:
 - The bench cannot place a host command in a chosen cycle, so two cycles of an error engine are
   compared with the RTL only outside it: a command in the cycle in which the engine stops on its
   count, and one in the last cycle of its clear. A comparison of `cdr_hist_error` with the model
-  over 400,000 cycles of random words and commands, run by hand with three seeds and not kept,
-  agreed in every cycle on the running and clearing bits and the sample counts. Each seed gave
+  over 400,000 cycles of random words and commands, run once outside the bench with three seeds and
+  not kept, agreed in every cycle on the running and clearing bits and the sample counts. Each seed gave
   about 1,100 stops by a written `ERROR_COUNT` and 450 to 480 commands in a stopping cycle, and
   kept commands out of the last cycle of a clear. A fourth run that placed commands there showed
   that the model takes a start or clear command in that cycle, which the RTL ignores, as the
