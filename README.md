@@ -95,7 +95,7 @@ Closed:
   `test=error_count` (tests/cases/cluster_error_count.hex) writes the count between bursts equal to
   one running engine's samples and below two others', and in mid-burst below every engine's samples.
   It checks the running bits, the sample counts, `SUMMARY` and the banks. The cluster's function
-  checks at commit 7566c03 (lock, design, bench, coverage and mutants) give SIGNOFF PARTIAL with
+  checks at commit 13b7a45 (lock, design, bench, coverage and mutants) give SIGNOFF PARTIAL with
   every check that ran passing: 11 of 11 bench runs, 99.1% of lines and 98.9% of branches, and
   30 of 30 and 20 of 20 mutants. Against the model before the change, the run gives 16 mismatches.
   The full sign-off and the release databases were not run again.
