@@ -118,7 +118,8 @@ Closed:
 Open:
 - The cluster's port-buffer item counts the 10,914 cluster ports wired straight to tile pins as
   unbuffered, since it sees the tile through its Liberty view. It was tried again in run
-  cluster-final-6 and still counts them, so it stays open as a fault of the check ('tool:' row in
+  cluster-final-6, and with signoff 1.6d on the same products (`--only electrical`, 12 of 13 items
+  passed), and still counts them, so it stays open as a fault of the check ('tool:' row in
   signoff/pending), and scripts/check_tile_port_buffers.py stands in for it (PASS: every such pin
   meets only the tile's own port buffer).
 - Flat timing across both levels (scripts/check_flat_timing.tcl, cluster-final-6 with tile-final-4,
