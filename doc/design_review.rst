@@ -39,8 +39,9 @@ The last column names the bench runs and checks that cover each fault. A bench r
      - high
      - An engine counts a programmed number of words or until stopped, and is read and cleared while
        stopped. Every core reset clears all six SRAMs before the first word is counted.
-     - Cluster runs ``test=error`` and ``test=error_count``, and the gate-level runs, which start
-       the SRAMs from random contents.
+     - Cluster runs ``test=error`` and ``test=error_count``, the gate-level runs, which start the
+       SRAMs from random contents, and ``make test_hist_error``, which compares ``cdr_hist_error``
+       with the model in every cycle.
    * - DR3
      - The integral gain was applied as ``floor(S / 2**ki)`` ahead of the integrator. Sums of 0 to +64
        then gave 0 and sums of -1 to -64 gave -1, so zero-mean votes walked the integrator down to

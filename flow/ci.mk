@@ -3,9 +3,10 @@ SIGNOFF ?= signoff
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: test test_function_tile test_function_cluster test_flow_tile test_early_tile test_early_cluster test_floorplan test_cluster_synth \
-  test_source_dates
+  test_source_dates test_hist_error
 
-test: test_function_tile test_function_cluster test_flow_tile test_early_tile test_early_cluster test_floorplan test_source_dates
+test: test_function_tile test_function_cluster test_flow_tile test_early_tile test_early_cluster test_floorplan test_source_dates \
+  test_hist_error
 	@echo "test: every CI check passed"
 
 $(CI_DIR):
@@ -17,6 +18,29 @@ test_function_tile: | $(CI_DIR)
 
 test_function_cluster: | $(CI_DIR)
 	$(SIGNOFF) run signoff/cdr_cluster.toml --only $(FUNCTION_CHECKS) -j 6 --out $(CI_DIR)/cdr_cluster_function
+
+# error engines against the model in every cycle, one seed per case
+HIST_ERROR_DIR := $(CI_DIR)/hist_error
+HIST_ERROR_SEEDS := 1 2 3
+HIST_ERROR_CYCLES := 50000
+HIST_ERROR_FILES := rtl/cdr_saturating_increment.sv sim/fakeram7_256x32.sv rtl/cdr_sram_256x32.sv \
+  rtl/cdr_hist_bank.sv rtl/cdr_hist_error.sv tb/cdr_hist_error_tb.sv
+
+# older Verilator releases read the prefix tree of cdr_saturating_increment as a combinational loop
+# (UNOPTFLAT), which costs speed only
+test_hist_error: | $(CI_DIR)
+	rm -rf $(HIST_ERROR_DIR)
+	mkdir -p $(HIST_ERROR_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-UNOPTFLAT --build-jobs 1 --verilate-jobs 1 \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module cdr_hist_error_tb -Mdir $(HIST_ERROR_DIR)/obj \
+	  $(HIST_ERROR_FILES) > $(HIST_ERROR_DIR)/compile.log 2>&1 || { tail -n 20 $(HIST_ERROR_DIR)/compile.log; exit 1; }
+	for seed in $(HIST_ERROR_SEEDS); do \
+	  OPENBLAS_NUM_THREADS=1 python3 model/make_hist_error_cases.py --seed $$seed --cycles $(HIST_ERROR_CYCLES) \
+	    --output $(HIST_ERROR_DIR)/seed_$$seed.txt || exit 1; \
+	  $(HIST_ERROR_DIR)/obj/Vcdr_hist_error_tb +cases=$(HIST_ERROR_DIR)/seed_$$seed.txt +verilator+quiet \
+	    | tee $(HIST_ERROR_DIR)/seed_$$seed.log || exit 1; \
+	done
+	test $$(cat $(HIST_ERROR_DIR)/seed_*.log | grep -c '^PASS ') -eq $(words $(HIST_ERROR_SEEDS))
 
 # tile flow to placement
 test_flow_tile:

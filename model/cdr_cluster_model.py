@@ -206,14 +206,16 @@ class ErrorEngine:
         self.running = False
         self.ending = False
         self.samples = 0
-        self.clear_remaining = 0
+        # every core reset starts a clear of the bank, as a command does
+        self.clear_remaining = CLEAR_CYCLES
+        self.clear_ending = False
 
     @property
     def clearing(self):
         return self.clear_remaining > 0
 
     def idle(self):
-        return not (self.running or self.ending or self.clearing)
+        return not (self.running or self.ending or self.clearing or self.clear_ending)
 
     def start(self):
         if not self.idle():
@@ -230,6 +232,8 @@ class ErrorEngine:
         self.clear_remaining = CLEAR_CYCLES
 
     def tick(self):
+        # a command in the cycle that writes the last zero still finds the bank clearing
+        self.clear_ending = self.clear_remaining == 1
         if self.clear_remaining:
             self.bins[CLEAR_CYCLES - self.clear_remaining] = 0
             self.clear_remaining -= 1
@@ -280,7 +284,7 @@ class ClusterTop:
 
     def busy(self):
         return (self.swap_pending or self.clearing_any() or self.stopping_any()
-                or any(engine.ending for engine in self.engines))
+                or any(engine.ending or engine.clear_ending for engine in self.engines))
 
     def summary(self):
         stopped_with_samples = any((not e.running) and e.samples > 0 for e in self.engines)
@@ -303,8 +307,6 @@ class ClusterTop:
             if self.reset_clear == 0:
                 for bank in self.eye.banks:
                     bank[:] = [0] * BINS
-                for engine in self.engines:
-                    engine.bins[:] = [0] * BINS
         self.eye.tick()
         for engine in self.engines:
             engine.tick()
@@ -417,7 +419,7 @@ class ClusterTop:
         if address == ERROR_CONTROL:
             if write:
                 for n, engine in enumerate(self.engines):
-                    idle = engine.idle() and not self.reset_clear
+                    idle = engine.idle()
                     if wdata >> (4 + n) & 1:
                         engine.stop()
                     elif wdata >> n & 1 and idle:
