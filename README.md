@@ -99,6 +99,20 @@ Closed:
   every check that ran passing: 11 of 11 bench runs, 99.1% of lines and 98.9% of branches, and
   30 of 30 and 20 of 20 mutants. Against the model before the change, the run gives 16 mismatches.
   The full sign-off and the release databases were not run again.
+- Commands at the edges of an error engine's run and clear. The reference model ignores a start or
+  clear command in the last cycle of a clear, the reset clear included, as the RTL and the interface
+  do, and its clearing bits read 1 during the reset clear. `make test_hist_error` drives
+  `cdr_hist_error` alone (tb/cdr_hist_error_tb.sv) with random words, commands, `ERROR_COUNT`
+  writes and core resets, written with the model's state after each cycle by
+  model/make_hist_error_cases.py, and places commands in the cycle in which an engine stops on its
+  count and in the last cycle of a clear. It compares the running and clearing bits, the sample
+  counts and `ERROR_COUNT` in every cycle, and the four banks every 5,000 cycles and at the end. At
+  commit 9c64b3a its three seeds of 50,000 cycles agree in every cycle, with 349 to 388 stops on the
+  count, 156 to 159 starts or clears in a stopping cycle and 210 to 226 in the last cycle of a clear
+  each, in 24 to 29 s on one thread with the build. Against the model before the change, seed 1
+  gives 97,825 mismatches, and 92,669 with only the last-cycle rule taken back. The cluster's cases
+  came out byte-identical, so its bench inputs are unchanged, and the bench passes on them
+  (`signoff run --only bench`, 15 of 15 items).
 - The tile flow to GDS and hand-off views, with the input registers' port cells taking most of their
   hold, a two-pass hold repair and threshold swaps on the extraction (runs/tile-final-2.rst). Rebuilt
   from an empty build folder, it gives the same netlist, DEF, SPEF, abstract and views.
@@ -147,15 +161,16 @@ Open:
   over 60 ps at TT at global route, so the branch is not merged and the cluster is still routed twice.
 
 Weaknesses found and not yet addressed:
-- The bench cannot place a host command in a chosen cycle, so two cycles of an error engine are
-  compared with the RTL only outside it: a command in the cycle in which the engine stops on its
-  count, and one in the last cycle of its clear. A comparison of `cdr_hist_error` with the model
-  over 400,000 cycles of random words and commands, run once outside the bench with three seeds and
-  not kept, agreed in every cycle on the running and clearing bits and the sample counts. Each seed gave
-  about 1,100 stops by a written `ERROR_COUNT` and 450 to 480 commands in a stopping cycle, and
-  kept commands out of the last cycle of a clear. A fourth run that placed commands there showed
-  that the model takes a start or clear command in that cycle, which the RTL ignores, as the
-  interface says. The model is not yet changed for it.
+- The cluster bench cannot place a host command in a chosen cycle, so a command in the cycle in
+  which an error engine stops on its count, or in the last cycle of its clear, is reached only by
+  `make test_hist_error`, on `cdr_hist_error` alone. That test leaves out the register reads and
+  bin reads with their responses and refusals, the top's local bus and the ring, and no count in it
+  comes near saturation at 2**32 - 1.
+- Read against the RTL but not simulated: the model's eye histogram takes a clear command in the
+  last cycle of a clear, which the RTL refuses, reads `EYE_STATUS.clearing` as 0 during the reset
+  clear, where the interface gives 1, and counts a word in the slot of the reset clear's last
+  cycle, which the RTL does not take. No cluster case reaches these cycles, and `cdr_hist_eye` has
+  no unit comparison with the model.
 - The ECO stages name changed nets for re-estimation by their database names, and the extraction
   file escapes bus brackets, so changed nets with brackets keep their old extracted parasitics in the
   stage reports (STA-1651 warnings in the hold stage). The final reports and the sign-off extract
@@ -177,7 +192,10 @@ Verilog, KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-s
 
     make test                      # what CI runs: bench, coverage and mutants of both levels,
                                    # the tile flow through placement with its checks, early
-                                   # sign-off of both levels, the floorplan target check
+                                   # sign-off of both levels, the floorplan target check, the
+                                   # error engines against the model in every cycle
+    make test_hist_error           # cdr_hist_error against the model, three seeds of 50,000
+                                   # cycles (build/ci/hist_error)
     make LEVEL=cdr_tile place      # tile flow through detailed placement
     make LEVEL=cdr_tile gds views  # tile to GDS and its hand-off views
     make cluster                   # cluster flow through detailed placement
