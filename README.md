@@ -107,7 +107,7 @@ Closed:
   model/make_hist_error_cases.py, and places commands in the cycle in which an engine stops on its
   count and in the last cycle of a clear. It compares the running and clearing bits, the sample
   counts and `ERROR_COUNT` in every cycle, and the four banks every 5,000 cycles and at the end. At
-  commit 9c64b3a its three seeds of 50,000 cycles agree in every cycle, with 349 to 388 stops on the
+  commit 272635f its three seeds of 50,000 cycles agree in every cycle, with 349 to 388 stops on the
   count, 156 to 159 starts or clears in a stopping cycle and 210 to 226 in the last cycle of a clear
   each, in 24 to 29 s on one thread with the build. Against the model before the change, seed 1
   gives 97,825 mismatches, and 92,669 with only the last-cycle rule taken back. The cluster's cases
