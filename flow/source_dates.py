@@ -17,8 +17,11 @@ import sys
 
 
 def source_files(root):
-    """Tracked files from git, or every file outside build/ and .git/ where the tree has no git."""
+    """Tracked files from git where the root is a checkout's top, else every file outside build/ and .git/."""
     try:
+        top = subprocess.run(["git", "-C", root, "rev-parse", "--show-toplevel"], capture_output=True, check=True)
+        if os.path.realpath(top.stdout.decode().strip()) != os.path.realpath(root):
+            raise OSError("not the top of a checkout")
         listing = subprocess.run(["git", "-C", root, "ls-files", "-z"], capture_output=True, check=True)
         names = [name for name in listing.stdout.decode().split("\0") if name]
     except (OSError, subprocess.CalledProcessError):
