@@ -32,7 +32,8 @@ The last column names the bench runs and checks that cover each fault. A bench r
      - The banks swap only between sample slots, and only when the inactive bank has been cleared since
        it was last active. A full active bank stops counting, and ``EYE_OVERRUN`` counts the skipped
        samples. A ready flag tells the host that a full bank can be read.
-     - Cluster run ``test=eye``.
+     - Cluster run ``test=eye`` and ``make test_hist_eye``, which compares ``cdr_hist_eye`` with the
+       model in every cycle.
    * - DR2
      - The error engines counted without end, so every host read and clear of them was refused. The
        SRAMs were never cleared, so counts after power-up started from random words.

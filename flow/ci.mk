@@ -3,10 +3,10 @@ SIGNOFF ?= signoff
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: test test_function_tile test_function_cluster test_flow_tile test_early_tile test_early_cluster test_floorplan test_cluster_synth \
-  test_source_dates test_hist_error
+  test_source_dates test_hist_error test_hist_eye
 
 test: test_function_tile test_function_cluster test_flow_tile test_early_tile test_early_cluster test_floorplan test_source_dates \
-  test_hist_error
+  test_hist_error test_hist_eye
 	@echo "test: every CI check passed"
 
 $(CI_DIR):
@@ -27,7 +27,7 @@ HIST_ERROR_FILES := rtl/cdr_saturating_increment.sv sim/fakeram7_256x32.sv rtl/c
   rtl/cdr_hist_bank.sv rtl/cdr_hist_error.sv tb/cdr_hist_error_tb.sv
 
 # older Verilator releases read the prefix tree of cdr_saturating_increment as a combinational loop
-# (UNOPTFLAT), which costs speed only
+# (UNOPTFLAT), which costs speed only. The same holds for test_hist_eye.
 test_hist_error: | $(CI_DIR)
 	rm -rf $(HIST_ERROR_DIR)
 	mkdir -p $(HIST_ERROR_DIR)
@@ -41,6 +41,27 @@ test_hist_error: | $(CI_DIR)
 	    | tee $(HIST_ERROR_DIR)/seed_$$seed.log || exit 1; \
 	done
 	test $$(cat $(HIST_ERROR_DIR)/seed_*.log | grep -c '^PASS ') -eq $(words $(HIST_ERROR_SEEDS))
+
+# eye histogram against the model in every cycle, one seed per case
+HIST_EYE_DIR := $(CI_DIR)/hist_eye
+HIST_EYE_SEEDS := 1 2 3
+HIST_EYE_CYCLES := 50000
+HIST_EYE_FILES := rtl/cdr_saturating_increment.sv sim/fakeram7_256x32.sv rtl/cdr_sram_256x32.sv \
+  rtl/cdr_hist_bank.sv rtl/cdr_hist_eye.sv tb/cdr_hist_eye_tb.sv
+
+test_hist_eye: | $(CI_DIR)
+	rm -rf $(HIST_EYE_DIR)
+	mkdir -p $(HIST_EYE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-UNOPTFLAT --build-jobs 1 --verilate-jobs 1 \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module cdr_hist_eye_tb -Mdir $(HIST_EYE_DIR)/obj \
+	  $(HIST_EYE_FILES) > $(HIST_EYE_DIR)/compile.log 2>&1 || { tail -n 20 $(HIST_EYE_DIR)/compile.log; exit 1; }
+	for seed in $(HIST_EYE_SEEDS); do \
+	  OPENBLAS_NUM_THREADS=1 python3 model/make_hist_eye_cases.py --seed $$seed --cycles $(HIST_EYE_CYCLES) \
+	    --output $(HIST_EYE_DIR)/seed_$$seed.txt || exit 1; \
+	  $(HIST_EYE_DIR)/obj/Vcdr_hist_eye_tb +cases=$(HIST_EYE_DIR)/seed_$$seed.txt +verilator+quiet \
+	    | tee $(HIST_EYE_DIR)/seed_$$seed.log || exit 1; \
+	done
+	test $$(cat $(HIST_EYE_DIR)/seed_*.log | grep -c '^PASS ') -eq $(words $(HIST_EYE_SEEDS))
 
 # tile flow to placement
 test_flow_tile:

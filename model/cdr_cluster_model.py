@@ -135,11 +135,21 @@ class EyeHistogram:
         self.count = 0
         self.active = 0
         self.samples = 0
-        self.cleared = [False, True]
         self.ready = False
-        self.clearing = None
-        self.clear_remaining = 0
         self.overrun = 0
+        self.skipped = False
+        # every core reset starts a clear of both banks, which ends as a commanded clear does
+        self.clear_remaining = [CLEAR_CYCLES, CLEAR_CYCLES]
+        self.clear_ending = [False, False]
+        self.cleared = [False, False]
+
+    @property
+    def clearing(self):
+        return any(self.clear_remaining)
+
+    def clearing_in_cycle(self, bank):
+        """A command or read in the cycle that writes the last zero still finds the bank clearing."""
+        return self.clear_remaining[bank] > 0 or self.clear_ending[bank]
 
     def window(self):
         return max(self.count, 1)
@@ -148,26 +158,28 @@ class EyeHistogram:
         return self.samples >= self.window()
 
     def command_clear(self):
-        if self.clearing is not None:
+        if self.clearing_in_cycle(0) or self.clearing_in_cycle(1):
             return False
-        self.clearing = 1 - self.active
-        self.clear_remaining = CLEAR_CYCLES
-        self.cleared[self.clearing] = False
+        bank = 1 - self.active
+        self.clear_remaining[bank] = CLEAR_CYCLES
+        self.cleared[bank] = False
         return True
 
     def tick(self):
-        if self.clearing is None:
-            return
-        bank = self.clearing
-        self.banks[bank][CLEAR_CYCLES - self.clear_remaining] = 0
-        self.clear_remaining -= 1
-        if self.clear_remaining == 0:
-            self.cleared[bank] = True
-            self.ready = False
-            self.clearing = None
+        self.skipped = False
+        for bank, remaining in enumerate(self.clear_remaining):
+            self.clear_ending[bank] = remaining == 1
+            if not remaining:
+                continue
+            self.banks[bank][CLEAR_CYCLES - remaining] = 0
+            self.clear_remaining[bank] = remaining - 1
+            if remaining == 1:
+                self.cleared[bank] = True
+                self.ready = False
 
     def slot(self, word):
-        if word is not None and self.run:
+        # no word is taken while the active bank clears, the reset clear's last cycle included
+        if word is not None and self.run and not self.clearing_in_cycle(self.active):
             if not self.full():
                 bin_index = (word[0] + 128) & 0xFF
                 bank = self.banks[self.active]
@@ -175,9 +187,10 @@ class EyeHistogram:
                 self.samples += 1
             else:
                 self.overrun = min(self.overrun + 1, WORD_MASK)
+                self.skipped = True
         inactive = 1 - self.active
         return (self.run and self.full() and self.cleared[inactive]
-                and self.clearing is None)
+                and not self.clearing_in_cycle(inactive))
 
     def swap(self):
         self.active = 1 - self.active
@@ -186,11 +199,11 @@ class EyeHistogram:
         self.cleared[1 - self.active] = False
 
     def status(self):
-        return (int(self.ready) | self.active << 1 | int(self.clearing is not None) << 2
+        return (int(self.ready) | self.active << 1 | int(self.clearing) << 2
                 | int(self.full()) << 3)
 
     def readable(self, bank):
-        if self.clearing == bank:
+        if self.clearing_in_cycle(bank):
             return False
         if bank == self.active and self.run:
             return False
@@ -276,7 +289,7 @@ class ClusterTop:
         self.dynamic = {}
 
     def clearing_any(self):
-        return (self.reset_clear > 0 or self.eye.clearing is not None
+        return (self.reset_clear > 0 or self.eye.clearing
                 or any(engine.clearing for engine in self.engines))
 
     def stopping_any(self):
@@ -284,6 +297,7 @@ class ClusterTop:
 
     def busy(self):
         return (self.swap_pending or self.clearing_any() or self.stopping_any()
+                or any(self.eye.clear_ending) or self.eye.skipped
                 or any(engine.ending or engine.clear_ending for engine in self.engines))
 
     def summary(self):
@@ -304,18 +318,15 @@ class ClusterTop:
             self.swap_pending = False
         if self.reset_clear:
             self.reset_clear -= 1
-            if self.reset_clear == 0:
-                for bank in self.eye.banks:
-                    bank[:] = [0] * BINS
         self.eye.tick()
         for engine in self.engines:
             engine.tick()
-        if self.slot_bit and not self.reset_clear:
-            if word is not None:
-                level = LEVEL_INDEX[word[1] & 3]
-                engine = self.engines[level]
-                if engine.running and not stopping[level]:
-                    engine.count(word[2])
+        if self.slot_bit and not self.reset_clear and word is not None:
+            level = LEVEL_INDEX[word[1] & 3]
+            engine = self.engines[level]
+            if engine.running and not stopping[level]:
+                engine.count(word[2])
+        if self.slot_bit:
             self.swap_pending = self.eye.slot(word)
         self.slot_bit ^= 1
         # a command in the cycle in which an engine stops still finds it running
@@ -408,10 +419,13 @@ class ClusterTop:
             if wdata & 1:
                 if self.reset_clear or not eye.command_clear():
                     return 1, 0
+                # a clear in the cycle of a swap cancels it, and the swap waits for the bank
+                self.swap_pending = False
             return 0, 0
         if address == EYE_OVERRUN:
             if write:
-                eye.overrun = 0
+                # a word skipped in the cycle of the write is still counted
+                eye.overrun = int(eye.skipped)
                 return 0, 0
             return 0, eye.overrun
         if address == EYE_SAMPLES:
