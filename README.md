@@ -113,6 +113,35 @@ Closed:
   gives 97,825 mismatches, and 92,669 with only the last-cycle rule taken back. The cluster's cases
   came out byte-identical, so its bench inputs are unchanged, and the bench passes on them
   (`signoff run --only bench`, 15 of 15 items).
+- Commands and reads at the edges of the eye histogram's clears and swaps. The reference model
+  clears both eye banks one bin per cycle after every core reset, as the RTL does, so
+  `EYE_STATUS.clearing` reads 1 during the reset clear and no word is taken in the slot of its last
+  cycle. A clear command or a bin read in the last cycle of any clear, the reset clear included,
+  finds the bank still clearing and is refused. Two more faults were found by the test and fixed: a
+  clear command in the cycle of a swap did not hold the swap back, and an `EYE_OVERRUN` write in a
+  cycle with a skipped word left 0, where the interface and the RTL give 1. `make test_hist_eye`
+  drives `cdr_hist_eye` alone (tb/cdr_hist_eye_tb.sv) with random words, register writes and
+  reads, bin reads and writes, and core resets, written with the model's state after each cycle by
+  model/make_hist_eye_cases.py. It places clear commands in the last cycle of a clear and of the
+  reset clear and in the cycle of a swap, bin reads served in those cycles, a word in the slot of
+  the reset clear's last cycle, and `EYE_OVERRUN` writes in cycles with a skipped word. It compares
+  the run, ready, active, clearing and full bits, `EYE_COUNT`, `EYE_SAMPLES`, `EYE_OVERRUN` and
+  every response in every cycle, and both banks every 5,000 cycles outside a reset clear and at the
+  end. At the commit that adds it, its three seeds of 50,000 cycles agree in every cycle, with 80 to
+  85 swaps, 47 to 57 clears in a swap cycle, 50 to 58 in the last cycle of a clear, 3 to 6 in the
+  last cycle of the reset clear, 7 to 12 words in that cycle's slot, 20 to 29 bin reads served in
+  the last cycle of a clear and 610 to 708 `EYE_OVERRUN` writes with a skipped word each, in about
+  31 s on one thread with the build. Against the model before the change, the seeds give 93,036 to
+  99,057 mismatches. With one rule taken back, seed 1 gives 32 mismatches for the bin read in the
+  last cycle of a clear, 1,129 for the word in the reset clear's last slot, 3,365 for the clearing
+  bit, 36,285 for the `EYE_OVERRUN` write, 58,924 for the clear in a swap cycle and 66,928 for the
+  clear command in the last cycle of a clear. The test leaves out the top's local bus and the ring,
+  counts near saturation at 2**32 - 1, and the banks during a reset clear, since the RTL still
+  writes the bin of a clear under way in a cycle with the core reset, which the model skips, and no
+  read can see it. Register read data is compared with the model's state at the start of the
+  read's cycle, as the RTL gives it, because the model answers a read with the state after its
+  step. The cluster's cases came out byte-identical, and the bench passes on them (`signoff run
+  --only bench`, 15 of 15 items).
 - The tile flow to GDS and hand-off views, with the input registers' port cells taking most of their
   hold, a two-pass hold repair and threshold swaps on the extraction (runs/tile-final-2.rst). Rebuilt
   from an empty build folder, it gives the same netlist, DEF, SPEF, abstract and views.
@@ -163,14 +192,10 @@ Open:
 Weaknesses found and not yet addressed:
 - The cluster bench cannot place a host command in a chosen cycle, so a command in the cycle in
   which an error engine stops on its count, or in the last cycle of its clear, is reached only by
-  `make test_hist_error`, on `cdr_hist_error` alone. That test leaves out the register reads and
+  `make test_hist_error`, on `cdr_hist_error` alone, and the eye histogram's like cycles only by
+  `make test_hist_eye`, on `cdr_hist_eye` alone. The error test leaves out the register reads and
   bin reads with their responses and refusals, the top's local bus and the ring, and no count in it
   comes near saturation at 2**32 - 1.
-- Read against the RTL but not simulated: the model's eye histogram takes a clear command in the
-  last cycle of a clear, which the RTL refuses, reads `EYE_STATUS.clearing` as 0 during the reset
-  clear, where the interface gives 1, and counts a word in the slot of the reset clear's last
-  cycle, which the RTL does not take. No cluster case reaches these cycles, and `cdr_hist_eye` has
-  no unit comparison with the model.
 - The ECO stages name changed nets for re-estimation by their database names, and the extraction
   file escapes bus brackets, so changed nets with brackets keep their old extracted parasitics in the
   stage reports (STA-1651 warnings in the hold stage). The final reports and the sign-off extract
@@ -193,9 +218,12 @@ Verilog, KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-s
     make test                      # what CI runs: bench, coverage and mutants of both levels,
                                    # the tile flow through placement with its checks, early
                                    # sign-off of both levels, the floorplan target check, the
-                                   # error engines against the model in every cycle
+                                   # error engines and the eye histogram against the model in
+                                   # every cycle
     make test_hist_error           # cdr_hist_error against the model, three seeds of 50,000
                                    # cycles (build/ci/hist_error)
+    make test_hist_eye             # cdr_hist_eye against the model, three seeds of 50,000
+                                   # cycles (build/ci/hist_eye)
     make LEVEL=cdr_tile place      # tile flow through detailed placement
     make LEVEL=cdr_tile gds views  # tile to GDS and its hand-off views
     make cluster                   # cluster flow through detailed placement
