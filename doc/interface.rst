@@ -294,8 +294,9 @@ word is counted until the active bank holds ``EYE_COUNT`` samples. The bank is t
 full when ``EYE_COUNT`` is lowered to ``EYE_SAMPLES`` or below. The banks swap, only while ``run`` is set,
 at the first cycle after a slot in which the active bank is full and the inactive bank has been cleared
 since it was last active. A swap sets ``ready`` (the full bank is now inactive and can be read), resets
-``EYE_SAMPLES`` and marks the new inactive bank as not cleared. While the active bank is full and no
-swap is possible, every word that a slot would have taken increments ``EYE_OVERRUN``.
+``EYE_SAMPLES`` and marks the new inactive bank as not cleared. While the active bank is full, every
+word that a slot would have taken increments ``EYE_OVERRUN``, the word of the slot at whose end the
+banks swap included.
 
 A clear command writes zeros to the 256 bins of the inactive bank, one per cycle, and then marks it
 cleared and drops ``ready``. A clear command during a clear is refused.
