@@ -367,7 +367,8 @@ class ClusterTop:
             return 0, self.eye.banks[unit][index]
         if kind == "error":
             engine = self.engines[unit]
-            if write or self.reset_clear or engine.running or engine.clearing:
+            # a read served in the cycle in which the engine stops or its clear ends still finds it busy
+            if write or self.reset_clear or not engine.idle():
                 return 1, 0
             return 0, engine.bins[index]
         return 1, 0

@@ -20,8 +20,13 @@ LINE_END, LINE_CYCLE, LINE_BIN = 0, 1, 2
 RESET, SLOT, VALID = 1 << 0, 1 << 1, 1 << 2
 DECISION_SHIFT = 3
 ERROR_SHIFT = 5
-WRITE_SHIFT = 13
-WRITE_NONE, WRITE_CONTROL, WRITE_COUNT = 0, 1, 2
+REGISTER_SELECT, BIN_SELECT, WRITE = 1 << 13, 1 << 14, 1 << 15
+INDEX_SHIFT = 16
+ENGINE_SHIFT = 24
+
+# register offsets within 0x1020
+CONTROL, COUNT, SAMPLES = 0, 1, 2
+REGISTERS = 16
 
 # stimulus
 RESET_RATE = 1 / 12000
@@ -32,15 +37,21 @@ VALID_RATE = 0.75
 EXTREME_ERRORS = (0x80, 0x81, 0xFF, 0x00, 0x7F)
 CONTROL_RATE = 0.03
 COUNT_RATE = 0.012
+REGISTER_READ_RATE = 0.015
+BIN_READ_RATE = 0.02
+REFUSED_WRITE_RATE = 0.003
 START_RATE = 0.35
 STOP_RATE = 0.12
 CLEAR_RATE = 0.2
 
-# commands placed on the cycles at the edge of a run or a clear
+# accesses placed on the cycles at the edge of a run or a clear
 LAST_CLEAR_RATE = 0.6
 STOPPING_RATE = 0.5
 STOPPING_COUNT_SHARE = 0.15
+EDGE_REGISTER_READ_RATE = 0.3
 NEXT_CYCLE_RATE = 0.3
+END_READ_RATE = 0.5
+STOP_READ_RATE = 0.01
 
 
 def control_word(rng, targets=()):
@@ -77,22 +88,84 @@ def count_word(rng, top):
     return rng.getrandbits(32)
 
 
-def choose_write(rng, top, last_clear, stopping, after):
+def register_read(rng, engines=None):
+    """(register, write, index, engine, data) of a register read, often of the engines given."""
+    if engines and rng.random() < 0.6:
+        return 1, 0, SAMPLES + rng.choice(engines), 0, 0
+    roll = rng.random()
+    if roll < 0.4:
+        return 1, 0, CONTROL, 0, 0
+    if roll < 0.5:
+        return 1, 0, COUNT, 0, 0
+    if roll < 0.9:
+        return 1, 0, SAMPLES + rng.randrange(4), 0, 0
+    return 1, 0, rng.randrange(SAMPLES + 4, REGISTERS), 0, 0
+
+
+def bin_read(rng, engine):
+    return 0, 0, rng.randrange(cm.BINS), engine, 0
+
+
+def choose_access(rng, top, slot, last_clear, stopping, after):
+    """The access of this cycle and the reason it was placed, from the state before the step."""
     clear_targets = [n for n in range(4) if last_clear[n]]
     stop_targets = [n for n in range(4) if stopping[n]]
     if clear_targets and rng.random() < LAST_CLEAR_RATE:
-        return WRITE_CONTROL, control_word(rng, clear_targets), "last cycle of a clear"
+        command = (1, 1, CONTROL, 0, control_word(rng, clear_targets))
+        return command, "command in the last cycle of a clear"
     if stop_targets and rng.random() < STOPPING_RATE:
         if rng.random() < STOPPING_COUNT_SHARE:
-            return WRITE_COUNT, count_word(rng, top), "count in a stopping cycle"
-        return WRITE_CONTROL, control_word(rng, stop_targets), "stopping cycle"
+            return (1, 1, COUNT, 0, count_word(rng, top)), "count in a stopping cycle"
+        return (1, 1, CONTROL, 0, control_word(rng, stop_targets)), "command in a stopping cycle"
+    if clear_targets and rng.random() < EDGE_REGISTER_READ_RATE:
+        return register_read(rng, clear_targets), "register read in the last cycle of a clear"
+    if stop_targets and rng.random() < EDGE_REGISTER_READ_RATE:
+        return register_read(rng, stop_targets), "register read in a stopping cycle"
+
+    # a read requested outside a slot is served in the next cycle
+    ending = [n for n, engine in enumerate(top.engines) if engine.clear_remaining == 2]
+    if ending and not slot and rng.random() < END_READ_RATE:
+        return bin_read(rng, rng.choice(ending)), "bin read at the end of a clear"
+
+    # a word taken in a slot stops its engine in the next cycle, which is no slot, so a read is
+    # served in a stopping cycle only when a count written while it waits stops the engine. The ring
+    # never has that second access in flight, so only the block's own bench can place it.
+    candidates = [n for n, engine in enumerate(top.engines)
+                  if engine.running and engine.samples > 0 and not stopping[n]]
+    if candidates and slot and rng.random() < STOP_READ_RATE:
+        return bin_read(rng, rng.choice(candidates)), "bin read with a count that stops its engine"
+
     if after and rng.random() < NEXT_CYCLE_RATE:
-        return WRITE_CONTROL, control_word(rng, after), "cycle after a stop or a clear"
-    if rng.random() < CONTROL_RATE:
-        return WRITE_CONTROL, control_word(rng), "control"
-    if rng.random() < COUNT_RATE:
-        return WRITE_COUNT, count_word(rng, top), "count"
-    return WRITE_NONE, 0, None
+        command = (1, 1, CONTROL, 0, control_word(rng, after))
+        return command, "command in the cycle after a stop or a clear"
+    roll = rng.random()
+    if roll < CONTROL_RATE:
+        return (1, 1, CONTROL, 0, control_word(rng)), None
+    roll -= CONTROL_RATE
+    if roll < COUNT_RATE:
+        return (1, 1, COUNT, 0, count_word(rng, top)), None
+    roll -= COUNT_RATE
+    if roll < REGISTER_READ_RATE:
+        return register_read(rng), None
+    roll -= REGISTER_READ_RATE
+    if roll < BIN_READ_RATE:
+        # stopped engines with samples, whose banks can be read, are read more often
+        held = [n for n, engine in enumerate(top.engines) if engine.idle() and engine.samples]
+        engine = rng.choice(held) if held and rng.random() < 0.6 else rng.randrange(4)
+        return bin_read(rng, engine), None
+    roll -= BIN_READ_RATE
+    if roll < REFUSED_WRITE_RATE:
+        if rng.random() < 0.5:
+            return (0, 1, rng.randrange(cm.BINS), rng.randrange(4), rng.getrandbits(32)), "bin write"
+        return (1, 1, rng.randrange(SAMPLES, REGISTERS), 0, rng.getrandbits(32)), "read-only write"
+    return None, None
+
+
+def stopping_count(rng, engine):
+    """ERROR_COUNT write data at or below the samples of an engine, so that it stops."""
+    if rng.random() < 0.5:
+        return engine.samples
+    return rng.randint(1, engine.samples)
 
 
 def state_fields(top):
@@ -103,7 +176,7 @@ def state_fields(top):
 
 
 def bank_lines(top):
-    return [[LINE_BIN, n, bin_index, engine.bins[bin_index], 0, 0, 0, 0, 0]
+    return [[LINE_BIN, n, bin_index, engine.bins[bin_index], 0, 0, 0, 0, 0, 0, 0]
             for n, engine in enumerate(top.engines) for bin_index in range(cm.BINS)]
 
 
@@ -115,6 +188,12 @@ def make_case(seed, cycles):
     reset_left = 3
     after = []
     snapshot_due = False
+
+    # host side: one access in flight, as on the ring, but for the count placed under a bin read
+    free_at = 0
+    read_request = None
+    read_response = None
+    stop_planned = None
 
     for cycle in range(cycles):
         if not reset_left and cycle < cycles - QUIET_TAIL and rng.random() < RESET_RATE:
@@ -131,28 +210,84 @@ def make_case(seed, cycles):
             reset_left -= 1
             top.core_reset()
             inputs |= RESET | rng.randrange(2) * SLOT
-            lines.append([LINE_CYCLE, inputs, 0, *state_fields(top)])
+            lines.append([LINE_CYCLE, inputs, 0, *state_fields(top), 0, 0])
             after = []
+            read_request = read_response = stop_planned = None
+            free_at = cycle + 1
             continue
 
         # the model's clear counter or the reset clear stands at its last bin in this cycle
+        slot = top.slot_bit
         last_clear = [engine.clear_remaining == 1 or top.reset_clear == 1 for engine in top.engines]
         stopping = [engine.reached(top.error_count) for engine in top.engines]
-        kind, data, reason = choose_write(rng, top, last_clear, stopping, after)
+        stats["stops on the count"] += sum(stopping)
+
+        access = reason = None
+        if stop_planned is not None:
+            engine = top.engines[stop_planned]
+            if engine.running and not stopping[stop_planned]:
+                access = (1, 1, COUNT, 0, stopping_count(rng, engine))
+                reason = "count that stops an engine under a bin read"
+            stop_planned = None
+        elif cycle >= free_at and cycle < cycles - 8:
+            access, reason = choose_access(rng, top, slot, last_clear, stopping, after)
         if reason:
             stats[reason] += 1
         after = [n for n in range(4) if last_clear[n] or stopping[n]]
-        stats["stops on the count"] += sum(stopping)
 
-        slot = top.slot_bit
-        inputs |= slot * SLOT | kind << WRITE_SHIFT
+        # the RTL answers a register read with the state at the start of its cycle, which the model
+        # holds before its step
+        data = 0
+        response = (0, 0, 0)
+        if access is not None:
+            register, write, index, engine_index, data = access
+            inputs |= (register * REGISTER_SELECT | (1 - register) * BIN_SELECT | write * WRITE
+                       | engine_index << ENGINE_SHIFT)
+            inputs |= ((0x20 | index) if register else index) << INDEX_SHIFT
+            if register and not write:
+                refused, value = top.access(0, cm.ERROR_CONTROL + index)
+                response = (1, refused, value)
+
+        inputs |= slot * SLOT
         word = (rng.randrange(-128, 128), decision, cm.signed(error, 8)) if valid else None
         top.step(word)
-        if kind == WRITE_CONTROL:
-            top.access(1, cm.ERROR_CONTROL, data)
-        elif kind == WRITE_COUNT:
-            top.access(1, cm.ERROR_COUNT, data)
-        lines.append([LINE_CYCLE, inputs, data, *state_fields(top)])
+
+        # a bin read is served in the first slot after its request
+        if read_request is not None and slot:
+            refused, value = top.access(0, read_request)
+            read_request = None
+            stats["bin reads refused" if refused else "bin reads returned"] += 1
+            if refused:
+                response = (1, 1, 0)
+                free_at = cycle + 1
+            else:
+                read_response = (cycle + 1, value)
+                free_at = cycle + 2
+        elif read_response is not None and read_response[0] == cycle:
+            response = (1, 0, read_response[1])
+            read_response = None
+
+        if access is not None:
+            register, write, index, engine_index, data = access
+            if register and write:
+                refused, _ = top.access(1, cm.ERROR_CONTROL + index, data)
+                response = (1, refused, 0)
+            elif not register:
+                address = cm.ERROR_BANK_BASE + 0x100 * engine_index + index
+                if write:
+                    refused, _ = top.access(1, address, data)
+                    response = (1, refused, 0)
+                else:
+                    read_request = address
+                    if reason == "bin read with a count that stops its engine":
+                        stop_planned = engine_index
+            if read_request is None and read_response is None:
+                free_at = cycle + 1
+            else:
+                free_at = cycles
+
+        lines.append([LINE_CYCLE, inputs, data, *state_fields(top), response[0] | response[1] << 1,
+                      response[2]])
 
         # banks are compared after a cycle without a slot, when the last word has been written back
         snapshot_due |= cycle % SNAPSHOT_CYCLES == SNAPSHOT_CYCLES - 1
@@ -161,7 +296,7 @@ def make_case(seed, cycles):
             snapshot_due = False
 
     lines += bank_lines(top)
-    lines.append([LINE_END] + [0] * 8)
+    lines.append([LINE_END] + [0] * 10)
     return lines, stats
 
 
@@ -177,7 +312,8 @@ def main():
     lines, stats = make_case(arguments.seed, arguments.cycles)
     with open(arguments.output, "w") as handle:
         handle.write(f"// generated by {COMMAND} --seed {arguments.seed} --cycles {arguments.cycles}; "
-                     "kind, inputs, write data, running and clearing, samples 0 to 3, count\n")
+                     "kind, inputs, write data, running and clearing, samples 0 to 3, count, "
+                     "response valid and error, response data\n")
         for line in lines:
             handle.write(" ".join(f"{field:x}" for field in line) + "\n")
     summary = ", ".join(f"{name} {stats[name]}" for name in sorted(stats))

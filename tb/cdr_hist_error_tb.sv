@@ -6,8 +6,7 @@ module cdr_hist_error_tb;
   localparam int LINE_END = 0;
   localparam int LINE_CYCLE = 1;
   localparam int LINE_BIN = 2;
-  localparam logic [1:0] WRITE_CONTROL = 2'd1;
-  localparam logic [1:0] WRITE_COUNT = 2'd2;
+  localparam logic [3:0] CONTROL = 4'h0;
 
   logic        clk_core = 1'b0;
   logic        reset_n = 1'b0;
@@ -16,15 +15,14 @@ module cdr_hist_error_tb;
   logic [1:0]  monitor_decision = '0;
   logic [7:0]  monitor_error = '0;
   logic        register_select = 1'b0;
+  logic        bin_select = 1'b0;
   logic        write = 1'b0;
   logic [7:0]  index = '0;
+  logic [1:0]  engine = '0;
   logic [31:0] write_data = '0;
-  /* verilator lint_off UNUSEDSIGNAL */
-  // the register read path is left to the cluster bench
   logic        response_valid;
   logic [31:0] response_data;
   logic        response_error;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic        stopped_with_samples;
   logic        clearing;
 
@@ -36,10 +34,10 @@ module cdr_hist_error_tb;
     .monitor_decision     (monitor_decision),
     .monitor_error        (monitor_error),
     .register_select      (register_select),
-    .bin_select           (1'b0),
+    .bin_select           (bin_select),
     .write                (write),
     .index                (index),
-    .engine               (2'd0),
+    .engine               (engine),
     .write_data           (write_data),
     .response_valid       (response_valid),
     .response_data        (response_data),
@@ -65,13 +63,21 @@ module cdr_hist_error_tb;
       $display("MISMATCH %s cycle %0d %s: RTL %h, model %h", path, cycle, field, got, expected);
   endtask
 
-  function automatic logic [31:0] bank_word(input int engine, input int bin);
-    case (engine)
+  function automatic logic [31:0] bank_word(input int number, input int bin);
+    case (number)
       0: return dut.g_engine[0].u_bank.u_sram.u_macro.memory[bin];
       1: return dut.g_engine[1].u_bank.u_sram.u_macro.memory[bin];
       2: return dut.g_engine[2].u_bank.u_sram.u_macro.memory[bin];
       default: return dut.g_engine[3].u_bank.u_sram.u_macro.memory[bin];
     endcase
+  endfunction
+
+  // cycles at the edges, counted on the RTL side
+  int edges [string];
+
+  function automatic void count_edge(input string name, input int hits);
+    if (edges.exists(name) == 0) edges[name] = 0;
+    edges[name] += hits;
   endfunction
 
   initial begin
@@ -86,13 +92,13 @@ module cdr_hist_error_tb;
     logic [31:0] state;
     logic [31:0] samples [4];
     logic [31:0] count;
+    logic [31:0] response;
+    logic [31:0] expected_data;
     logic [3:0]  commanded;
+    logic [3:0]  stopping;
+    logic        served;
+    logic        register_read;
     logic        holding;
-
-    // events seen on the RTL side
-    automatic int stops = 0;
-    automatic int stopping_commands = 0;
-    automatic int last_clear_commands = 0;
 
     if (!$value$plusargs("cases=%s", path)) $fatal(1, "no +cases=FILE given");
     handle = $fopen(path, "r");
@@ -101,9 +107,9 @@ module cdr_hist_error_tb;
 
     @(negedge clk_core);
     forever begin
-      fields = $fscanf(handle, "%h %h %h %h %h %h %h %h %h\n", kind, inputs, data, state,
-                       samples[0], samples[1], samples[2], samples[3], count);
-      if (fields != 9) $fatal(1, "%s: line %0d has %0d fields", path, cycle + bin_lines + 2, fields);
+      fields = $fscanf(handle, "%h %h %h %h %h %h %h %h %h %h %h\n", kind, inputs, data, state,
+                       samples[0], samples[1], samples[2], samples[3], count, response, expected_data);
+      if (fields != 11) $fatal(1, "%s: line %0d has %0d fields", path, cycle + bin_lines + 2, fields);
       if (kind == LINE_END) break;
 
       // banks, after the cycle before
@@ -122,16 +128,35 @@ module cdr_hist_error_tb;
       monitor_valid = inputs[2];
       monitor_decision = inputs[4:3];
       monitor_error = inputs[12:5];
-      register_select = inputs[14:13] != 2'd0;
-      write = inputs[14:13] != 2'd0;
-      index = (inputs[14:13] == WRITE_COUNT) ? 8'h01 : 8'h00;
+      register_select = inputs[13];
+      bin_select = inputs[14];
+      write = inputs[15];
+      index = inputs[23:16];
+      engine = inputs[25:24];
       write_data = data;
 
-      // starts and clears that meet the edge of a run or of a clear
-      commanded = (inputs[14:13] == WRITE_CONTROL) ? (data[3:0] | data[11:8]) : 4'd0;
-      stops += $countones(dut.running & dut.reached_q);
-      stopping_commands += $countones(commanded & dut.running & dut.reached_q);
-      last_clear_commands += $countones(commanded & dut.bank_clear_last);
+      // the edges, once the block's logic has settled on these inputs
+      #0.1;
+      commanded = (register_select && write && index[3:0] == CONTROL) ? (data[3:0] | data[11:8])
+                                                                       : 4'd0;
+      stopping = dut.running & dut.reached_q;
+      served = dut.read_pending && slot;
+      register_read = register_select && !write;
+      if (reset_n) begin
+        count_edge("stops on the count", $countones(stopping));
+        count_edge("starts or clears in a stopping cycle", $countones(commanded & stopping));
+        count_edge("starts or clears in the last cycle of a clear",
+                   $countones(commanded & dut.bank_clear_last));
+        count_edge("bin reads served in the last cycle of a clear",
+                   int'(served && dut.bank_clear_last[dut.read_engine]));
+        count_edge("bin reads served in a stopping cycle", int'(served && stopping[dut.read_engine]));
+        count_edge("bin reads returned", int'(dut.read_issue));
+        count_edge("bin reads refused", int'(dut.read_refuse));
+        count_edge("bin writes", int'(bin_select && write));
+        count_edge("register reads in the last cycle of a clear",
+                   int'(register_read && dut.bank_clear_last != 4'd0));
+        count_edge("register reads in a stopping cycle", int'(register_read && stopping != 4'd0));
+      end
 
       @(negedge clk_core);
       if (dut.running !== state[3:0]) mismatch(cycle, "running", 32'(dut.running), 32'(state[3:0]));
@@ -146,19 +171,28 @@ module cdr_hist_error_tb;
       holding = |(~state[3:0] & {samples[3] != 0, samples[2] != 0, samples[1] != 0, samples[0] != 0});
       if (stopped_with_samples !== holding)
         mismatch(cycle, "stopped with samples", 32'(stopped_with_samples), 32'(holding));
+      if (response_valid !== response[0])
+        mismatch(cycle, "response valid", 32'(response_valid), 32'(response[0]));
+
+      // error and data count only with a response
+      if (response[0] && response_error !== response[1])
+        mismatch(cycle, "response error", 32'(response_error), 32'(response[1]));
+      if (response[0] && response_data !== expected_data)
+        mismatch(cycle, "response data", response_data, expected_data);
       cycle++;
     end
     $fclose(handle);
 
     $display("%s: %0d cycles, banks compared %0d times, %0d mismatches", path, cycle, bin_lines / 1024,
              mismatches);
-    $display("%s: %0d stops on the count, %0d starts or clears in a stopping cycle, %0d in the last cycle of a clear",
-             path, stops, stopping_commands, last_clear_commands);
+    foreach (edges[name]) $display("%s: %0d %s", path, edges[name], name);
     foreach (tally[name]) $display("%s: %0d mismatches of %s", path, tally[name], name);
     if (mismatches != 0) $fatal(1, "FAIL %s: %0d mismatches", path, mismatches);
-    if (bin_lines == 0 || bin_lines % 1024 != 0 || stops == 0 || stopping_commands == 0
-        || last_clear_commands == 0)
-      $fatal(1, "FAIL %s: the case misses the cycles that it is meant to reach", path);
+    if (bin_lines == 0 || bin_lines % 1024 != 0)
+      $fatal(1, "FAIL %s: the banks are not compared in full", path);
+    foreach (edges[name]) begin
+      if (edges[name] == 0) $fatal(1, "FAIL %s: the case never reaches %s", path, name);
+    end
     $display("PASS %s", path);
     $finish;
   end
