@@ -67,3 +67,60 @@ cycle with the core reset, which the model skips, and no read can see it. Regist
 compared with the model's state at the start of the read's cycle, as the RTL gives it, because the
 model answers a read with the state after its step. The cluster's cases came out byte-identical, and
 the bench passes on them (``signoff run --only bench``, 15 of 15 items).
+
+Bin and register reads of the error banks
+-----------------------------------------
+
+The reference model answered an error bank's bin read with the engine's state after its step, so a
+read served in the cycle in which the engine stops on its count, or in the last cycle of its clear,
+the reset clear included, returned the bin. The RTL refuses both (``read_allowed`` in
+rtl/cdr_hist_error.sv), because the engine is still running or clearing in that cycle, and the
+interface's access rules give the same. The model now refuses a bin read unless the engine is idle,
+which is the rule it already applied to start and clear commands.
+
+``make test_hist_error`` now also drives register reads of all 16 offsets, refused register and bin
+writes and bin reads of the four banks, with one access in flight, and compares response valid, error
+and data in every cycle. Register read data is taken from the model before its step, which is the
+state at the start of the read's cycle, as the RTL gives it. Bin reads are placed to be served in the
+last cycle of a clear, 1 to 4 per seed in that of the reset clear. An engine that stops on a taken
+word does so in the cycle after the slot, which is no slot, so a bin read is served in a stopping
+cycle only when a count written while the read waits stops the engine. The ring never has that
+second access in flight, so such a read cannot occur in the cluster, and the generator places it on
+the block alone. The bench counts the reads served in both cycles on the RTL's own signals
+(``read_pending``, ``slot``, ``bank_clear_last``, ``running`` and ``reached_q``) and fails if any
+count is zero. With the placed reads left out, the count in a stopping cycle fell to zero in all
+three seeds and that in the last cycle of a clear in seeds 2 and 3 (seed 1 met two random reads
+there), and the bench failed on each zero.
+
+At the commit that adds it, the three seeds of 50,000 cycles agree in every cycle, in about 29 s on
+one thread with the build. Seed 1 reports::
+
+    build/ci/hist_error/seed_1.txt: 50000 cycles, banks compared 11 times, 0 mismatches
+    build/ci/hist_error/seed_1.txt: 649 bin reads refused
+    build/ci/hist_error/seed_1.txt: 440 bin reads returned
+    build/ci/hist_error/seed_1.txt: 100 bin reads served in a stopping cycle
+    build/ci/hist_error/seed_1.txt: 71 bin reads served in the last cycle of a clear
+    build/ci/hist_error/seed_1.txt: 52 register reads in a stopping cycle
+    build/ci/hist_error/seed_1.txt: 38 register reads in the last cycle of a clear
+
+Over the three seeds, 71 to 77 bin reads are served in the last cycle of a clear, 100 to 134 in a
+stopping cycle, 19 to 38 register reads fall in the last cycle of a clear and 51 to 52 in a stopping
+cycle. The commands of the previous section are still placed, with 126 to 146 starts or clears in a
+stopping cycle and 161 to 168 in the last cycle of a clear. Each read that the model wrongly serves
+gives two mismatches of the response's valid bit, the RTL's refusal in the slot and the model's data
+a cycle later, and one of its data when the bin is not 0.
+
+=========================================  ======  ======  ======
+model                                      seed 1  seed 2  seed 3
+=========================================  ======  ======  ======
+before the change                          365     360     393
+stopping cycle rule taken back             233     233     238
+last cycle of a clear rule taken back      168     174     156
+after the change                           0       0       0
+=========================================  ======  ======  ======
+
+The cluster's cases came out byte-identical, and the bench passes on them (``signoff run --only
+bench``, 15 of 15 items). The test leaves out the top's local bus and the ring, counts near
+saturation at 2**32 - 1, any second access in flight other than the count under a bin read, and the
+response's data and error outside a response. Reads served in the reset clear's last cycle are
+placed, but the bench does not count them apart from other clears.

@@ -90,12 +90,13 @@ Closed:
   levels and run in CI.
 - Constraints of both levels in `func` and `shift`; early sign-off passes at both levels.
 - The reference model against the histogram RTL (runs/model-histograms-1.rst). The model now stops
-  an error engine on a written `ERROR_COUNT` as the RTL does, and ignores commands and bin reads in
-  the last cycle of a clear, of both histograms, as the RTL and the interface do. Cluster run
-  `test=error_count` covers the stop (function checks at 13b7a45: bench 11 of 11 runs, coverage
-  99.1% and 98.9%, mutants 30 of 30 and 20 of 20). `make test_hist_error` and `make test_hist_eye`
-  compare `cdr_hist_error` and `cdr_hist_eye` alone with the model in every cycle, three seeds of
-  50,000 cycles each, in CI.
+  an error engine on a written `ERROR_COUNT` as the RTL does, and turns away commands and bin reads
+  in the last cycle of a clear, of both histograms, and an error bank's bin read in its engine's
+  stopping cycle, as the RTL and the interface do. Cluster run `test=error_count` covers the stop
+  (function checks at 13b7a45: bench 11 of 11 runs, coverage 99.1% and 98.9%, mutants 30 of 30 and
+  20 of 20). `make test_hist_error` and `make test_hist_eye` compare `cdr_hist_error` and
+  `cdr_hist_eye` alone with the model in every cycle, host responses included, three seeds of 50,000
+  cycles each, in CI.
 - The tile flow to GDS and hand-off views, with the input registers' port cells taking most of their
   hold, a two-pass hold repair and threshold swaps on the extraction (runs/tile-final-2.rst). Rebuilt
   from an empty build folder, it gives the same netlist, DEF, SPEF, abstract and views.
@@ -147,13 +148,8 @@ Weaknesses found and not yet addressed:
 - The cluster bench cannot place a host command in a chosen cycle, so a command in the cycle in
   which an error engine stops on its count, or in the last cycle of its clear, is reached only by
   `make test_hist_error`, on `cdr_hist_error` alone, and the eye histogram's like cycles only by
-  `make test_hist_eye`, on `cdr_hist_eye` alone. The error test leaves out the register reads and
-  bin reads with their responses and refusals, the top's local bus and the ring, and no count in it
-  comes near saturation at 2**32 - 1.
-- Read against the RTL but not simulated: the model answers an error bank's bin read served in the
-  last cycle of that engine's clear or in its stopping cycle, which the RTL refuses (`read_allowed`
-  in rtl/cdr_hist_error.sv), since the model looks at the engine's state after its step. No cluster
-  case reads a bin in those cycles, and `make test_hist_error` drives no bin reads.
+  `make test_hist_eye`, on `cdr_hist_eye` alone. Both tests leave out the top's local bus and the
+  ring, and no count in them comes near saturation at 2**32 - 1.
 - The ECO stages name changed nets for re-estimation by their database names, and the extraction
   file escapes bus brackets, so changed nets with brackets keep their old extracted parasitics in the
   stage reports (STA-1651 warnings in the hold stage). The final reports and the sign-off extract
