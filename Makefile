@@ -32,7 +32,7 @@ TIME = /usr/bin/time -f '%e s, %M kB' -o $(BUILD_DIR)/logs/$(basename $(notdir $
 RTL_FILES = $(shell sed -e 's/\s*\/\/.*//' -e '/^-/d' -e '/^\s*$$/d' $(FILE_LIST) 2>/dev/null)
 SETTINGS = flow/asap7.tcl flow/load.tcl flow/settings/$(LEVEL).tcl flow/settings/$(LEVEL).mk
 
-.PHONY: all synth scan floorplan pdn slices global place image route_estimate cts route final gds views routed_image ci ci_faults clean
+.PHONY: all synth scan floorplan pdn slices global place image route_estimate cts route final gds views views_ocv routed_image ci ci_faults clean
 all: place image route_estimate cts route final gds views routed_image
 
 $(BUILD_DIR)/logs $(BUILD_DIR)/reports:
@@ -123,6 +123,17 @@ views: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_tt.lib $(VIEWS)/$(TOP)_ff.lib $(VI
 $(VIEWS)/$(TOP)_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl constraints/$(LEVEL)_views.sdc
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_views_$*.log
 $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_ss.lib ;
+
+# views with the tile's own derate, not yet read by the cluster or the sign-off
+# write_timing_model writes nominal delays, so each port's shift under the 5% derate is measured in
+# the tile and added to its view. The FF view carries the early edge of each output, the others the late.
+VIEWS_OCV := $(BUILD_DIR)/views_ocv
+views_ocv: $(foreach corner,ss tt ff,$(VIEWS_OCV)/$(TOP)_$(corner).tsv $(VIEWS_OCV)/$(TOP)_$(corner).lib)
+$(VIEWS_OCV)/$(TOP)_%.tsv: $(BUILD_DIR)/6_final.odb flow/views_ocv.tcl
+	mkdir -p $(@D)
+	VIEW_CORNER=$* OCV_TABLE=$@ $(OPENROAD) flow/views_ocv.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_views_ocv_$*.log
+$(VIEWS_OCV)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.lib $(VIEWS_OCV)/$(TOP)_%.tsv flow/liberty_ocv.py
+	$(PYTHON) flow/liberty_ocv.py $< $(word 2,$^) $(if $(filter ff,$*),early,late) $@
 
 routed_image: $(BUILD_DIR)/reports/6_final.png
 $(BUILD_DIR)/reports/6_final.png: $(BUILD_DIR)/6_final.gds flow/routed_image.py
