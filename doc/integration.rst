@@ -325,7 +325,9 @@ The Liberty views carry no on-chip variation on the block's own paths: ``write_t
 byte-identical (run flat-timing-1). A chip that times the block through its views and applies its
 own derate to the block's cells sees the block's boundary paths without the derate inside the
 block. On the tile's boundary paths this read 18.7 ps (setup at SS) and 14.9 ps (hold at FF) better
-than flat timing of the same netlists. ``make -j 2 signoff`` also builds the hand-off views, once the sign-off runs of
+than flat timing of the same netlists. ``make views_ocv`` writes views that add each port's shift
+under the tile's derate (``build/cdr_tile/views_ocv``), which read these paths within 5 to 6 ps of
+flat timing. They are not yet in the hand-off. ``make -j 2 signoff`` also builds the hand-off views, once the sign-off runs of
 both levels have ended.
 
 Placement scripts and slice map

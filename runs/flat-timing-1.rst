@@ -103,6 +103,36 @@ same shift costs the flat mean's reading on tile 0 about as much at FF, where it
 tile 0 that reading carries almost no shared trunk (the two clock paths part at ``clk_trunk_0_15``).
 No clock offset passes both readings, so the fix lies in the tile. The what-if changed no database.
 
+Views with the tile's own derate
+--------------------------------
+
+``flow/views_ocv.tcl`` times every port of the routed tile against the clock edge at ``clk_core``,
+with no reference register, once with the 5% derates and once without, and writes each port's
+shift: how much the derate moves its setup or hold check, or its output delay. ``flow/liberty_ocv.py``
+adds the shifts to the view (``make views_ocv``, in ``build/cdr_tile/views_ocv``). A view has one delay
+table for each output, so the SS and TT views carry the late edge of each output and the FF view the
+early edge. At SS the shifts were 13.0 to 29.4 ps on input setup (mean 16.6), 13.5 to 21.2 ps on
+input hold, and 11.8 to 17.1 ps on the outputs' late delay; ``bus_in_data[69]`` moved by 20.2 ps.
+
+The cluster was timed again through these views, as above, and set beside flat timing:
+
+==============================  ============  ===========  ============
+path                            views         views with   flat
+                                              derate
+==============================  ============  ===========  ============
+bus into tile 0, SS setup       +12.6 ps      -7.6 ps      -6.1 ps
+DSP into tile 0, SS setup       +154.0 ps     +131.9 ps    +134.7 ps
+DSP into tile 15, SS setup      +149.7 ps     +127.7 ps    +132.2 ps
+DSP into tile 0, FF hold        +38.8 ps      +29.7 ps     +24.8 ps
+DSP into tile 15, FF hold       +29.5 ps      +20.5 ps     +14.6 ps
+bus into tile 0, FF hold        +34.8 ps      +26.8 ps     +22.1 ps
+==============================  ============  ===========  ============
+
+The gap to flat timing falls from 14 to 19 ps to within 5 ps at SS and 6 ps at FF. The rest at FF is
+not split; the clock edge at the tile's pin, ideal in the view and 75.9 ps at tile 15's first buffer
+in flat timing, is the likely part. Through these views the cluster's own timing would miss setup at
+SS by 7.6 ps on the bus into tile 0, as flat timing does.
+
 Changes made
 ------------
 
@@ -113,15 +143,15 @@ Changes made
   (``checks_refused``). On the release databases: SS signoff -6.1 ps FAIL, FF signoff +4.9 ps PASS,
   SS flat +3.2 ps PASS, FF flat -6.1 ps FAIL.
 * The integration manual says that the views carry no derate.
+* ``make views_ocv`` writes the views with the tile's own derate. Neither the cluster's flow nor its
+  sign-off reads them yet, since the cluster would have to close against them from synthesis on.
 
 Not done
 --------
 
 No database was changed. The fixes that follow from the cause need a new tile and a new cluster:
-
-* views whose setup and hold tables at each input pin carry 5% of that pin's data delay and clock
-  latency inside the tile, measured in the tile's own timing (output delays cannot carry early and
-  late in one view), so that the cluster closes against them;
-* or margin in the tile on its boundary paths of that size, through an earlier clock branch for the
-  DSP input registers and the pass-through bus registers rather than more delay cells, since the
-  tile must stay within one point of 58% utilization.
+the cluster's flow and sign-off reading the views with the tile's own derate, and margin in the tile
+on its boundary paths, the bus into tile 0 first. The pass-through bus path carries two hold cells and
+a ``BUFx2`` port buffer that drives 21.4 fF across the tile (267 ps at SS), so a bus register nearer
+its input pin, or an earlier clock branch for the boundary registers, is the likely way, since the
+tile must stay within one point of 58% utilization.

@@ -131,9 +131,10 @@ Open:
   flat timing. Both are port nets wired straight to tile pins, so only the tile or its clock arrival
   can change them. Three attempts are listed with the row in signoff/pending: the tile's hold margin
   and DSP port cells (tile-final-2), a larger margin (tile-final-3, not kept), and tiles clocked 15 ps
-  earlier at FF by the ECO stage's balance (cluster-final-6, from -7.1 ps in cluster-final-5). The
-  fixes that follow from the cause need a new tile: views that carry the derate on their input
-  setup and hold tables, or boundary margin through an earlier clock branch.
+  earlier at FF by the ECO stage's balance (cluster-final-6, from -7.1 ps in cluster-final-5). `make
+  views_ocv` now writes views with the tile's own derate, which read these paths within 5 to 6 ps of
+  flat timing (the bus into tile 0 at -7.6 ps), but the cluster does not read them yet. The fix needs
+  a new tile with margin on the bus into tile 0, and a cluster closed against those views.
 - `make -j 2 signoff` from an empty build folder on a clean checkout was started at commit 8fd9e81
   (run full-1) and had not ended when this README was written; its parts ran by hand for release
   1.0.
@@ -180,6 +181,7 @@ Verilog, KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-s
                                    # cycles (build/ci/hist_eye)
     make LEVEL=cdr_tile place      # tile flow through detailed placement
     make LEVEL=cdr_tile gds views  # tile to GDS and its hand-off views
+    make views_ocv                 # tile views with the tile's own derate (not yet used)
     make cluster                   # cluster flow through detailed placement
     make cluster_eco_hold          # cluster to its final database: tree, route, and the ECO
                                    # stages cluster_eco, cluster_eco_flavour, cluster_eco_hold

@@ -26,6 +26,7 @@ a fresh checkout beside a kept build folder redoes nothing that its content leav
 | `final` | `final.tcl`, `flavour.tcl` | `6_final.odb`, `.def`, `.v`, `.spef`, `reports/6_final_*.txt` |
 | `gds` | `stream_gds.py` | `6_final.gds` |
 | `views` | `views.tcl` | `views/cdr_tile.lef`, `views/cdr_tile_ss.lib`, `views/cdr_tile_tt.lib`, `views/cdr_tile_ff.lib` |
+| `views_ocv` | `views_ocv.tcl`, `liberty_ocv.py` | `views_ocv/cdr_tile_ss.lib`, `_tt.lib`, `_ff.lib` with each port's shift under the derate, not yet read by the cluster |
 | `routed_image` | `routed_image.py` | `reports/6_final.png` |
 | `ci` | `checks.tcl` | `logs/ci_checks.log` |
 | `ci_faults` | `checks_faults.tcl` | `faults/*.log` |
