@@ -152,6 +152,8 @@ Not done
 No database was changed. The fixes that follow from the cause need a new tile and a new cluster:
 the cluster's flow and sign-off reading the views with the tile's own derate, and margin in the tile
 on its boundary paths, the bus into tile 0 first. The pass-through bus path carries two hold cells and
-a ``BUFx2`` port buffer that drives 21.4 fF across the tile (267 ps at SS), so a bus register nearer
-its input pin, or an earlier clock branch for the boundary registers, is the likely way, since the
-tile must stay within one point of 58% utilization.
+a ``BUFx2`` port buffer that drives 21.4 fF across the tile (267 ps at SS): the slice map fixes the
+bus registers at the north edge (``bus_out_data[69]_reg`` at y = 90.45 um), 89 um from their input
+pins at the south edge. A bus register nearer its input pin, or an earlier clock branch for the
+boundary registers, is the likely way, since the tile must stay within one point of 58%
+utilization.
