@@ -51,6 +51,8 @@ tile-final-3     b783424  cdr_tile     detailed route  +10.2       0        +13.
 tile-final-4     d71b576  cdr_tile     sign-off        +22.4       0        +8.4        0         0        2,362        release-1.0.rst
 cluster-final-6  3d5e556  cdr_cluster  sign-off        +3.2        0        +4.9        0         0        1,314 (top)  release-1.0.rst
 flat-timing-1    3d5e556  both levels  flat timing     -6.1        -14.8    -6.1                                        flat-timing-1.rst
+tile-full-1      8fd9e81  cdr_tile     sign-off        +22.4       0        +8.4        0         0        2,362        full-1.rst
+cluster-full-1   8fd9e81  cdr_cluster  final database  +0.1        0        +2.9        0         0                     full-1.rst
 ===============  =======  ===========  ==============  ==========  =======  ==========  ========  =======  ===========  =======================
 
 RTL freeze

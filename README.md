@@ -74,7 +74,8 @@ host ports' region below it, crossed by M7 (teal).
 Signed off:
 - The tile: SIGNOFF PASS with and without the release bars, 58.25% utilization, with its own checks
   passing (scan shift through its 8 chains, four-state reset of the RTL and the routed netlist, SLVT
-  share 1.53%, slice sites, floorplan), runs tile-final-2 and tile-final-4.
+  share 1.53%, slice sites, floorplan), runs tile-final-2 and tile-final-4, and again in run full-1
+  (`make -j 2 signoff` from an empty build folder, SIGNOFF PASS with 27 checks, the same databases).
 
 Not signed off:
 - The cluster: SIGNOFF OPEN in run cluster-final-6 with every check but the port-buffer item passing
@@ -135,9 +136,12 @@ Open:
   views_ocv` now writes views with the tile's own derate, which read these paths within 5 to 6 ps of
   flat timing (the bus into tile 0 at -7.6 ps), but the cluster does not read them yet. The fix needs
   a new tile with margin on the bus into tile 0, and a cluster closed against those views.
-- `make -j 2 signoff` from an empty build folder on a clean checkout was started at commit 8fd9e81
-  (run full-1) and had not ended when this README was written; its parts ran by hand for release
-  1.0.
+- `make -j 2 signoff` from an empty build folder on a clean checkout (run full-1, commit 8fd9e81,
+  runs/full-1.rst) built and signed off the tile and built the cluster to its final database in
+  about 5 hours, and was stopped before the cluster's sign-off. The cluster's final report read setup
+  +0.1 ps at SS, hold +2.9 ps at FF and two slew misses at SS on nets from tile 15's outputs (419 and
+  338 ps against 320 ps), which cluster-final-6 did not have, so its sign-off is expected to fail on
+  them. The run is to be taken up again with the same command once the ECO stages repair slew.
 - Clock structure: the analysis of the interface paths (runs/cluster-clock-1.rst) shows that most of
   the old hold miss into the monitor capture was derate on clock paths that share only the port, and
   that the tap chain scales differently from the trunk between corners. Moving the trunk spacing,
@@ -146,6 +150,10 @@ Open:
   over 60 ps at TT at global route, so the branch is not merged and the cluster is still routed twice.
 
 Weaknesses found and not yet addressed:
+- The cluster's ECO stages route it again but repair no slew afterwards (two misses in run full-1),
+  and the tree stage is not exactly repeatable: in run full-1 seven register-tree clock buffers came
+  out of its repair mirrored the other way, on the same sites, so the later stages differed slightly
+  from cluster-final-6. The cause was not found.
 - The cluster bench cannot place a host command in a chosen cycle, so a command in the cycle in
   which an error engine stops on its count, or in the last cycle of its clear, is reached only by
   `make test_hist_error`, on `cdr_hist_error` alone, and the eye histogram's like cycles only by
