@@ -26,6 +26,18 @@ set dbu [$block getDbUnitsPerMicron]
 open_eco
 read_extraction placement
 
+# design rules on the extraction
+# The ECO stage repairs slew on estimates and then routes the cluster again, and a routed net can
+# come out longer than its estimate: in run full-1 two nets from tile 15's outputs (mon_error[5]
+# and mon_sample[7]) to top buffers 83 and 92 um away read 419 and 338 ps at SS against 320 ps.
+# The design rules are repaired here on the ECO stage's own extraction, with a margin, before the
+# hold cells go in; the new buffers are legalised and routed with them.
+set slew_before [sta::max_slew_violation_count]
+set cap_before [sta::max_capacitance_violation_count]
+repair_all_nets -slew_margin 10 -cap_margin 10
+puts [format "design rules on the extraction: %d slew and %d capacitance violations before repair, %d and %d after" \
+  $slew_before $cap_before [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
 # hold on the extraction
 # The extraction read tile outputs into u_monitor up to 35 ps short at FF (run cluster-final-3).
 # Delay cells go in by script, because the resizer timed the whole cluster again after every
@@ -83,14 +95,15 @@ unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 set inserted {}
 for {set round 0} {$round < 4} {incr round} {
   set short [short_endpoints]
-  set worst 0.0
+  if {[dict size $short] == 0} {
+    puts [format "hold round %d: no inputs short of %.0f ps" $round $hold_margin]
+    break
+  }
+  set worst inf
   foreach entry [dict values $short] {
     set worst [expr {min($worst, [lindex $entry 1])}]
   }
   puts [format "hold round %d: %d inputs short of %.0f ps, worst %.1f ps" $round [dict size $short] $hold_margin $worst]
-  if {[dict size $short] == 0} {
-    break
-  }
   set added 0
   dict for {pin_name entry} $short {
     lassign $entry pin slack
