@@ -19,7 +19,8 @@ test_function_tile: | $(CI_DIR)
 test_function_cluster: | $(CI_DIR)
 	$(SIGNOFF) run signoff/cdr_cluster.toml --only $(FUNCTION_CHECKS) -j 6 --out $(CI_DIR)/cdr_cluster_function
 
-# error engines against the model in every cycle, one seed per case
+# error engines against the model in every cycle, one seed per case, each run again with about half
+# the bins loaded near 2**32 - 1
 HIST_ERROR_DIR := $(CI_DIR)/hist_error
 HIST_ERROR_SEEDS := 1 2 3
 HIST_ERROR_CYCLES := 50000
@@ -40,9 +41,16 @@ test_hist_error: | $(CI_DIR)
 	  $(HIST_ERROR_DIR)/obj/Vcdr_hist_error_tb +cases=$(HIST_ERROR_DIR)/seed_$$seed.txt +verilator+quiet \
 	    | tee $(HIST_ERROR_DIR)/seed_$$seed.log || exit 1; \
 	done
-	test $$(cat $(HIST_ERROR_DIR)/seed_*.log | grep -c '^PASS ') -eq $(words $(HIST_ERROR_SEEDS))
+	for seed in $(HIST_ERROR_SEEDS); do \
+	  OPENBLAS_NUM_THREADS=1 python3 model/make_hist_error_cases.py --seed $$seed --cycles $(HIST_ERROR_CYCLES) \
+	    --near-saturation --output $(HIST_ERROR_DIR)/saturation_$$seed.txt || exit 1; \
+	  $(HIST_ERROR_DIR)/obj/Vcdr_hist_error_tb +cases=$(HIST_ERROR_DIR)/saturation_$$seed.txt +saturation \
+	    +verilator+quiet | tee $(HIST_ERROR_DIR)/saturation_$$seed.log || exit 1; \
+	done
+	test $$(cat $(HIST_ERROR_DIR)/seed_*.log $(HIST_ERROR_DIR)/saturation_*.log | grep -c '^PASS ') \
+	  -eq $(words $(HIST_ERROR_SEEDS) $(HIST_ERROR_SEEDS))
 
-# eye histogram against the model in every cycle, one seed per case
+# eye histogram against the model in every cycle, one seed per case, each run again with loaded bins
 HIST_EYE_DIR := $(CI_DIR)/hist_eye
 HIST_EYE_SEEDS := 1 2 3
 HIST_EYE_CYCLES := 50000
@@ -61,7 +69,14 @@ test_hist_eye: | $(CI_DIR)
 	  $(HIST_EYE_DIR)/obj/Vcdr_hist_eye_tb +cases=$(HIST_EYE_DIR)/seed_$$seed.txt +verilator+quiet \
 	    | tee $(HIST_EYE_DIR)/seed_$$seed.log || exit 1; \
 	done
-	test $$(cat $(HIST_EYE_DIR)/seed_*.log | grep -c '^PASS ') -eq $(words $(HIST_EYE_SEEDS))
+	for seed in $(HIST_EYE_SEEDS); do \
+	  OPENBLAS_NUM_THREADS=1 python3 model/make_hist_eye_cases.py --seed $$seed --cycles $(HIST_EYE_CYCLES) \
+	    --near-saturation --output $(HIST_EYE_DIR)/saturation_$$seed.txt || exit 1; \
+	  $(HIST_EYE_DIR)/obj/Vcdr_hist_eye_tb +cases=$(HIST_EYE_DIR)/saturation_$$seed.txt +saturation \
+	    +verilator+quiet | tee $(HIST_EYE_DIR)/saturation_$$seed.log || exit 1; \
+	done
+	test $$(cat $(HIST_EYE_DIR)/seed_*.log $(HIST_EYE_DIR)/saturation_*.log | grep -c '^PASS ') \
+	  -eq $(words $(HIST_EYE_SEEDS) $(HIST_EYE_SEEDS))
 
 # tile flow to placement
 test_flow_tile:

@@ -6,6 +6,7 @@ module cdr_hist_error_tb;
   localparam int LINE_END = 0;
   localparam int LINE_CYCLE = 1;
   localparam int LINE_BIN = 2;
+  localparam int LINE_LOAD = 3;
   localparam logic [3:0] CONTROL = 4'h0;
 
   logic        clk_core = 1'b0;
@@ -72,6 +73,26 @@ module cdr_hist_error_tb;
     endcase
   endfunction
 
+  // loads through the SRAM model's array, between two cycles
+  task automatic load_word(input int number, input int bin, input logic [31:0] value);
+    case (number)
+      0: dut.g_engine[0].u_bank.u_sram.u_macro.memory[bin] = value;
+      1: dut.g_engine[1].u_bank.u_sram.u_macro.memory[bin] = value;
+      2: dut.g_engine[2].u_bank.u_sram.u_macro.memory[bin] = value;
+      default: dut.g_engine[3].u_bank.u_sram.u_macro.memory[bin] = value;
+    endcase
+  endtask
+
+  // write-back flag and the bin value it increments
+  function automatic logic [32:0] bank_update(input int number);
+    case (number)
+      0: return {dut.g_engine[0].u_bank.update, dut.g_engine[0].u_bank.read_data};
+      1: return {dut.g_engine[1].u_bank.update, dut.g_engine[1].u_bank.read_data};
+      2: return {dut.g_engine[2].u_bank.update, dut.g_engine[2].u_bank.read_data};
+      default: return {dut.g_engine[3].u_bank.update, dut.g_engine[3].u_bank.read_data};
+    endcase
+  endfunction
+
   // cycles at the edges, counted on the RTL side
   int edges [string];
 
@@ -80,11 +101,21 @@ module cdr_hist_error_tb;
     edges[name] += hits;
   endfunction
 
+  // counts at 2**32 - 1, required with +saturation
+  int saturation [string];
+
+  function automatic void count_saturation(input string name, input logic hit);
+    if (saturation.exists(name) == 0) saturation[name] = 0;
+    if (hit) saturation[name]++;
+  endfunction
+
   initial begin
     int handle;
     int fields;
     automatic int cycle = 0;
     automatic int bin_lines = 0;
+    automatic int load_lines = 0;
+    automatic bit near_saturation = $test$plusargs("saturation") != 0;
     string header;
     logic [31:0] kind;
     logic [31:0] inputs;
@@ -99,6 +130,7 @@ module cdr_hist_error_tb;
     logic        served;
     logic        register_read;
     logic        holding;
+    logic [32:0] update;
 
     if (!$value$plusargs("cases=%s", path)) $fatal(1, "no +cases=FILE given");
     handle = $fopen(path, "r");
@@ -109,14 +141,25 @@ module cdr_hist_error_tb;
     forever begin
       fields = $fscanf(handle, "%h %h %h %h %h %h %h %h %h %h %h\n", kind, inputs, data, state,
                        samples[0], samples[1], samples[2], samples[3], count, response, expected_data);
-      if (fields != 11) $fatal(1, "%s: line %0d has %0d fields", path, cycle + bin_lines + 2, fields);
+      if (fields != 11)
+        $fatal(1, "%s: line %0d has %0d fields", path, cycle + bin_lines + load_lines + 2, fields);
       if (kind == LINE_END) break;
+
+      if (kind == LINE_LOAD) begin
+        load_word(int'(inputs), int'(data), state);
+        load_lines++;
+        continue;
+      end
 
       // banks, after the cycle before
       if (kind == LINE_BIN) begin
         if (bank_word(int'(inputs), int'(data)) !== state)
           mismatch(cycle - 1, $sformatf("engine %0d bin %0d", inputs, data),
                    bank_word(int'(inputs), int'(data)), state);
+        else begin
+          count_saturation("bins compared at 2**32 - 1", state == '1);
+          count_saturation("bins compared at 2**32 - 16 or above", state >= 32'hFFFFFFF0);
+        end
         bin_lines++;
         continue;
       end
@@ -156,6 +199,15 @@ module cdr_hist_error_tb;
         count_edge("register reads in the last cycle of a clear",
                    int'(register_read && dut.bank_clear_last != 4'd0));
         count_edge("register reads in a stopping cycle", int'(register_read && stopping != 4'd0));
+        for (int n = 0; n < 4; n++) begin
+          update = bank_update(n);
+          count_saturation("words counted into a saturated bin", update[32] && update[31:0] == '1);
+          count_saturation("words that saturate a bin", update[32] && update[31:0] == 32'hFFFFFFFE);
+        end
+        count_saturation("bin reads returned at 2**32 - 1",
+                         dut.read_capture && dut.bank_read_data[dut.read_engine] == '1);
+        count_saturation("bin reads returned at 2**32 - 16 or above",
+                         dut.read_capture && dut.bank_read_data[dut.read_engine] >= 32'hFFFFFFF0);
       end
 
       @(negedge clk_core);
@@ -186,12 +238,21 @@ module cdr_hist_error_tb;
     $display("%s: %0d cycles, banks compared %0d times, %0d mismatches", path, cycle, bin_lines / 1024,
              mismatches);
     foreach (edges[name]) $display("%s: %0d %s", path, edges[name], name);
+    if (near_saturation) begin
+      $display("%s: %0d bins loaded near saturation", path, load_lines);
+      foreach (saturation[name]) $display("%s: %0d %s", path, saturation[name], name);
+    end
     foreach (tally[name]) $display("%s: %0d mismatches of %s", path, tally[name], name);
     if (mismatches != 0) $fatal(1, "FAIL %s: %0d mismatches", path, mismatches);
     if (bin_lines == 0 || bin_lines % 1024 != 0)
       $fatal(1, "FAIL %s: the banks are not compared in full", path);
     foreach (edges[name]) begin
       if (edges[name] == 0) $fatal(1, "FAIL %s: the case never reaches %s", path, name);
+    end
+    if (near_saturation) begin
+      foreach (saturation[name]) begin
+        if (saturation[name] == 0) $fatal(1, "FAIL %s: the case has no %s", path, name);
+      end
     end
     $display("PASS %s", path);
     $finish;

@@ -6,6 +6,7 @@ module cdr_hist_eye_tb;
   localparam int LINE_END = 0;
   localparam int LINE_CYCLE = 1;
   localparam int LINE_BIN = 2;
+  localparam int LINE_LOAD = 3;
   localparam logic [3:0] STATUS = 4'h2;
   localparam logic [3:0] CLEAR = 4'h3;
 
@@ -67,6 +68,18 @@ module cdr_hist_eye_tb;
     return dut.g_bank[1].u_bank.u_sram.u_macro.memory[bin];
   endfunction
 
+  // loads through the SRAM model's array, between two cycles
+  task automatic load_word(input int number, input int bin, input logic [31:0] value);
+    if (number == 0) dut.g_bank[0].u_bank.u_sram.u_macro.memory[bin] = value;
+    else dut.g_bank[1].u_bank.u_sram.u_macro.memory[bin] = value;
+  endtask
+
+  // write-back flag and the bin value it increments
+  function automatic logic [32:0] bank_update(input int number);
+    if (number == 0) return {dut.g_bank[0].u_bank.update, dut.g_bank[0].u_bank.read_data};
+    return {dut.g_bank[1].u_bank.update, dut.g_bank[1].u_bank.read_data};
+  endfunction
+
   // cycles at the edges, counted on the RTL side
   int edges [string];
 
@@ -75,11 +88,21 @@ module cdr_hist_eye_tb;
     if (hit) edges[name]++;
   endfunction
 
+  // counts at 2**32 - 1, required with +saturation
+  int saturation [string];
+
+  function automatic void count_saturation(input string name, input logic hit);
+    if (saturation.exists(name) == 0) saturation[name] = 0;
+    if (hit) saturation[name]++;
+  endfunction
+
   initial begin
     int handle;
     int fields;
     automatic int cycle = 0;
     automatic int bin_lines = 0;
+    automatic int load_lines = 0;
+    automatic bit near_saturation = $test$plusargs("saturation") != 0;
     string header;
     logic [31:0] kind;
     logic [31:0] inputs;
@@ -94,6 +117,7 @@ module cdr_hist_eye_tb;
     logic        clear_write;
     logic [1:0]  clear_last;
     logic        served;
+    logic [32:0] update;
 
     if (!$value$plusargs("cases=%s", path)) $fatal(1, "no +cases=FILE given");
     handle = $fopen(path, "r");
@@ -104,14 +128,25 @@ module cdr_hist_eye_tb;
     forever begin
       fields = $fscanf(handle, "%h %h %h %h %h %h %h %h %h\n", kind, inputs, data, flags, count,
                        samples, overrun, response, expected_data);
-      if (fields != 9) $fatal(1, "%s: line %0d has %0d fields", path, cycle + bin_lines + 2, fields);
+      if (fields != 9)
+        $fatal(1, "%s: line %0d has %0d fields", path, cycle + bin_lines + load_lines + 2, fields);
       if (kind == LINE_END) break;
+
+      if (kind == LINE_LOAD) begin
+        load_word(int'(inputs), int'(data), flags);
+        load_lines++;
+        continue;
+      end
 
       // banks, after the cycle before
       if (kind == LINE_BIN) begin
         if (bank_word(int'(inputs), int'(data)) !== flags)
           mismatch(cycle - 1, $sformatf("bank %0d bin %0d", inputs, data),
                    bank_word(int'(inputs), int'(data)), flags);
+        else begin
+          count_saturation("bins compared at 2**32 - 1", flags == '1);
+          count_saturation("bins compared at 2**32 - 16 or above", flags >= 32'hFFFFFFF0);
+        end
         bin_lines++;
         continue;
       end
@@ -152,6 +187,17 @@ module cdr_hist_eye_tb;
       count_edge("bin read returned", dut.read_issue);
       count_edge("status read in the reset clear",
                  register_select && !write && index[3:0] == STATUS && dut.bank_clearing == 2'b11);
+      if (reset_n) begin
+        for (int b = 0; b < 2; b++) begin
+          update = bank_update(b);
+          count_saturation("words counted into a saturated bin", update[32] && update[31:0] == '1);
+          count_saturation("words that saturate a bin", update[32] && update[31:0] == 32'hFFFFFFFE);
+        end
+        count_saturation("bin reads returned at 2**32 - 1",
+                         dut.read_capture && dut.bank_read_data[dut.read_bank] == '1);
+        count_saturation("bin reads returned at 2**32 - 16 or above",
+                         dut.read_capture && dut.bank_read_data[dut.read_bank] >= 32'hFFFFFFF0);
+      end
 
       @(negedge clk_core);
       state = {dut.full, clearing, dut.active, ready, dut.run};
@@ -175,12 +221,21 @@ module cdr_hist_eye_tb;
     $display("%s: %0d cycles, banks compared %0d times, %0d mismatches", path, cycle, bin_lines / 512,
              mismatches);
     foreach (edges[name]) $display("%s: %0d %s", path, edges[name], name);
+    if (near_saturation) begin
+      $display("%s: %0d bins loaded near saturation", path, load_lines);
+      foreach (saturation[name]) $display("%s: %0d %s", path, saturation[name], name);
+    end
     foreach (tally[name]) $display("%s: %0d mismatches of %s", path, tally[name], name);
     if (mismatches != 0) $fatal(1, "FAIL %s: %0d mismatches", path, mismatches);
     if (bin_lines == 0 || bin_lines % 512 != 0)
       $fatal(1, "FAIL %s: the banks are not compared in full", path);
     foreach (edges[name]) begin
       if (edges[name] == 0) $fatal(1, "FAIL %s: the case never reaches %s", path, name);
+    end
+    if (near_saturation) begin
+      foreach (saturation[name]) begin
+        if (saturation[name] == 0) $fatal(1, "FAIL %s: the case has no %s", path, name);
+      end
     end
     $display("PASS %s", path);
     $finish;
