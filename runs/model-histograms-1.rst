@@ -61,12 +61,12 @@ build. Against the model before the change, the seeds give 93,036 to 99,057 mism
 rule taken back, seed 1 gives 32 mismatches for the bin read in the last cycle of a clear, 1,129 for
 the word in the reset clear's last slot, 3,365 for the clearing bit, 36,285 for the ``EYE_OVERRUN``
 write, 58,924 for the clear in a swap cycle and 66,928 for the clear command in the last cycle of a
-clear. The test leaves out the top's local bus and the ring, counts near saturation at 2**32 - 1,
-and the banks during a reset clear, since the RTL still writes the bin of a clear under way in a
-cycle with the core reset, which the model skips, and no read can see it. Register read data is
-compared with the model's state at the start of the read's cycle, as the RTL gives it, because the
-model answers a read with the state after its step. The cluster's cases came out byte-identical, and
-the bench passes on them (``signoff run --only bench``, 15 of 15 items).
+clear. The test leaves out the top's local bus and the ring, ``EYE_OVERRUN`` near saturation at
+2**32 - 1, and the banks during a reset clear, since the RTL still writes the bin of a clear under
+way in a cycle with the core reset, which the model skips, and no read can see it. Register read
+data is compared with the model's state at the start of the read's cycle, as the RTL gives it,
+because the model answers a read with the state after its step. The cluster's cases came out
+byte-identical, and the bench passes on them (``signoff run --only bench``, 15 of 15 items).
 
 Bin and register reads of the error banks
 -----------------------------------------
@@ -120,7 +120,76 @@ after the change                           0       0       0
 =========================================  ======  ======  ======
 
 The cluster's cases came out byte-identical, and the bench passes on them (``signoff run --only
-bench``, 15 of 15 items). The test leaves out the top's local bus and the ring, counts near
-saturation at 2**32 - 1, any second access in flight other than the count under a bin read, and the
-response's data and error outside a response. Reads served in the reset clear's last cycle are
+bench``, 15 of 15 items). The test leaves out the top's local bus and the ring, ``ERROR_SAMPLES``
+near saturation at 2**32 - 1, any second access in flight other than the count under a bin read, and
+the response's data and error outside a response. Reads served in the reset clear's last cycle are
 placed, but the bench does not count them apart from other clears.
+
+Bin counts near saturation
+--------------------------
+
+Every bin stops at 2**32 - 1, as the interface's Histograms section gives. The RTL adds through
+``cdr_saturating_increment`` in each bank and the model limits the sum, but no random case came near
+that count. With ``--near-saturation``, model/make_hist_error_cases.py and model/make_hist_eye_cases.py
+set about half the bins of a bank to ``2**32 - 1 - k`` in the model, with ``k`` 0 for 40% of them and
+1 to 3 for the rest, and write each as a load line. The benches write those values into the SRAM
+model's array (sim/fakeram7_256x32.sv) between two cycles, so the RTL is untouched. A bank is loaded
+after each of its clears, the reset clear included, and again every 2,500 cycles, always after a cycle
+without a slot so that no write-back is pending. The loads come from a random stream of their own, so
+a loaded case has exactly the stimulus of its plain seed.
+
+Both targets now run seeds 1 to 3 as before and then again with the loads and ``+saturation``. With
+that plusarg the bench counts, on the RTL's signals, the words counted into a bin that reads
+2**32 - 1 (the write-back of ``cdr_hist_bank``), the words that bring a bin there, and the bin reads
+and bank words at 2**32 - 1 and at 2**32 - 16 or above, and it fails if any count is zero. Given a
+plain case, it stops with ``FAIL ...: the case has no bin reads returned at 2**32 - 1``.
+
+At commit 6bc07e8, all twelve cases agree in every cycle and the plain seeds' cases are byte-identical
+to those before the change. The RTL and the model agree at saturation, so the model is unchanged. The
+three loaded cases add 11 s to ``make test_hist_error`` and 10 s to ``make test_hist_eye`` on one
+thread, which then take 46 s and 37 s with the build. Seed 1 of the error test reports::
+
+    build/ci/hist_error/saturation_1.txt: 50000 cycles, banks compared 11 times, 0 mismatches
+    build/ci/hist_error/saturation_1.txt: 49260 bins loaded near saturation
+    build/ci/hist_error/saturation_1.txt: 107 bin reads returned at 2**32 - 1
+    build/ci/hist_error/saturation_1.txt: 244 bin reads returned at 2**32 - 16 or above
+    build/ci/hist_error/saturation_1.txt: 2021 bins compared at 2**32 - 1
+    build/ci/hist_error/saturation_1.txt: 4958 bins compared at 2**32 - 16 or above
+    build/ci/hist_error/saturation_1.txt: 1090 words counted into a saturated bin
+    build/ci/hist_error/saturation_1.txt: 506 words that saturate a bin
+
+=======================================  =======  =======  =======  =======  =======  =======
+loaded case                              error 1  error 2  error 3  eye 1    eye 2    eye 3
+=======================================  =======  =======  =======  =======  =======  =======
+bin reads returned                       440      457      472      126      111      126
+bin reads at 2**32 - 1                   107      102      116      35       24       29
+bin reads at 2**32 - 16 or above         244      237      245      59       59       75
+bank words compared                      11,264   10,240   11,264   5,632    5,120    5,120
+bank words at 2**32 - 1                  2,021    1,386    1,714    941      763      931
+bank words at 2**32 - 16 or above        4,958    3,520    4,132    2,363    1,882    2,195
+words counted into a saturated bin       1,090    1,145    1,059    726      665      657
+words that saturate a bin                506      497      456      331      279      291
+=======================================  =======  =======  =======  =======  =======  =======
+
+With the model's bins made to wrap to 0 instead of stopping (a local edit of
+model/cdr_cluster_model.py, not committed), the loaded cases fail and the plain seeds still pass, which
+was the gap. Most mismatches are bank words, such as ``cycle 4999 engine 1 bin 1: RTL ffffffff,
+model 00000000``, and 3 to 9 per case are bin read responses. A copy of
+``cdr_saturating_increment`` without its saturation term, built outside rtl/ against the committed
+model, gives the same counts. They are small beside the words counted into a saturated bin, because a
+wrapped bin is seen only by a bin read or a bank comparison before the next load or clear writes it
+over.
+
+=========================================  ======  ======  ======
+model, case                                seed 1  seed 2  seed 3
+=========================================  ======  ======  ======
+bins wrap, error test, loaded              140     95      102
+bins wrap, eye test, loaded                90      51      91
+bins wrap, both tests, plain               0       0       0
+bins saturate, both tests, loaded          0       0       0
+=========================================  ======  ======  ======
+
+The loads stand in for the 2**32 - 1 counts a bin would need, so only the last few increments before
+saturation and those at it are simulated. ``ERROR_SAMPLES`` and ``EYE_OVERRUN``, which saturate in
+the same way, are still never near 2**32 - 1. The model is unchanged, so the cluster's cases and its
+bench were not run again.
