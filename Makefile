@@ -32,7 +32,7 @@ TIME = /usr/bin/time -f '%e s, %M kB' -o $(BUILD_DIR)/logs/$(basename $(notdir $
 RTL_FILES = $(shell sed -e 's/\s*\/\/.*//' -e '/^-/d' -e '/^\s*$$/d' $(FILE_LIST) 2>/dev/null)
 SETTINGS = flow/asap7.tcl flow/load.tcl flow/settings/$(LEVEL).tcl flow/settings/$(LEVEL).mk
 
-.PHONY: all synth scan floorplan pdn slices global place image route_estimate cts route final gds views views_ocv routed_image ci ci_faults clean
+.PHONY: all synth scan floorplan pdn slices global place image route_estimate cts route final gds views views_ocv trim routed_image ci ci_faults clean
 all: place image route_estimate cts route final gds views routed_image
 
 $(BUILD_DIR)/logs $(BUILD_DIR)/reports:
@@ -136,6 +136,17 @@ $(VIEWS_OCV)/$(TOP)_%.tsv: $(BUILD_DIR)/6_final.odb flow/views_ocv.tcl
 	VIEW_CORNER=$* OCV_TABLE=$@ $(OPENROAD) flow/views_ocv.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_views_ocv_$*.log
 $(VIEWS_OCV)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.lib $(VIEWS_OCV)/$(TOP)_%.tsv flow/liberty_ocv.py
 	$(PYTHON) flow/liberty_ocv.py $< $(word 2,$^) $(if $(filter ff,$*),early,late) $@
+
+# surplus delay cells taken out on the extraction, in a folder of its own, not yet read by the cluster
+# or the sign-off
+# The stage routes the whole tile again, and the recorded run used 4 threads, so it keeps that count.
+TRIM_THREADS := 4
+trim: $(BUILD_DIR)/trim/6_final.odb
+$(BUILD_DIR)/trim/6_final.odb $(BUILD_DIR)/trim/6_final.spef &: $(BUILD_DIR)/6_final.odb flow/trim_hold.tcl \
+  flow/stage_report.tcl flow/cell_report.tcl $(SDC_FILE) $(SETTINGS) | $(BUILD_DIR)/logs
+	mkdir -p $(BUILD_DIR)/trim
+	THREADS=$(TRIM_THREADS) /usr/bin/time -f '%e s, %M kB' -o $(BUILD_DIR)/logs/6_trim.time \
+	  openroad -no_init -no_splash -exit -threads $(TRIM_THREADS) flow/trim_hold.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_trim.log
 
 routed_image: $(BUILD_DIR)/reports/6_final.png
 $(BUILD_DIR)/reports/6_final.png: $(BUILD_DIR)/6_final.gds flow/routed_image.py

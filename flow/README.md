@@ -27,6 +27,7 @@ a fresh checkout beside a kept build folder redoes nothing that its content leav
 | `gds` | `stream_gds.py` | `6_final.gds` |
 | `views` | `views.tcl` | `views/cdr_tile.lef`, `views/cdr_tile_ss.lib`, `views/cdr_tile_tt.lib`, `views/cdr_tile_ff.lib` |
 | `views_ocv` | `views_ocv.tcl`, `liberty_ocv.py` | `views_ocv/cdr_tile_ss.lib`, `_tt.lib`, `_ff.lib` with each port's shift under the derate, not yet read by the cluster |
+| `trim` | `trim_hold.tcl` | `trim/6_final.odb`, `.def`, `.v`, `.spef`, with the dsp inputs padded to the port margin and surplus delay cells taken out, not yet read by the cluster |
 | `routed_image` | `routed_image.py` | `reports/6_final.png` |
 | `ci` | `checks.tcl` | `logs/ci_checks.log` |
 | `ci_faults` | `checks_faults.tcl` | `faults/*.log` |
@@ -112,7 +113,14 @@ wire changed. A cell on a path under 10 ps of setup at SS (`final_setup_margin`)
 one on a path under the hold margin at FF turns RVT, each only where the other check keeps its
 margin. The global-route estimate missed the extraction by up to 35 ps of setup on long nets
 driven by delay cells. The fill is placed again beside the swapped cells, and the database, DEF
-and netlist are written anew. The SPEF still holds, since no wire moved.
+and netlist are written anew. The SPEF still holds, since no wire moved, and is dated after
+the database so that checks which refuse an older extraction read it.
+
+`trim_hold.tcl` (`make LEVEL=cdr_tile trim`) works on a copy in `build/cdr_tile/trim/`. With the
+views' 5% derate it pads each dsp input short of the port margin (the hold margin plus 12 ps) at
+its register, where setup at SS has room, and takes out each delay cell whose loads keep their
+margin without it. The tile is then routed and extracted again (run tile-trim-1). The cluster
+does not read the copy yet.
 
 `stream_gds.py` reads the DEF with the platform's KLayout technology and layer map, names every
 LEF in full and replaces the LEF abstracts by the kit's cell layouts. It fails on a cell without
@@ -137,9 +145,10 @@ on the routed database:
 `cluster_eco` sets the trunk's spacing rule, cuts the leaf nets into groups along the strip,
 balances the tap's chain and the port registers, repairs, and routes the whole design again.
 `cluster_eco_flavour` swaps threshold flavours of the trunk, the tap's chain and the cells of
-failing setup paths on that stage's extraction. `cluster_eco_hold` puts hold cells in front of the
-inputs short of the margin at any corner, on the same extraction, and routes only the changed
-nets again. A stage that extracts does so after writing its database, since extraction drops the
+failing setup paths on that stage's extraction. `cluster_eco_hold` first repairs slew and capacitance on the
+same extraction with a 10% margin, since a net routed again by the ECO stage can come out longer
+than its estimate, then puts hold cells in front of the inputs short of the margin at any corner,
+and routes only the changed nets again. A stage that extracts does so after writing its database, since extraction drops the
 router's patch wires from the database in memory.
 
 ## Hand-off
