@@ -52,7 +52,10 @@ tile-final-4     d71b576  cdr_tile     sign-off        +22.4       0        +8.4
 cluster-final-6  3d5e556  cdr_cluster  sign-off        +3.2        0        +4.9        0         0        1,314 (top)  release-1.0.rst
 flat-timing-1    3d5e556  both levels  flat timing     -6.1        -14.8    -6.1                                        flat-timing-1.rst
 tile-full-1      8fd9e81  cdr_tile     sign-off        +22.4       0        +8.4        0         0        2,362        full-1.rst
-cluster-full-1   8fd9e81  cdr_cluster  final database  +0.1        0        +2.9        0         0                     full-1.rst
+cluster-full-1   2f3f593  cdr_cluster  sign-off        +3.6        0        +2.8        0         0        1,317 (top)  full-1.rst
+flat-full-1      2f3f593  both levels  flat timing     -6.0                 -6.5                                        full-1.rst
+tile-trim-1      1407b72  cdr_tile     sign-off        +25.9       0        +9.0        0         0        2,373        tile-trim-1.rst
+flat-trim-1      1407b72  both levels  flat timing     +3.6                 +0.9                                        tile-trim-1.rst
 ===============  =======  ===========  ==============  ==========  =======  ==========  ========  =======  ===========  =======================
 
 RTL freeze

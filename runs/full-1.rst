@@ -4,9 +4,11 @@ Run full-1: make signoff from an empty build folder
 Run full-1 is ``make -j 2 signoff`` on a clean clone of commit 8fd9e81 with an empty build folder,
 the first run of the whole chain as one command: the tile's flow, its sign-off, the cluster's flow
 beside it, the cluster's sign-off, the hand-off views, the project's checks and the verdicts. It
-started at 17:24. The cluster's flow ended at 22:34, and the run was stopped in the cluster's views and sign-off when the session ended. The same command
-takes it up again in a later session: ``flow/source_dates.py`` gives every unchanged file its recorded
-date, so make keeps each stage whose inputs' content is unchanged.
+started at 17:24, and the cluster's flow reached its final database at 22:34. The run was stopped
+there when the session ended, and taken up again in the next session with the same command, since
+``flow/source_dates.py`` gives every unchanged file its recorded date and make keeps each stage whose
+inputs' content is unchanged. The tile is signed off, the cluster's sign-off is open on the
+port-buffer 'tool:' row alone, and every project check passes but flat timing.
 
 Tile
 ----
@@ -62,9 +64,82 @@ tree). Global routing then diverged further (tile pin spread 8.5 ps against 15.1
 stage ends with ``optimize_mirroring``; the cause of the difference was not found. The ECO stage's
 balance made the same choice as in cluster-final-6 (one more tap-chain buffer out).
 
-Not done
---------
+Taken up again
+--------------
 
-The cluster's sign-off, the hand-off views, the project's checks and the verdicts did not run in this
-session. The run is to be taken up again with the same command, after the ECO stages gain a slew
-repair for the two misses above, which will redo the cluster from the ECO stage on.
+The run was taken up again in the same clone with the same command after the hold stage gained a
+slew and capacitance repair on the ECO stage's extraction (commit 2f3f593). Content-based staleness
+kept every stage up to the flavour database; the tile's sign-off ran again, since the histogram
+benches had changed, and the cluster was built again from the hold stage on::
+
+    [INFO RSZ-0034] Found 6 slew violations.
+    [INFO RSZ-0038] Inserted 10 buffers in 6 nets.
+    design rules on the extraction: 2 slew and 0 capacitance violations before repair, 0 and 0 after
+    hold: 137 delay cells; setup 0.6 ps at SS, hold 7.8 ps at FF, 19.0 ps at TT, 27.3 ps at SS
+    6_4_route: 0 routing violations left
+
+Two SRAM data inputs stayed 1.5 and 2.2 ps short of the stage's 10 ps hold margin, for want of setup
+room, and pass at sign-off. The hold stage took 66 minutes, and the cluster's sign-off about 90.
+
+==================================  ============  ===============
+figure, cluster                     full-1        cluster-final-6
+==================================  ============  ===============
+sign-off verdict                    OPEN, 29      OPEN, 27
+                                    passed        passed
+setup at SS                         +3.6 ps       +3.2 ps
+hold at FF, TT, SS                  +2.8, +19.0,  +4.9, +19.0,
+                                    +27.3 ps      +30.2 ps
+slew over 320 ps, worst pin         0, 265 ps     0
+clock slew at TT                    41.5 ps       40.7 ps
+port skew, clk_ring in func         9.5 ps        10.7 ps
+port skew, clk_core in shift        99.1 ps       90.9 ps
+routing, LVS, drc                   PASS          PASS
+IR drop, VDD and VSS                0.97%, 1.12%  0.95%, 1.11%
+power, bench workload               213.0 mW      213.0 mW
+cell area, top                      1,316.5 um2   1,313.9 um2
+==================================  ============  ===============
+
+The only open item is the port-buffer 'tool:' row, with the same 10,914 ports as before. Lock,
+levels, goals and record passed; the record check read every figure within its bound of
+runs/signoff.csv. The tile's sign-off gave SIGNOFF PASS with 27 checks, lock not compared in that
+run, and again PASS with the lock compared in the run with ``--record`` below.
+
+The project's checks then stopped at ``check_tile_skew``::
+
+    check_tile_skew: FAIL, build/cdr_tile/6_final.spef is older than build/cdr_tile/6_final.odb
+
+The tile's final stage extracts and then lets the flavour swaps write the database again, so on a
+tile built from an empty folder the SPEF is always the older file. The release build had carried
+equal dates. The swaps change no wire, and the final stage now dates the SPEF after them (commit
+3028ea8). The same pass showed that ``signoff/cdr_cluster_bumps.toml``, a committed file that the
+flow writes, got its recorded date back at each outer make and was then written again, which would
+have run both sign-offs anew on every ``make signoff``. It is now written only when its content
+changes (commit 3862be3). Both commits were applied to the run's clone, the tile's SPEF was dated as
+the first does, and the same command then ran the hand-off and the checks without running either
+sign-off again.
+
+Checks and verdicts
+-------------------
+
+=========================  ===================================================================
+check                      result on full-1's databases
+=========================  ===================================================================
+scan shift                 PASS, tile 8 chains (1,721 flops), cluster 10 chains (28,521 flops)
+four-state reset           PASS, RTL and routed netlist of both levels
+SLVT share                 PASS, 1.53% tile, 3.63% top
+slice sites                PASS, 1,623 registers, none beyond 1 um
+channels between tiles     PASS, widest 2.43 um, every cluster database
+skew between tiles         PASS, pins 11.9 ps apart at SS, 13.0 ps at FF
+tile port buffers          PASS, 10,914 straight ports, every tile pin buffered
+func scan exception        PASS, 10 scan inputs
+flat timing                FAIL: SS -6.0 ps and FF +2.8 ps with the sign-off's budgets,
+                           SS +3.6 ps and FF -6.5 ps with the mean measured again
+=========================  ===================================================================
+
+The flat misses are those of run flat-timing-1 on the new databases (the bus into tile 0 at SS,
+``dsp_sample`` into tiles 15 and 14 at FF); run tile-trim-1 follows them up. Since the checks fail,
+``make signoff`` stops before the verdicts, with exit status 2. The hand-off views of both levels
+were built whole.
+
+The figures of runs/signoff.csv come from sign-off runs with ``--record`` on the same databases, the
+tile's in the build folder and the cluster's in a folder of its own, after the runs above.

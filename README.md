@@ -10,51 +10,54 @@ status collection, and the eye and error histogram engines of one monitored lane
 
 ![routed tile](runs/cdr_tile_routed.png)
 
-The routed tile at 58.25% utilization, from its GDS (release 1.0, run tile-final-4).
+The routed tile at 58.25% utilization, from its GDS (run tile-final-4, equal to full-1's tile).
 
-**Release 1.0 is the commit tagged `v1.0`. Its databases were built at commits d71b576 and 3d5e556.** The tile is signed off: SIGNOFF
-PASS, also with the release bars. The cluster is not signed off: its sign-off gives SIGNOFF OPEN, with
-27 checks passed and the port-buffer item open as a fault of the check ('tool:' row). With the
-release bars it gives SIGNOFF FAIL on that row alone, with 28 checks passed. The
-project's flat timing of both levels misses by 6.1 ps: setup at SS on bus inputs of the south tile
-with the sign-off's budget references, hold at FF on DSP inputs of the north tiles with the mean
-measured again in the flat netlist. The tile's views carry no on-chip variation (run flat-timing-1).
-The release record is runs/release-1.0.rst.
+**Run full-1 is the current state of both levels:** `make -j 2 signoff` from an empty build folder
+on a clean clone, started at commit 8fd9e81 and taken up again at 2f3f593 after the cluster's hold
+stage gained a slew repair (runs/full-1.rst). The tile is signed off: SIGNOFF PASS. The cluster gives
+SIGNOFF OPEN, with 29 checks passed and only the port-buffer item open as a fault of the check
+('tool:' row). The project's own checks pass but flat timing of both levels, which misses by 6.0 ps
+(setup at SS, bus inputs of tile 0) and 6.5 ps (hold at FF, DSP inputs of the north tiles). A tile
+stage that pads the DSP inputs and takes out surplus delay cells (`make LEVEL=cdr_tile trim`, run
+tile-trim-1) passes all four flat readings and the tile's sign-off, but is not yet part of the flow.
+Release 1.0 is the commit tagged `v1.0` (runs/release-1.0.rst).
 
 ## Targets and results
 
-Figures of release 1.0 come from runs tile-final-4 (the tile from an empty build folder at d71b576,
-equal to tile-final-2) and cluster-final-6 (the cluster from an empty build folder, at 3d5e556 from the
-ECO stage on). Bench, coverage and mutant figures come from the sign-off runs of the same commits.
+Figures come from run full-1: the tile from an empty build folder at 8fd9e81 (equal to
+tile-final-4) with its sign-off at 2f3f593, and the cluster from an empty build folder at 8fd9e81,
+from the hold stage on at 2f3f593. Bench, coverage and mutant figures come from the sign-off runs of
+the same commits.
 
 | target | specification's limit | measured | commit | run |
 |---|---|---|---|---|
-| tile symbols per cycle | 64 | 64 | d71b576 | tile-final-4 sign-off, bench `test=workload` |
-| cluster symbols per cycle | 1024 | 1024 | 3d5e556 | cluster-final-6 sign-off, bench `test=workload` |
-| loop latency, sample register to code register | at most 8 cycles | 7 | 3d5e556 | tile-final-4 and cluster-final-6 sign-off, bench `test=workload` |
-| pass-through bus latency | 1 per tile, 16 in all | 1 and 16 | 3d5e556 | tile-final-4 and cluster-final-6 sign-off, bench `test=workload` |
-| detectors per tile | 32 to 64, nearest 24,000 cells | 64 (18,324 cells at synthesis) | d71b576 | tile-final-4 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; with the release bars SIGNOFF PASS, 27 checks | d71b576 | tile-final-4 |
-| tile utilization, routed cells and taps over the core | 58%, within one point | 58.25% | d71b576 | tile-final-4, scripts/check_floorplan.py |
-| tile outline | at most 4,240 um2 | 44.496 x 92.61 um, 4,120.8 um2 | d71b576 | tile-final-4 |
-| tile setup at SS and hold at FF, func and shift, routed | not negative | +22.4 ps and +8.4 ps | d71b576 | tile-final-4 |
-| tile power, bench workload | | 11.07 mW | d71b576 | tile-final-4 |
-| tile static IR drop | 0.8% | 0.51% VDD, 0.55% VSS | d71b576 | tile-final-4 |
-| scripted registers from their sites | at most 1 um | none beyond 1 um (1,623 registers) | d71b576 | tile-final-4, scripts/check_slice_sites.py |
-| cluster sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; only the port-buffer item open ('tool:' row) | 3d5e556 | cluster-final-6 |
-| cluster setup and hold, func and shift, SS, TT and FF, routed | not negative | setup +3.2 ps at SS; hold +4.9 ps at FF, +19.0 ps at TT, +30.2 ps at SS | 3d5e556 | cluster-final-6 |
-| cluster port skew, port registers from the mean | at most 50 ps | func: clk_ring 10.7 ps, no clk_core port register at the top (the scan ports are false in func); shift: 90.9 ps against its 500 ps | 3d5e556 | cluster-final-6 |
-| cluster register clock-pin slew at TT | at most 60 ps | 40.7 ps, none of 991 pins over | 3d5e556 | cluster-final-6 |
-| cluster routing, LVS and drc | sign-off drc, lvs, routing | PASS (0 of 26,422 nets open, 0 violations), PASS (7 of 7), PASS (258 rules) | 3d5e556 | cluster-final-6 |
-| skew between tiles at their port registers | at most 20 ps | 12.0 ps at SS, 13.5 ps at FF | 3d5e556 | cluster-final-6, scripts/check_tile_skew.py |
-| flat timing across both levels | setup and hold not negative at SS and FF | budgets as the sign-off resolved them: setup -6.1 ps at SS on bus inputs of tile 0 (FAIL, open), hold +4.9 ps at FF (PASS); mean measured again in the flat netlist: setup +3.2 ps at SS (PASS), hold -6.1 ps at FF on DSP sample inputs of tiles 15 and 14 (FAIL, open) | 3d5e556 | cluster-final-6 with tile-final-4, flat-timing-1, scripts/check_flat_timing.tcl |
-| cluster outline | at most 100,000 um2 | 63.504 x 1,535.49 um, 97,510 um2 | 3d5e556 | cluster-final-6 |
-| channels between tiles | at most 10 um | 2.43 um, every cluster database from the floorplan to the routed one | 3d5e556 | cluster-final-6, scripts/check_tile_channels.py |
-| SLVT share | at most 25% of cells | 1.53% routed tile; 3.63% routed top | 3d5e556 | tile-final-4, cluster-final-6, scripts/check_vt_share.py |
-| cluster static IR drop, from the bump sites | 2.2% | 0.95% VDD, 1.11% VSS | 3d5e556 | cluster-final-6 |
-| cluster power, bench workload, 16 tiles at their own runs' power | | 213.0 mW | 3d5e556 | cluster-final-6 |
-| bench coverage, tile and cluster | 90% of lines and branches | tile 100% and 100%; cluster 99.1% and 98.9% | 3d5e556 | tile-final-4 and cluster-final-6 sign-off |
-| mutants caught, tile and cluster | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 at each level | 3d5e556 | tile-final-4 and cluster-final-6 sign-off |
+| tile symbols per cycle | 64 | 64 | 2f3f593 | full-1, tile sign-off, bench `test=workload` |
+| cluster symbols per cycle | 1024 | 1024 | 2f3f593 | full-1, cluster sign-off, bench `test=workload` |
+| loop latency, sample register to code register | at most 8 cycles | 7 | 2f3f593 | full-1, both sign-offs, bench `test=workload` |
+| pass-through bus latency | 1 per tile, 16 in all | 1 and 16 | 2f3f593 | full-1, both sign-offs, bench `test=workload` |
+| detectors per tile | 32 to 64, nearest 24,000 cells | 64 (18,324 cells at synthesis) | 8fd9e81 | full-1 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock compared in the run with `--record`) | 2f3f593 | full-1 |
+| tile utilization, routed cells and taps over the core | 58%, within one point | 58.25% | 8fd9e81 | full-1, tile sign-off |
+| tile outline | at most 4,240 um2 | 44.496 x 92.61 um, 4,120.8 um2 | 8fd9e81 | full-1 |
+| tile setup at SS and hold at FF, func and shift, routed | not negative | +22.4 ps and +8.4 ps | 8fd9e81 | full-1 |
+| tile power, bench workload | | 11.07 mW | 8fd9e81 | full-1 |
+| tile static IR drop | 0.8% | 0.51% VDD, 0.55% VSS | 8fd9e81 | full-1 |
+| scripted registers from their sites | at most 1 um | none beyond 1 um (1,623 registers) | 8fd9e81 | full-1, scripts/check_slice_sites.py |
+| cluster sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; only the port-buffer item open ('tool:' row) | 2f3f593 | full-1 |
+| cluster setup and hold, func and shift, SS, TT and FF, routed | not negative | setup +3.6 ps at SS; hold +2.8 ps at FF, +19.0 ps at TT, +27.3 ps at SS | 2f3f593 | full-1 |
+| cluster slew and capacitance, every corner | 320 ps, 23.04 fF | 0 pins over; worst 265 ps and 11.4 fF | 2f3f593 | full-1 |
+| cluster port skew, port registers from the mean | at most 50 ps | func: clk_ring 9.5 ps, no clk_core port register at the top (the scan ports are false in func); shift: clk_core 99.1 ps against its 500 ps | 2f3f593 | full-1 |
+| cluster register clock-pin slew at TT | at most 60 ps | 41.5 ps, none of 991 pins over | 2f3f593 | full-1 |
+| cluster routing, LVS and drc | sign-off drc, lvs, routing | PASS (0 of 26,444 nets open, 0 violations), PASS (7 of 7), PASS (258 rules) | 2f3f593 | full-1 |
+| skew between tiles at their port registers | at most 20 ps | 11.9 ps at SS, 13.0 ps at FF | 2f3f593 | full-1, scripts/check_tile_skew.py |
+| flat timing across both levels | setup and hold not negative at SS and FF | budgets as the sign-off resolved them: setup -6.0 ps at SS on bus inputs of tile 0 (FAIL, open), hold +2.8 ps at FF (PASS); mean measured again in the flat netlist: setup +3.6 ps at SS (PASS), hold -6.5 ps at FF on DSP sample inputs of tiles 15 and 14 (FAIL, open). With the tile of `make LEVEL=cdr_tile trim`: +3.6, +2.8, +3.6 and +0.9 ps, all PASS | 2f3f593, 1407b72 | full-1, tile-trim-1, scripts/check_flat_timing.tcl |
+| cluster outline | at most 100,000 um2 | 63.504 x 1,535.49 um, 97,510 um2 | 8fd9e81 | full-1 |
+| channels between tiles | at most 10 um | 2.43 um, every cluster database from the floorplan to the routed one | 2f3f593 | full-1, scripts/check_tile_channels.py |
+| SLVT share | at most 25% of cells | 1.53% routed tile; 3.63% routed top | 2f3f593 | full-1, scripts/check_vt_share.py |
+| cluster static IR drop, from the bump sites | 2.2% | 0.97% VDD, 1.12% VSS | 2f3f593 | full-1 |
+| cluster power, bench workload, 16 tiles at their own runs' power | | 213.0 mW | 2f3f593 | full-1 |
+| bench coverage, tile and cluster | 90% of lines and branches | tile 100% and 100%; cluster 99.1% and 98.9% | 2f3f593 | full-1, both sign-offs |
+| mutants caught, tile and cluster | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 at each level | 2f3f593 | full-1, both sign-offs |
 
 Timing and power that rest on the SRAM's typical-only view are estimates. Earlier runs are in the
 table of runs/README.rst.
@@ -64,7 +67,7 @@ table of runs/README.rst.
 ![routed cluster](runs/cdr_cluster_routed.png)
 ![north end of the routed cluster](runs/cdr_cluster_routed_north.png)
 
-The routed cluster of release 1.0 (run cluster-final-6), from its GDS, turned on its side with the
+The routed cluster of run full-1, from its GDS, turned on its side with the
 north end at the left: the column of 16 tiles below, the strip along the top. The second picture is
 the north end: four tiles, the SRAM stack (white, pins only, since the SRAM has no layout), and the
 host ports' region below it, crossed by M7 (teal).
@@ -72,15 +75,14 @@ host ports' region below it, crossed by M7 (teal).
 ## Status
 
 Signed off:
-- The tile: SIGNOFF PASS with and without the release bars, 58.25% utilization, with its own checks
-  passing (scan shift through its 8 chains, four-state reset of the RTL and the routed netlist, SLVT
-  share 1.53%, slice sites, floorplan), runs tile-final-2 and tile-final-4, and again in run full-1
-  (`make -j 2 signoff` from an empty build folder, SIGNOFF PASS with 27 checks, the same databases).
+- The tile: SIGNOFF PASS in run full-1 (`make -j 2 signoff` from an empty build folder, 27 checks,
+  the same databases as tile-final-4), with its own checks passing (scan shift through its 8 chains,
+  four-state reset of the RTL and the routed netlist, SLVT share 1.53%, slice sites).
 
 Not signed off:
-- The cluster: SIGNOFF OPEN in run cluster-final-6 with every check but the port-buffer item passing
+- The cluster: SIGNOFF OPEN in run full-1 with every check but the port-buffer item passing
   (timing at every corner and mode, clocks, electrical limits, routing, LVS, drc, IR drop, power,
-  bench, coverage, mutants, equivalence, goals).
+  bench, coverage, mutants, equivalence, goals, lock, record).
 
 Closed:
 - Specification, interface, constraints, design review and the integration manual (doc/), with every
@@ -106,44 +108,35 @@ Closed:
 - The cluster flow to GDS and views on the routed tile: floorplan, trunk and register tree, routing,
   then stages on the routed database (`make cluster_eco cluster_eco_flavour cluster_eco_hold`): trunk
   spacing, leaf groups and balance with a second full route, threshold flavours on the extraction, and
-  hold cells by script on the extraction with only the changed nets routed again
-  (runs/cluster-eco-1.rst, runs/cluster-eco-2.rst, runs/release-1.0.rst).
+  slew repair and hold cells by script on the extraction with only the changed nets routed again
+  (runs/cluster-eco-1.rst, runs/cluster-eco-2.rst, runs/release-1.0.rst, runs/full-1.rst).
 - `make handoff`: routed databases, GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and
-  mode SDCs of both levels with a manifest, built whole in release 1.0 and described in
-  doc/integration.rst.
-- The project's own checks on the release databases, each refusing a bad input: scan shift through all
-  10 chains (28,521 flops), four-state reset, SLVT share 3.63%, channels, skew between tiles (12.0 ps
-  at SS, 13.5 ps at FF), the tiles' buffers behind the cluster's straight ports, and the ground of the
-  func-mode scan exception (scripts/check_scan_ports.tcl).
+  mode SDCs of both levels with a manifest, built whole in release 1.0 and again in run full-1, and
+  described in doc/integration.rst.
+- The project's own checks on full-1's databases, each refusing a bad input: scan shift through all
+  10 chains (28,521 flops) and the tile's 8, four-state reset, SLVT share 3.63% and 1.53%, slice
+  sites, channels, skew between tiles (11.9 ps at SS, 13.0 ps at FF), the tiles' buffers behind the
+  cluster's straight ports, and the ground of the func-mode scan exception
+  (scripts/check_scan_ports.tcl). Flat timing is open (below).
 
 Open:
 - The cluster's port-buffer item counts the 10,914 cluster ports wired straight to tile pins as
-  unbuffered, since it sees the tile through its Liberty view. It was tried again in run
-  cluster-final-6, and with signoff 1.6d on the same products (`--only electrical`, 12 of 13 items
-  passed), and still counts them, so it stays open as a fault of the check ('tool:' row in
+  unbuffered, since it sees the tile through its Liberty view. It was tried again in runs
+  cluster-final-6 and full-1 (signoff 1.6d, 12 of 13 electrical items passed), and still counts them, so it stays open as a fault of the check ('tool:' row in
   signoff/pending), and scripts/check_tile_port_buffers.py stands in for it (PASS: every such pin
   meets only the tile's own port buffer).
-- Flat timing across both levels (scripts/check_flat_timing.tcl, cluster-final-6 with tile-final-4,
-  run flat-timing-1). With the port budgets referred as the cluster's sign-off resolved them, setup
-  misses at SS by 6.1 ps on `bus_in_data` into tile 0 and hold passes at FF (+4.9 ps). With the mean
-  measured again in the flat netlist, the reference falls inside tile 12, and hold misses at FF by
-  6.1 and 5.6 ps on `dsp_sample` into tiles 15 and 14, while setup passes (+3.2 ps). The cause of the
-  gap to the cluster's sign-off: `write_timing_model` ignores `set_timing_derate` (the tile's SS view
-  came out byte-identical with and without the derates), so the views carry no on-chip variation on
-  the tile's own paths, and the sign-off reads these two boundary paths 18.7 and 14.9 ps better than
-  flat timing. Both are port nets wired straight to tile pins, so only the tile or its clock arrival
-  can change them. Three attempts are listed with the row in signoff/pending: the tile's hold margin
-  and DSP port cells (tile-final-2), a larger margin (tile-final-3, not kept), and tiles clocked 15 ps
-  earlier at FF by the ECO stage's balance (cluster-final-6, from -7.1 ps in cluster-final-5). `make
-  views_ocv` now writes views with the tile's own derate, which read these paths within 5 to 6 ps of
-  flat timing (the bus into tile 0 at -7.6 ps), but the cluster does not read them yet. The fix needs
-  a new tile with margin on the bus into tile 0, and a cluster closed against those views.
-- `make -j 2 signoff` from an empty build folder on a clean checkout (run full-1, commit 8fd9e81,
-  runs/full-1.rst) built and signed off the tile and built the cluster to its final database in
-  about 5 hours, and was stopped before the cluster's sign-off. The cluster's final report read setup
-  +0.1 ps at SS, hold +2.9 ps at FF and two slew misses at SS on nets from tile 15's outputs (419 and
-  338 ps against 320 ps), which cluster-final-6 did not have, so its sign-off is expected to fail on
-  them. The run is to be taken up again with the same command once the ECO stages repair slew.
+- Flat timing across both levels (scripts/check_flat_timing.tcl, run full-1). With the port budgets
+  as the cluster's sign-off resolved them, setup misses at SS by 6.0 ps on `bus_in_data` into tile 0
+  and hold passes at FF (+2.8 ps). With the mean measured again in the flat netlist, hold misses at FF
+  by 6.5 ps on `dsp_sample` into tiles 15 and 14, while setup passes (+3.6 ps). The tile's views carry
+  no on-chip variation (run flat-timing-1), and the routed tile carries delay cells that the repair at
+  global route placed on estimates: up to 60 ps of hold over the margin at FF on bus inputs, each
+  costing twice as much setup at SS, and only 14 ps on some DSP inputs (run tile-trim-1). The stage
+  `make LEVEL=cdr_tile trim` pads the DSP inputs to a 24 ps port margin and takes out surplus delay
+  cells on full-1's tile. Its tile signs off (SIGNOFF PASS, 28 checks, 58.5% utilization, the same
+  abstract), and with full-1's cluster all four flat readings pass (+3.6, +2.8, +3.6, +0.9 ps). It is
+  not yet part of the tile's final stage, and both levels have not been signed off with it by
+  `make signoff`. The attempts are listed with the row in signoff/pending.
 - Clock structure: the analysis of the interface paths (runs/cluster-clock-1.rst) shows that most of
   the old hold miss into the monitor capture was derate on clock paths that share only the port, and
   that the tap chain scales differently from the trunk between corners. Moving the trunk spacing,
@@ -152,8 +145,7 @@ Open:
   over 60 ps at TT at global route, so the branch is not merged and the cluster is still routed twice.
 
 Weaknesses found and not yet addressed:
-- The cluster's ECO stages route it again but repair no slew afterwards (two misses in run full-1),
-  and the tree stage is not exactly repeatable: in run full-1 seven register-tree clock buffers came
+- The cluster's tree stage is not exactly repeatable: in run full-1 seven register-tree clock buffers came
   out of its repair mirrored the other way, on the same sites, so the later stages differed slightly
   from cluster-final-6. The cause was not found.
 - The cluster bench cannot place a host command in a chosen cycle, so a command in the cycle in
@@ -170,8 +162,9 @@ Weaknesses found and not yet addressed:
   read +3.2 ps.
 - The tile's threshold swap on the extraction (`flow/flavour.tcl`) turns an SLVT cell on a path short of
   setup into LVT, which is slower; only hold is checked before a swap is kept.
-- The hold stage's round log prints "worst 0.0 ps" once every input is non-negative but under the
-  margin.
+- `make LEVEL=cdr_tile trim` routes the whole tile again rather than only the changed nets, so its
+  result depends on the thread count (pinned at 4), and one version lost 34 ps of setup on a bus
+  input whose wire came out longer.
 - A capture cycle (`scan_en` 0 with `test_mode` 1) has no mode of its own in the constraints.
 - The four-state and scan simulations use the platform's RVT models renamed for the other flavours.
 
@@ -194,6 +187,8 @@ Verilog, KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-s
     make LEVEL=cdr_tile place      # tile flow through detailed placement
     make LEVEL=cdr_tile gds views  # tile to GDS and its hand-off views
     make views_ocv                 # tile views with the tile's own derate (not yet used)
+    make LEVEL=cdr_tile trim       # the routed tile with padded DSP inputs and surplus delay
+                                   # cells taken out, in build/cdr_tile/trim (not yet used)
     make cluster                   # cluster flow through detailed placement
     make cluster_eco_hold          # cluster to its final database: tree, route, and the ECO
                                    # stages cluster_eco, cluster_eco_flavour, cluster_eco_hold
