@@ -34,7 +34,7 @@ need = @test -n "$(strip $(1))" || { echo "$(2): FAIL, $(3)"; exit 1; }
 .PHONY: checks checks_tile checks_cluster checks_refused check_reset_rtl \
   check_scan_tile check_reset_tile check_vt_share_tile check_slice_sites \
   check_scan_cluster check_reset_cluster check_vt_share_cluster check_tile_channels check_tile_skew \
-  check_flat_timing check_tile_port_buffers check_scan_ports
+  check_flat_timing check_flat_timing_trim check_tile_port_buffers check_scan_ports
 
 checks: checks_tile checks_cluster
 checks_tile: check_reset_rtl check_scan_tile check_reset_tile check_vt_share_tile check_slice_sites
@@ -143,6 +143,15 @@ check_flat_timing: | $(CHECKS)/logs
 	done; \
 	exit $$status
 
+# the same with the trimmed tile of make LEVEL=cdr_tile trim, which the cluster does not read yet
+check_flat_timing_trim: | $(CHECKS)/logs
+	status=0; \
+	for run in SS_signoff FF_signoff SS_flat FF_flat; do \
+	  CORNER=$${run%_*} BUDGETS=$${run#*_} TILE_NETLIST=build/cdr_tile/trim/6_final.v TILE_SPEF=build/cdr_tile/trim/6_final.spef \
+	    sta -no_init -no_splash -exit scripts/check_flat_timing.tcl | tee $(CHECKS)/logs/flat_timing_trim_$$run.log || status=1; \
+	done; \
+	exit $$status
+
 # scan-port false paths of func
 check_scan_ports: $(CLUSTER_NETLIST) $(TILE_NETLIST) | $(CHECKS)/logs
 	NETLIST=$(CLUSTER_NETLIST) TILE_NETLIST=$(TILE_NETLIST) sta -no_init -no_splash -exit scripts/check_scan_ports.tcl \
@@ -190,6 +199,12 @@ checks_refused: $(CELL_MODELS) $(CLUSTER_NETLIST) $(TILE_NETLIST) | $(BAD)
 	! CORNER=FF SIGNOFF_DIR=$(BAD)/no_resolved sta -no_init -no_splash -exit scripts/check_flat_timing.tcl \
 	  > $(BAD)/flat_timing_resolved.log
 	grep -q 'effective.sdc is missing' $(BAD)/flat_timing_resolved.log
+	! CORNER=SS TILE_NETLIST=$(BAD)/no_tile.v sta -no_init -no_splash -exit scripts/check_flat_timing.tcl \
+	  > $(BAD)/flat_timing_tile_pair.log
+	grep -q 'TILE_NETLIST and TILE_SPEF go together' $(BAD)/flat_timing_tile_pair.log
+	! CORNER=SS TILE_NETLIST=$(BAD)/no_tile.v TILE_SPEF=$(BAD)/no_tile.spef sta -no_init -no_splash -exit \
+	  scripts/check_flat_timing.tcl > $(BAD)/flat_timing_tile.log
+	grep -q 'no_tile.v is missing' $(BAD)/flat_timing_tile.log
 	! $(CHECK_ODB_PYTHON) scripts/check_tile_port_buffers.py $(CLUSTER_DB) build/cdr_tile/2_1_scan.odb > $(BAD)/tile_port_buffers.log
 	grep -q 'FAIL, .* tile pins without a buffer' $(BAD)/tile_port_buffers.log
 	! SDC=constraints/cdr_cluster_shift.sdc NETLIST=$(CLUSTER_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \

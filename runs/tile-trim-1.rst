@@ -46,7 +46,8 @@ and second are kept on the branch ``tile-hold-trim`` (commits 268ee60 and aee072
 the committed stage. The flat figures come from ``scripts/check_flat_timing.tcl`` with the trimmed
 tile's netlist and extraction from the stage in place of the tile's sign-off products. The first
 two were read with the cluster of cluster-final-6 and the third with full-1's cluster, each beside
-the untrimmed tile read the same way.
+the untrimmed tile read the same way. ``make check_flat_timing_trim`` repeats the third reading from
+``build/cdr_tile/trim``; it was run here by hand with the same script and inputs.
 
 ==================================  ===========  ===========  =================  ===========
 tile                                full-1       first        second             third

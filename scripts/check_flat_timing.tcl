@@ -26,6 +26,14 @@ set resolved $signoff/cdr_cluster/timing/func/$corner/effective.sdc
 if {$budgets eq "signoff"} {
   dict set inputs cdr_cluster constraints $resolved
 }
+# another tile's netlist and extraction, such as the trimmed tile's, in place of the sign-off's
+if {[info exists ::env(TILE_NETLIST)] || [info exists ::env(TILE_SPEF)]} {
+  if {![info exists ::env(TILE_NETLIST)] || ![info exists ::env(TILE_SPEF)]} {
+    fail "TILE_NETLIST and TILE_SPEF go together"
+  }
+  dict set inputs cdr_tile netlist $::env(TILE_NETLIST)
+  dict set inputs cdr_tile spef $::env(TILE_SPEF)
+}
 dict for {level files} $inputs {
   dict for {kind path} $files {
     if {![file isfile $path]} {

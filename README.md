@@ -194,6 +194,7 @@ Verilog, KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-s
                                    # stages cluster_eco, cluster_eco_flavour, cluster_eco_hold
     make handoff                   # views of both levels for integration, in build/handoff
     make checks                    # the project's own checks on the newest databases
+    make check_flat_timing_trim    # flat timing with the trimmed tile in place of the signed-off one
     make -j 2 signoff              # every level to GDS, the signoff command on each, the
                                    # hand-off views and the own checks (about 7 hours; the
                                    # cluster's flow runs beside the tile's sign-off, and a

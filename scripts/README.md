@@ -81,11 +81,16 @@ if any fails):
   credit against the reference pin's clock path, so this reading carries the pessimism of the trunk
   that both clock paths share (24.0 ps at FF in run flat-timing-1).
 
+`TILE_NETLIST` and `TILE_SPEF` put another tile's netlist and extraction in place of the tile's
+sign-off products, together only. `make check_flat_timing_trim` times the trimmed tile of
+`make LEVEL=cdr_tile trim` so, beside the cluster's sign-off products (run tile-trim-1).
+
 ## Bad inputs
 
 `checks_refused` builds a broken input for each check from the recipes in `tests/cases/` and
 expects the check to fail with its own complaint: two broken scan chains, a `pi_code` register that
 reset does not reach, a netlist with 37.5% SLVT cells, a scripted register moved by 1.5 um and one
 renamed, a 12 um channel with a tile out of the column, a tile database without a clock tree, a
-routed tile database without its SPEF, missing sign-off outputs, and a sign-off folder without the
-cluster's resolved constraints.
+routed tile database without its SPEF, missing sign-off outputs, a sign-off folder without the
+cluster's resolved constraints, a tile netlist given without its extraction, and a tile netlist
+that does not exist.
