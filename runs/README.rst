@@ -56,6 +56,7 @@ cluster-full-1   2f3f593  cdr_cluster  sign-off        +3.6        0        +2.8
 flat-full-1      2f3f593  both levels  flat timing     -6.0                 -6.5                                        full-1.rst
 tile-trim-1      1407b72  cdr_tile     sign-off        +25.9       0        +9.0        0         0        2,373        tile-trim-1.rst
 flat-trim-1      1407b72  both levels  flat timing     +3.6                 +0.9                                        tile-trim-1.rst
+cluster-trim-1   1407b72  cdr_cluster  sign-off        +3.6        0        +2.8        0         0        1,317 (top)  tile-trim-1.rst
 ===============  =======  ===========  ==============  ==========  =======  ==========  ========  =======  ===========  =======================
 
 RTL freeze

@@ -90,10 +90,18 @@ sign-off's budgets and +0.9 ps at FF with the mean measured again (``bus_in_data
 58.5% utilization, and its abstract is byte-identical to full-1's, so the cluster's database needs
 no change to take it.
 
+The cluster's sign-off was run on full-1's database with the third tile's views (written one corner
+a session by ``flow/views.tcl``) and its GDS streamed into the cluster's, in a folder of its own. It
+gave SIGNOFF OPEN with 29 checks passed and only the port-buffer 'tool:' row open, as in full-1.
+Setup and hold are those of full-1 (+3.6 ps at SS and +2.8 ps at FF, both on the top's own paths),
+the bus into tile 0 reads +145.0 ps of setup at TT, power rose from 213.0 to 214.1 mW (16 tiles at
+11.15 mW) and IR drop stayed at 1.12%.
+
 Not done
 --------
 
-The trimmed tile is not part of the flow. The stage routes the whole tile again rather than only
+The trimmed tile is not part of the flow, and neither level has been signed off with it by
+``make signoff``. The stage routes the whole tile again rather than only
 the changed nets, and a route at another thread count gives other wires, so the stage keeps 4
 threads. The margins at FF with the mean measured again are thin (+0.9 ps). The views with the
 tile's own derate (``make views_ocv``) are still not read by the cluster.

@@ -134,7 +134,9 @@ Open:
   costing twice as much setup at SS, and only 14 ps on some DSP inputs (run tile-trim-1). The stage
   `make LEVEL=cdr_tile trim` pads the DSP inputs to a 24 ps port margin and takes out surplus delay
   cells on full-1's tile. Its tile signs off (SIGNOFF PASS, 28 checks, 58.5% utilization, the same
-  abstract), and with full-1's cluster all four flat readings pass (+3.6, +2.8, +3.6, +0.9 ps). It is
+  abstract), the cluster's sign-off on it gives the same verdict and slack as full-1's (SIGNOFF
+  OPEN on the 'tool:' row alone), and with full-1's cluster all four flat readings pass (+3.6, +2.8,
+  +3.6, +0.9 ps). It is
   not yet part of the tile's final stage, and both levels have not been signed off with it by
   `make signoff`. The attempts are listed with the row in signoff/pending.
 - Clock structure: the analysis of the interface paths (runs/cluster-clock-1.rst) shows that most of
