@@ -16,8 +16,8 @@ The routed tile at 58.25% utilization, from its GDS (run tile-final-4, equal to 
 on a clean clone, started at commit 8fd9e81 and taken up again at 2f3f593 after the cluster's hold
 stage gained a slew repair (runs/full-1.rst). The tile is signed off: SIGNOFF PASS. The cluster gives
 SIGNOFF OPEN, with 29 checks passed and only the port-buffer item open as a fault of the check
-('tool:' row). The project's own checks pass but flat timing of both levels, which misses by 6.0 ps
-(setup at SS, bus inputs of tile 0) and 6.5 ps (hold at FF, DSP inputs of the north tiles). A tile
+('tool:' row). The project's own checks all pass except flat timing of both levels, which misses by
+6.0 ps (setup at SS, bus inputs of tile 0) and 6.5 ps (hold at FF, DSP inputs of the north tiles). A tile
 stage that pads the DSP inputs and takes out surplus delay cells (`make LEVEL=cdr_tile trim`, run
 tile-trim-1) passes all four flat readings and the tile's sign-off, but is not yet part of the flow.
 Release 1.0 is the commit tagged `v1.0` (runs/release-1.0.rst).
@@ -147,9 +147,9 @@ Open:
   over 60 ps at TT at global route, so the branch is not merged and the cluster is still routed twice.
 
 Weaknesses found and not yet addressed:
-- The cluster's tree stage is not exactly repeatable: in run full-1 seven register-tree clock buffers came
-  out of its repair mirrored the other way, on the same sites, so the later stages differed slightly
-  from cluster-final-6. The cause was not found.
+- The cluster's tree stage is not exactly repeatable: in run full-1 seven register-tree clock
+  buffers came out of its repair mirrored the other way, on the same sites, so the later stages
+  differed slightly from cluster-final-6. The cause was not found.
 - The cluster bench cannot place a host command in a chosen cycle, so a command in the cycle in
   which an error engine stops on its count, or in the last cycle of its clear, is reached only by
   `make test_hist_error`, on `cdr_hist_error` alone, and the eye histogram's like cycles only by
