@@ -32,8 +32,8 @@ TIME = /usr/bin/time -f '%e s, %M kB' -o $(BUILD_DIR)/logs/$(basename $(notdir $
 RTL_FILES = $(shell sed -e 's/\s*\/\/.*//' -e '/^-/d' -e '/^\s*$$/d' $(FILE_LIST) 2>/dev/null)
 SETTINGS = flow/asap7.tcl flow/load.tcl flow/settings/$(LEVEL).tcl flow/settings/$(LEVEL).mk
 
-.PHONY: all synth scan floorplan pdn slices global place image route_estimate cts route final gds views views_ocv trim routed_image ci ci_faults clean
-all: place image route_estimate cts route final gds views routed_image
+.PHONY: all synth scan floorplan pdn slices global place image route_estimate cts route final gds views flow_views views_ocv routed_image ci ci_faults clean
+all: place image route_estimate cts route final gds views flow_views routed_image
 
 $(BUILD_DIR)/logs $(BUILD_DIR)/reports:
 	mkdir -p $@
@@ -101,13 +101,23 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/stage_repor
 	$(TIME) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_route.log
 	sed -n '/GRT-0096/,/GRT-0018/p' $(BUILD_DIR)/logs/5_route.log > $(BUILD_DIR)/reports/5_route_groute.txt
 
-# fill, extraction and threshold swaps
-# The swaps change no wire, so the extraction is dated after them and stands for the database.
+# fill, extraction, threshold swaps and delay-cell trim
+# The swaps change no wire, so the fill stage's extraction stands for their database. The trim
+# pads the dsp inputs to the port margin, takes out surplus delay cells, routes the whole tile again
+# and extracts; the recorded run used 4 threads, and its result follows the thread count, so the
+# stage keeps that count.
+TRIM_THREADS := 4
 final: $(BUILD_DIR)/6_final.odb
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb flow/final.tcl flow/flavour.tcl flow/stage_report.tcl flow/cell_report.tcl $(SDC_FILE) $(SETTINGS)
-	$(TIME) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_final.log
-	$(OPENROAD) flow/flavour.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_flavour.log
-	touch $(BUILD_DIR)/6_final.spef
+$(BUILD_DIR)/6_1_fill.odb $(BUILD_DIR)/6_1_fill.spef &: $(BUILD_DIR)/5_route.odb flow/final.tcl flow/stage_report.tcl flow/cell_report.tcl \
+  $(SDC_FILE) $(SETTINGS)
+	$(TIME) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_1_fill.log
+$(BUILD_DIR)/6_2_flavour.odb: $(BUILD_DIR)/6_1_fill.odb $(BUILD_DIR)/6_1_fill.spef flow/flavour.tcl flow/stage_report.tcl \
+  flow/cell_report.tcl $(SDC_FILE) $(SETTINGS)
+	$(TIME) $(OPENROAD) flow/flavour.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_2_flavour.log
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_2_flavour.odb $(BUILD_DIR)/6_1_fill.spef flow/trim_hold.tcl flow/stage_report.tcl \
+  flow/cell_report.tcl $(SDC_FILE) $(SETTINGS)
+	THREADS=$(TRIM_THREADS) $(TIME) openroad -no_init -no_splash -exit -threads $(TRIM_THREADS) flow/trim_hold.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/logs/6_3_trim.log
 
 # layout stream
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -126,6 +136,27 @@ $(VIEWS)/$(TOP)_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl constraints/$(LEV
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_views_$*.log
 $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_ss.lib ;
 
+# views of the routed tile before the trim, which the cluster's flow stages read
+# The cluster's database takes in these views from its scan stage on, and a change reruns the
+# cluster's whole flow (about four and a half hours), while the trim changes only hold-side arcs of
+# the inputs; the cluster's sign-off, its own views and the checks read the final views. Each
+# session writes to a folder of its own, and a file is replaced only when its content changes, so
+# that a rerun of the stages before the trim that gives the same views leaves the cluster as it is.
+FLOW_VIEWS := $(BUILD_DIR)/views_flow
+flow_views: $(FLOW_VIEWS)/$(TOP)_ss.lib $(FLOW_VIEWS)/$(TOP)_ff.lib $(FLOW_VIEWS)/$(TOP).lef
+$(FLOW_VIEWS)/written_%: $(BUILD_DIR)/6_2_flavour.odb $(BUILD_DIR)/6_1_fill.spef flow/views.tcl constraints/$(LEVEL)_views.sdc
+	rm -rf $(FLOW_VIEWS)/new_$* && mkdir -p $(FLOW_VIEWS)/new_$*
+	VIEW_CORNER=$* VIEW_DB=$(BUILD_DIR)/6_2_flavour.odb VIEW_SPEF=$(BUILD_DIR)/6_1_fill.spef VIEW_DIR=$(FLOW_VIEWS)/new_$* \
+	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_flow_views_$*.log
+	for file in $(FLOW_VIEWS)/new_$*/*; do \
+	  if cmp -s $$file $(FLOW_VIEWS)/$$(basename $$file); then echo "$$(basename $$file) unchanged"; \
+	  else echo "$$(basename $$file) written"; mv $$file $(FLOW_VIEWS)/; fi; \
+	done
+	rm -rf $(FLOW_VIEWS)/new_$*
+	touch $@
+$(FLOW_VIEWS)/$(TOP)_ss.lib $(FLOW_VIEWS)/$(TOP).lef: $(FLOW_VIEWS)/written_ss ;
+$(FLOW_VIEWS)/$(TOP)_ff.lib: $(FLOW_VIEWS)/written_ff ;
+
 # views with the tile's own derate, not yet read by the cluster or the sign-off
 # write_timing_model writes nominal delays, so each port's shift under the 5% derate is measured in
 # the tile and added to its view. The FF view carries the early edge of each output, the others the late.
@@ -136,17 +167,6 @@ $(VIEWS_OCV)/$(TOP)_%.tsv: $(BUILD_DIR)/6_final.odb flow/views_ocv.tcl
 	VIEW_CORNER=$* OCV_TABLE=$@ $(OPENROAD) flow/views_ocv.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_views_ocv_$*.log
 $(VIEWS_OCV)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.lib $(VIEWS_OCV)/$(TOP)_%.tsv flow/liberty_ocv.py
 	$(PYTHON) flow/liberty_ocv.py $< $(word 2,$^) $(if $(filter ff,$*),early,late) $@
-
-# surplus delay cells taken out on the extraction, in a folder of its own, not yet read by the cluster
-# or the sign-off
-# The stage routes the whole tile again, and the recorded run used 4 threads, so it keeps that count.
-TRIM_THREADS := 4
-trim: $(BUILD_DIR)/trim/6_final.odb
-$(BUILD_DIR)/trim/6_final.odb $(BUILD_DIR)/trim/6_final.spef &: $(BUILD_DIR)/6_final.odb flow/trim_hold.tcl \
-  flow/stage_report.tcl flow/cell_report.tcl $(SDC_FILE) $(SETTINGS) | $(BUILD_DIR)/logs
-	mkdir -p $(BUILD_DIR)/trim
-	THREADS=$(TRIM_THREADS) /usr/bin/time -f '%e s, %M kB' -o $(BUILD_DIR)/logs/6_trim.time \
-	  openroad -no_init -no_splash -exit -threads $(TRIM_THREADS) flow/trim_hold.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_trim.log
 
 routed_image: $(BUILD_DIR)/reports/6_final.png
 $(BUILD_DIR)/reports/6_final.png: $(BUILD_DIR)/6_final.gds flow/routed_image.py

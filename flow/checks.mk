@@ -34,7 +34,7 @@ need = @test -n "$(strip $(1))" || { echo "$(2): FAIL, $(3)"; exit 1; }
 .PHONY: checks checks_tile checks_cluster checks_refused check_reset_rtl \
   check_scan_tile check_reset_tile check_vt_share_tile check_slice_sites \
   check_scan_cluster check_reset_cluster check_vt_share_cluster check_tile_channels check_tile_skew \
-  check_flat_timing check_flat_timing_trim check_tile_port_buffers check_scan_ports
+  check_flat_timing check_tile_port_buffers check_scan_ports
 
 checks: checks_tile checks_cluster
 checks_tile: check_reset_rtl check_scan_tile check_reset_tile check_vt_share_tile check_slice_sites
@@ -140,15 +140,6 @@ check_flat_timing: | $(CHECKS)/logs
 	for run in SS_signoff FF_signoff SS_flat FF_flat; do \
 	  CORNER=$${run%_*} BUDGETS=$${run#*_} sta -no_init -no_splash -exit scripts/check_flat_timing.tcl \
 	    | tee $(CHECKS)/logs/flat_timing_$$run.log || status=1; \
-	done; \
-	exit $$status
-
-# the same with the trimmed tile of make LEVEL=cdr_tile trim, which the cluster does not read yet
-check_flat_timing_trim: | $(CHECKS)/logs
-	status=0; \
-	for run in SS_signoff FF_signoff SS_flat FF_flat; do \
-	  CORNER=$${run%_*} BUDGETS=$${run#*_} TILE_NETLIST=build/cdr_tile/trim/6_final.v TILE_SPEF=build/cdr_tile/trim/6_final.spef \
-	    sta -no_init -no_splash -exit scripts/check_flat_timing.tcl | tee $(CHECKS)/logs/flat_timing_trim_$$run.log || status=1; \
 	done; \
 	exit $$status
 

@@ -5,7 +5,9 @@ CLUSTER_THREADS := 6
 # repeat exactly only at the same thread count.
 CLUSTER_ROUTE_THREADS := 14
 CLUSTER_ENV = THREADS=$(CLUSTER_THREADS) LEVEL=cdr_cluster TOP=$(CLUSTER_TOP) BUILD_DIR=$(CLUSTER_BUILD) TILE_BUILD=$(TILE_BUILD) \
-  SDC_FILE=$(CLUSTER_SDC) TILE_VIEW_SOURCE=$(TILE_VIEW_SOURCE) TILE_VIEWS=$(TILE_VIEWS) TMPDIR=/tmp
+  SDC_FILE=$(CLUSTER_SDC) TILE_VIEW_SOURCE=$(TILE_VIEW_SOURCE) TILE_VIEWS=$(TILE_FLOW_VIEWS) TMPDIR=/tmp
+# sessions that time the finished cluster read the tile's final views
+CLUSTER_FINAL_ENV = $(CLUSTER_ENV) TILE_VIEWS=$(TILE_VIEWS)
 CLUSTER_TIME = /usr/bin/time -f '%e s, %M kB' -o $(CLUSTER_BUILD)/logs/$(basename $(notdir $@)).time
 CLUSTER_OPENROAD_COMMAND = openroad -no_init -no_splash -exit -threads $(CLUSTER_THREADS)
 CLUSTER_OPENROAD = $(CLUSTER_ENV) $(CLUSTER_TIME) $(CLUSTER_OPENROAD_COMMAND)
@@ -14,7 +16,8 @@ CLUSTER_RTL = $(shell sed -e 's/\s*\/\/.*//' -e '/^-/d' -e '/^\s*$$/d' $(CLUSTER
 CLUSTER_SETTINGS = flow/asap7.tcl flow/load.tcl flow/cluster/load.tcl flow/settings/cdr_cluster.tcl flow/settings/cdr_cluster.mk
 # The tile's views are named by absolute path so that they match none of the tile flow's
 # rules and are never rebuilt from here.
-CLUSTER_VIEWS = $(addprefix $(abspath $(TILE_VIEWS))/,cdr_tile.lef cdr_tile_ss.lib cdr_tile_ff.lib)
+CLUSTER_VIEWS = $(addprefix $(abspath $(TILE_FLOW_VIEWS))/,cdr_tile.lef cdr_tile_ss.lib cdr_tile_ff.lib)
+CLUSTER_FINAL_VIEWS = $(addprefix $(abspath $(TILE_VIEWS))/,cdr_tile.lef cdr_tile_ss.lib cdr_tile_tt.lib cdr_tile_ff.lib)
 CLUSTER_CONSTRAINTS = $(CLUSTER_SDC) constraints/cdr_cluster.sdc
 
 .PHONY: cluster cluster_views cluster_synth cluster_scan cluster_floorplan cluster_pdn \
@@ -76,7 +79,7 @@ cluster_image: $(CLUSTER_BUILD)/reports/3_place.png
 $(CLUSTER_BUILD)/reports/3_place.png: $(CLUSTER_BUILD)/3_place.odb flow/cluster/layout_image.py
 	$(CLUSTER_ENV) $(CLUSTER_OPENROAD_COMMAND) flow/cluster/write_def.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/3_place_def.log
 	$(PYTHON) flow/cluster/layout_image.py --def $(CLUSTER_BUILD)/3_place.def \
-	  --ring-stages $(CLUSTER_BUILD)/reports/ring_stages.txt --lef $(TILE_VIEWS)/cdr_tile.lef \
+	  --ring-stages $(CLUSTER_BUILD)/reports/ring_stages.txt --lef $(TILE_FLOW_VIEWS)/cdr_tile.lef \
 	  $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_256x32,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef) \
 	  --output $@
 
@@ -176,10 +179,12 @@ $(CLUSTER_BUILD)/reports/6_final_north.png: $(CLUSTER_BUILD)/6_final.gds flow/ro
 # cluster views, one corner a session
 CLUSTER_OWN_VIEWS = $(addprefix $(CLUSTER_BUILD)/views/$(CLUSTER_TOP),.lef .v .sdc .spef _ss.lib)
 cluster_top_views: $(CLUSTER_OWN_VIEWS) $(CLUSTER_BUILD)/views/$(CLUSTER_TOP)_tt.lib $(CLUSTER_BUILD)/views/$(CLUSTER_TOP)_ff.lib
-$(CLUSTER_OWN_VIEWS) &: $(CLUSTER_BUILD)/6_final.spef flow/cluster/top_views.tcl $(CLUSTER_CONSTRAINTS) constraints/cdr_cluster_func.sdc
-	$(CLUSTER_ENV) VIEW_CORNER=ss $(CLUSTER_OPENROAD_COMMAND) flow/cluster/top_views.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_views_ss.log
-$(CLUSTER_BUILD)/views/$(CLUSTER_TOP)_%.lib: $(CLUSTER_BUILD)/6_final.spef flow/cluster/top_views.tcl $(CLUSTER_CONSTRAINTS) constraints/cdr_cluster_func.sdc
-	$(CLUSTER_ENV) VIEW_CORNER=$* $(CLUSTER_OPENROAD_COMMAND) flow/cluster/top_views.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_views_$*.log
+$(CLUSTER_OWN_VIEWS) &: $(CLUSTER_BUILD)/6_final.spef flow/cluster/top_views.tcl $(CLUSTER_CONSTRAINTS) constraints/cdr_cluster_func.sdc \
+  $(CLUSTER_FINAL_VIEWS)
+	$(CLUSTER_FINAL_ENV) VIEW_CORNER=ss $(CLUSTER_OPENROAD_COMMAND) flow/cluster/top_views.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_views_ss.log
+$(CLUSTER_BUILD)/views/$(CLUSTER_TOP)_%.lib: $(CLUSTER_BUILD)/6_final.spef flow/cluster/top_views.tcl $(CLUSTER_CONSTRAINTS) \
+  constraints/cdr_cluster_func.sdc $(CLUSTER_FINAL_VIEWS)
+	$(CLUSTER_FINAL_ENV) VIEW_CORNER=$* $(CLUSTER_OPENROAD_COMMAND) flow/cluster/top_views.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_views_$*.log
 
 # sign-off supply points under the bumps
 cluster_bump_sources: signoff/cdr_cluster_bumps.toml

@@ -18,17 +18,17 @@ global_connect
 check_placement -verbose
 
 # write the database, DEF and netlist before extraction, which drops the router's patches
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog -remove_cells [concat $fill_masters $tap_cell] $build/6_final.v
+write_db $build/6_1_fill.odb
+write_def $build/6_1_fill.def
+write_verilog -remove_cells [concat $fill_masters $tap_cell] $build/6_1_fill.v
 
 # parasitics
 # the kit has one set of extraction rules, so both corners read the same SPEF
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/6_final.spef
+write_spef $build/6_1_fill.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/6_final.spef
+  read_spef -corner $corner $build/6_1_fill.spef
 }
 
-report_stage 6_final
+report_stage 6_1_fill

@@ -2,11 +2,11 @@ set liberty_corners {ss ff}
 source flow/load.tcl
 source flow/cell_report.tcl
 source flow/stage_report.tcl
-read_db $build/6_final.odb
+read_db $build/6_1_fill.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/6_final.spef
+  read_spef -corner $corner $build/6_1_fill.spef
 }
 
 # threshold swaps on the extracted layout
@@ -102,7 +102,7 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog -remove_cells [concat $fill_masters $tap_cell] $build/6_final.v
-report_stage 6_final
+write_db $build/6_2_flavour.odb
+write_def $build/6_2_flavour.def
+write_verilog -remove_cells [concat $fill_masters $tap_cell] $build/6_2_flavour.v
+report_stage 6_2_flavour

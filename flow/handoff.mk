@@ -56,9 +56,9 @@ $(HANDOFF_TILE)/cdr_tile_%.sdc: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.
 	  $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF)/logs/cdr_tile_$*_sdc.log
 
 $(HANDOFF_CLUSTER)/$(CLUSTER_TOP)_%.sdc: $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.spef flow/handoff_sdc.tcl \
-  constraints/cdr_cluster.sdc constraints/cdr_cluster_%.sdc $(CLUSTER_VIEWS) | $(HANDOFF)/logs
+  constraints/cdr_cluster.sdc constraints/cdr_cluster_%.sdc $(CLUSTER_FINAL_VIEWS) | $(HANDOFF)/logs
 	mkdir -p $(@D)
-	$(CLUSTER_ENV) THREADS=$(HANDOFF_THREADS) HANDOFF_MODE=$* HANDOFF_SDC=$@ \
+	$(CLUSTER_FINAL_ENV) THREADS=$(HANDOFF_THREADS) HANDOFF_MODE=$* HANDOFF_SDC=$@ \
 	  $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF)/logs/$(CLUSTER_TOP)_$*_sdc.log
 
 # file list with sizes and checksums

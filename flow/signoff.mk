@@ -14,7 +14,7 @@ TILE_SIGNOFF_REPORT := build/signoff/cdr_tile/report.json
 CLUSTER_SIGNOFF_REPORT := build/signoff/cdr_cluster/report.json
 
 signoff_tile_flow:
-	$(MAKE) LEVEL=cdr_tile gds views routed_image
+	$(MAKE) LEVEL=cdr_tile gds views flow_views routed_image
 
 signoff_tile: signoff_tile_flow
 	$(MAKE) $(TILE_SIGNOFF_REPORT)

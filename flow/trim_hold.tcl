@@ -2,19 +2,16 @@ set liberty_corners {ss ff}
 source flow/load.tcl
 source flow/cell_report.tcl
 source flow/stage_report.tcl
-read_db $build/6_final.odb
+read_db $build/6_2_flavour.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
+# the flavour swaps change no wire, so the fill stage's extraction stands for their database
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/6_final.spef
+  read_spef -corner $corner $build/6_1_fill.spef
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# the trimmed tile goes to a folder of its own, since the cluster does not read it yet
-set build $build/trim
-file mkdir $build/reports
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
@@ -192,7 +189,7 @@ foreach entry [lsort -real -decreasing -index 0 $candidates] {
 }
 puts [format "surplus delay cells: %d in the tile, %d taken out (%.1f um2)" [llength $candidates] $removed $removed_area]
 global_connect
-global_route -end_incremental -verbose -congestion_report_file $build/reports/6_trim_congestion.rpt
+global_route -end_incremental -verbose -congestion_report_file $build/reports/6_3_trim_congestion.rpt
 
 # detailed route of the joined nets
 foreach name [lsort -unique $changed] {
@@ -201,14 +198,15 @@ foreach name [lsort -unique $changed] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_route -output_drc $build/reports/6_trim_drc.rpt -verbose 1
+file delete -force $build/reports/6_3_trim_drc.rpt
+detailed_route -output_drc $build/reports/6_3_trim_drc.rpt -verbose 1
 set markers 0
-if {[file exists $build/reports/6_trim_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type:} [read [open $build/reports/6_trim_drc.rpt]]]
+if {[file exists $build/reports/6_3_trim_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type:} [read [open $build/reports/6_3_trim_drc.rpt]]]
 }
-puts "6_trim: router markers $markers"
+puts "6_3_trim: router markers $markers"
 if {$markers > 0} {
-  error "6_trim: $markers router markers left"
+  error "6_3_trim: $markers router markers left"
 }
 
 # fill, database and parasitics
@@ -234,4 +232,4 @@ set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late 1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late 1.0 -net_delay
-report_stage 6_trim
+report_stage 6_final
