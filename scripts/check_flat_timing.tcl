@@ -26,7 +26,7 @@ set resolved $signoff/cdr_cluster/timing/func/$corner/effective.sdc
 if {$budgets eq "signoff"} {
   dict set inputs cdr_cluster constraints $resolved
 }
-# another tile's netlist and extraction, such as the trimmed tile's, in place of the sign-off's
+# another tile's netlist and extraction in place of the sign-off's
 if {[info exists ::env(TILE_NETLIST)] || [info exists ::env(TILE_SPEF)]} {
   if {![info exists ::env(TILE_NETLIST)] || ![info exists ::env(TILE_SPEF)]} {
     fail "TILE_NETLIST and TILE_SPEF go together"

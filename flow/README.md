@@ -23,11 +23,11 @@ a fresh checkout beside a kept build folder redoes nothing that its content leav
 | `route_estimate` | `route_estimate.tcl` | `reports/3_place_groute.txt` |
 | `cts` | `cts.tcl` | `4_cts.odb`, `reports/4_cts_*.txt` |
 | `route` | `route.tcl` | `5_route.odb`, `reports/5_*` |
-| `final` | `final.tcl`, `flavour.tcl` | `6_final.odb`, `.def`, `.v`, `.spef`, `reports/6_final_*.txt` |
+| `final` | `final.tcl`, `flavour.tcl`, `trim_hold.tcl` | `6_1_fill.odb`, `.spef`, `6_2_flavour.odb`, then `6_final.odb`, `.def`, `.v`, `.spef`, `reports/6_final_*.txt` |
 | `gds` | `stream_gds.py` | `6_final.gds` |
 | `views` | `views.tcl` | `views/cdr_tile.lef`, `views/cdr_tile_ss.lib`, `views/cdr_tile_tt.lib`, `views/cdr_tile_ff.lib` |
+| `flow_views` | `views.tcl` | `views_flow/cdr_tile.lef`, `views_flow/cdr_tile_ss.lib`, `views_flow/cdr_tile_ff.lib` of `6_2_flavour.odb`, read by the cluster's flow stages |
 | `views_ocv` | `views_ocv.tcl`, `liberty_ocv.py` | `views_ocv/cdr_tile_ss.lib`, `_tt.lib`, `_ff.lib` with each port's shift under the derate, not yet read by the cluster |
-| `trim` | `trim_hold.tcl` | `trim/6_final.odb`, `.def`, `.v`, `.spef`, with the dsp inputs padded to the port margin and surplus delay cells taken out, not yet read by the cluster |
 | `routed_image` | `routed_image.py` | `reports/6_final.png` |
 | `ci` | `checks.tcl` | `logs/ci_checks.log` |
 | `ci_faults` | `checks_faults.tcl` | `faults/*.log` |
@@ -113,14 +113,19 @@ wire changed. A cell on a path under 10 ps of setup at SS (`final_setup_margin`)
 one on a path under the hold margin at FF turns RVT, each only where the other check keeps its
 margin. The global-route estimate missed the extraction by up to 35 ps of setup on long nets
 driven by delay cells. The fill is placed again beside the swapped cells, and the database, DEF
-and netlist are written anew. The SPEF still holds, since no wire moved, and is dated after
-the database so that checks which refuse an older extraction read it.
+and netlist are written as `6_2_flavour`. The fill stage's SPEF still holds, since no wire moved.
 
-`trim_hold.tcl` (`make LEVEL=cdr_tile trim`) works on a copy in `build/cdr_tile/trim/`. With the
-views' 5% derate it pads each dsp input short of the port margin (the hold margin plus 12 ps) at
-its register, where setup at SS has room, and takes out each delay cell whose loads keep their
-margin without it. The tile is then routed and extracted again (run tile-trim-1). The cluster
-does not read the copy yet.
+`trim_hold.tcl` ends the stage. With the views' 5% derate it pads each dsp input short of the port
+margin (the hold margin plus 12 ps) at its register, where setup at SS has room, and takes out each
+delay cell whose loads keep their margin without it. The tile is then routed and extracted again
+and written as `6_final` (run tile-trim-1). The whole tile is routed again, so the result follows
+the thread count, which is pinned at 4 for this step.
+
+The cluster's flow stages read the views of `6_2_flavour` (`make LEVEL=cdr_tile flow_views`),
+because its database takes in the tile's views from its scan stage on and a new view reruns the
+cluster's whole flow, while the trim changes only hold-side arcs of the inputs. Each file is
+replaced only when its content changes. The cluster's own views, its hand-off constraints, its
+sign-off and the checks read the final views.
 
 `stream_gds.py` reads the DEF with the platform's KLayout technology and layer map, names every
 LEF in full and replaces the LEF abstracts by the kit's cell layouts. It fails on a cell without

@@ -82,8 +82,8 @@ if any fails):
   that both clock paths share (24.0 ps at FF in run flat-timing-1).
 
 `TILE_NETLIST` and `TILE_SPEF` put another tile's netlist and extraction in place of the tile's
-sign-off products, together only. `make check_flat_timing_trim` times the trimmed tile of
-`make LEVEL=cdr_tile trim` so, beside the cluster's sign-off products (run tile-trim-1).
+sign-off products, together only (run tile-trim-1 timed its trimmed tile so, before the trim was
+part of the tile's final stage).
 
 ## Bad inputs
 
