@@ -20,7 +20,7 @@ test_function_cluster: | $(CI_DIR)
 	$(SIGNOFF) run signoff/cdr_cluster.toml --only $(FUNCTION_CHECKS) -j 6 --out $(CI_DIR)/cdr_cluster_function
 
 # error engines against the model in every cycle, one seed per case, each run again with about half
-# the bins loaded near 2**32 - 1
+# the bins and the sample counts loaded near 2**32 - 1
 HIST_ERROR_DIR := $(CI_DIR)/hist_error
 HIST_ERROR_SEEDS := 1 2 3
 HIST_ERROR_CYCLES := 50000
@@ -51,6 +51,7 @@ test_hist_error: | $(CI_DIR)
 	  -eq $(words $(HIST_ERROR_SEEDS) $(HIST_ERROR_SEEDS))
 
 # eye histogram against the model in every cycle, one seed per case, each run again with loaded bins
+# and EYE_OVERRUN
 HIST_EYE_DIR := $(CI_DIR)/hist_eye
 HIST_EYE_SEEDS := 1 2 3
 HIST_EYE_CYCLES := 50000

@@ -16,7 +16,7 @@ import cdr_cluster_model as cm  # noqa: E402
 COMMAND = "python3 model/make_hist_error_cases.py"
 
 # line kinds and input fields, shared with tb/cdr_hist_error_tb.sv
-LINE_END, LINE_CYCLE, LINE_BIN, LINE_LOAD = 0, 1, 2, 3
+LINE_END, LINE_CYCLE, LINE_BIN, LINE_LOAD, LINE_SAMPLES = 0, 1, 2, 3, 4
 RESET, SLOT, VALID = 1 << 0, 1 << 1, 1 << 2
 DECISION_SHIFT = 3
 ERROR_SHIFT = 5
@@ -59,6 +59,9 @@ SATURATED_SHARE = 0.4
 LOAD_MARGIN = 3
 LOAD_REFRESH_CYCLES = 2500
 
+# ERROR_SAMPLES of a running engine started 1 to 4 counts below 2**32 - 1, once per refresh period
+SAMPLES_MARGIN = 4
+
 
 def control_word(rng, targets=()):
     """ERROR_CONTROL write data; each target engine gets a start, a clear or both."""
@@ -86,7 +89,7 @@ def count_word(rng, top):
     if roll < 0.15:
         return 0
     if roll < 0.45 and running:
-        return max(0, rng.choice(running) + rng.randint(-2, 2))
+        return min(max(0, rng.choice(running) + rng.randint(-2, 2)), cm.WORD_MASK)
     if roll < 0.85:
         return rng.randint(1, 60)
     if roll < 0.95:
@@ -197,11 +200,27 @@ def load_lines(rng, bins, bank):
     return lines
 
 
+def samples_line(rng, top, number):
+    """Sets ERROR_SAMPLES of a running engine a few counts below 2**32 - 1, in the model and the case.
+
+    Only an engine without a count limit is loaded. The RTL has registered its count compare before
+    the load, so a load that changed the compare would stop the engine a cycle after the model.
+    """
+    engine = top.engines[number]
+    if not engine.running or top.error_count or engine.samples >= cm.WORD_MASK - SAMPLES_MARGIN:
+        return []
+    engine.samples = cm.WORD_MASK - rng.randint(1, SAMPLES_MARGIN)
+    return [[LINE_SAMPLES, number, 0, engine.samples, 0, 0, 0, 0, 0, 0, 0]]
+
+
 def make_case(seed, cycles, near_saturation=False):
     rng = random.Random(seed)
-    # a stream of its own, so that the stimulus of a seed is the same with and without the loads
+    # streams of their own, so that the bin loads leave the stimulus of a seed as it is. A loaded
+    # sample count changes when its engine stops, and so the stimulus after it.
     load_rng = random.Random(f"near saturation {seed}")
+    samples_rng = random.Random(f"samples near saturation {seed}")
     loaded = [False] * 4
+    samples_loaded = [False] * 4
     top = cm.ClusterTop()
     lines = []
     stats = Counter()
@@ -235,6 +254,7 @@ def make_case(seed, cycles, near_saturation=False):
             read_request = read_response = stop_planned = None
             free_at = cycle + 1
             loaded = [False] * 4
+            samples_loaded = [False] * 4
             continue
 
         # the model's clear counter or the reset clear stands at its last bin in this cycle
@@ -320,6 +340,7 @@ def make_case(seed, cycles, near_saturation=False):
         if near_saturation:
             if cycle % LOAD_REFRESH_CYCLES == 0:
                 loaded = [False] * 4
+                samples_loaded = [False] * 4
             for n, engine in enumerate(top.engines):
                 if engine.clearing:
                     loaded[n] = False
@@ -327,6 +348,11 @@ def make_case(seed, cycles, near_saturation=False):
                     lines += load_lines(load_rng, engine.bins, n)
                     stats["banks loaded near saturation"] += 1
                     loaded[n] = True
+                if not samples_loaded[n]:
+                    load = samples_line(samples_rng, top, n)
+                    lines += load
+                    stats["ERROR_SAMPLES loads near saturation"] += len(load)
+                    samples_loaded[n] = bool(load)
 
     lines += bank_lines(top)
     lines.append([LINE_END] + [0] * 10)
@@ -339,7 +365,8 @@ def main():
     parser.add_argument("--cycles", type=int, required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--near-saturation", action="store_true",
-                        help="start about half the bins at or just below 2**32 - 1")
+                        help="start about half the bins at or just below 2**32 - 1, and the "
+                        "sample counts a few counts below it")
     arguments = parser.parse_args()
     if arguments.cycles <= QUIET_TAIL:
         parser.error(f"--cycles must exceed {QUIET_TAIL}")

@@ -16,7 +16,7 @@ import cdr_cluster_model as cm  # noqa: E402
 COMMAND = "python3 model/make_hist_eye_cases.py"
 
 # line kinds and input fields, shared with tb/cdr_hist_eye_tb.sv
-LINE_END, LINE_CYCLE, LINE_BIN, LINE_LOAD = 0, 1, 2, 3
+LINE_END, LINE_CYCLE, LINE_BIN, LINE_LOAD, LINE_OVERRUN = 0, 1, 2, 3, 4
 RESET, SLOT, VALID = 1 << 0, 1 << 1, 1 << 2
 SAMPLE_SHIFT = 3
 REGISTER_SELECT, BIN_SELECT, WRITE = 1 << 11, 1 << 12, 1 << 13
@@ -54,6 +54,9 @@ LOAD_SHARE = 0.5
 SATURATED_SHARE = 0.4
 LOAD_MARGIN = 3
 LOAD_REFRESH_CYCLES = 2500
+
+# EYE_OVERRUN started 1 to 4 counts below 2**32 - 1 at a skipped word, once per refresh period
+OVERRUN_MARGIN = 4
 
 
 def control_word(rng):
@@ -146,11 +149,19 @@ def load_lines(rng, bins, bank):
     return lines
 
 
+def overrun_line(rng, eye):
+    """Sets EYE_OVERRUN a few counts below 2**32 - 1, in the model and the case."""
+    eye.overrun = cm.WORD_MASK - rng.randint(1, OVERRUN_MARGIN)
+    return [LINE_OVERRUN, 0, 0, eye.overrun, 0, 0, 0, 0, 0]
+
+
 def make_case(seed, cycles, near_saturation=False):
     rng = random.Random(seed)
-    # a stream of its own, so that the stimulus of a seed is the same with and without the loads
+    # streams of their own, so that a seed has the same stimulus with and without the loads
     load_rng = random.Random(f"near saturation {seed}")
+    overrun_rng = random.Random(f"overrun near saturation {seed}")
     loaded = [False, False]
+    overrun_loaded = False
     top = cm.ClusterTop()
     lines = []
     stats = Counter()
@@ -186,6 +197,7 @@ def make_case(seed, cycles, near_saturation=False):
             read_request = read_response = None
             free_at = cycle + 1
             loaded = [False, False]
+            overrun_loaded = False
             clear_end = reset_end = cycle + cm.CLEAR_CYCLES
             planned = []
             if rng.random() < RESET_RUN_RATE:
@@ -205,9 +217,8 @@ def make_case(seed, cycles, near_saturation=False):
         inputs = slot * SLOT | int(valid) * VALID | (sample & 0xFF) << SAMPLE_SHIFT
 
         # the error engines of the model see the word too, and stay stopped
-        overrun = top.eye.overrun
         top.step((sample, 0, 0) if valid else None)
-        skipped = top.eye.overrun != overrun
+        skipped = top.eye.skipped
         response = (0, 0, 0)
 
         # a bin read is served in the first slot after its request
@@ -303,6 +314,7 @@ def make_case(seed, cycles, near_saturation=False):
         if near_saturation:
             if cycle % LOAD_REFRESH_CYCLES == 0:
                 loaded = [False, False]
+                overrun_loaded = False
             for bank in range(2):
                 if top.eye.clear_remaining[bank]:
                     loaded[bank] = False
@@ -310,6 +322,10 @@ def make_case(seed, cycles, near_saturation=False):
                     lines += load_lines(load_rng, top.eye.banks[bank], bank)
                     stats["banks loaded near saturation"] += 1
                     loaded[bank] = True
+            if skipped and not overrun_loaded:
+                lines.append(overrun_line(overrun_rng, top.eye))
+                stats["EYE_OVERRUN loads near saturation"] += 1
+                overrun_loaded = True
 
     lines += bank_lines(top)
     lines.append([LINE_END] + [0] * 8)
@@ -322,7 +338,8 @@ def main():
     parser.add_argument("--cycles", type=int, required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--near-saturation", action="store_true",
-                        help="start about half the bins at or just below 2**32 - 1")
+                        help="start about half the bins at or just below 2**32 - 1, and "
+                        "EYE_OVERRUN a few counts below it")
     arguments = parser.parse_args()
     if arguments.cycles <= QUIET_TAIL:
         parser.error(f"--cycles must exceed {QUIET_TAIL}")

@@ -7,6 +7,7 @@ module cdr_hist_error_tb;
   localparam int LINE_CYCLE = 1;
   localparam int LINE_BIN = 2;
   localparam int LINE_LOAD = 3;
+  localparam int LINE_SAMPLES = 4;
   localparam logic [3:0] CONTROL = 4'h0;
 
   logic        clk_core = 1'b0;
@@ -83,6 +84,16 @@ module cdr_hist_error_tb;
     endcase
   endtask
 
+  // sample count loads, between two cycles as well
+  task automatic load_samples(input int number, input logic [31:0] value);
+    case (number)
+      0: dut.samples[0] = value;
+      1: dut.samples[1] = value;
+      2: dut.samples[2] = value;
+      default: dut.samples[3] = value;
+    endcase
+  endtask
+
   // write-back flag and the bin value it increments
   function automatic logic [32:0] bank_update(input int number);
     case (number)
@@ -115,6 +126,7 @@ module cdr_hist_error_tb;
     automatic int cycle = 0;
     automatic int bin_lines = 0;
     automatic int load_lines = 0;
+    automatic int samples_lines = 0;
     automatic bit near_saturation = $test$plusargs("saturation") != 0;
     string header;
     logic [31:0] kind;
@@ -142,12 +154,18 @@ module cdr_hist_error_tb;
       fields = $fscanf(handle, "%h %h %h %h %h %h %h %h %h %h %h\n", kind, inputs, data, state,
                        samples[0], samples[1], samples[2], samples[3], count, response, expected_data);
       if (fields != 11)
-        $fatal(1, "%s: line %0d has %0d fields", path, cycle + bin_lines + load_lines + 2, fields);
+        $fatal(1, "%s: line %0d has %0d fields", path,
+               cycle + bin_lines + load_lines + samples_lines + 2, fields);
       if (kind == LINE_END) break;
 
       if (kind == LINE_LOAD) begin
         load_word(int'(inputs), int'(data), state);
         load_lines++;
+        continue;
+      end
+      if (kind == LINE_SAMPLES) begin
+        load_samples(int'(inputs), state);
+        samples_lines++;
         continue;
       end
 
@@ -203,6 +221,10 @@ module cdr_hist_error_tb;
           update = bank_update(n);
           count_saturation("words counted into a saturated bin", update[32] && update[31:0] == '1);
           count_saturation("words that saturate a bin", update[32] && update[31:0] == 32'hFFFFFFFE);
+          count_saturation("words counted into a saturated ERROR_SAMPLES",
+                           dut.take[n] && dut.samples[n] == '1);
+          count_saturation("words that saturate ERROR_SAMPLES",
+                           dut.take[n] && dut.samples[n] == 32'hFFFFFFFE);
         end
         count_saturation("bin reads returned at 2**32 - 1",
                          dut.read_capture && dut.bank_read_data[dut.read_engine] == '1);
@@ -240,6 +262,7 @@ module cdr_hist_error_tb;
     foreach (edges[name]) $display("%s: %0d %s", path, edges[name], name);
     if (near_saturation) begin
       $display("%s: %0d bins loaded near saturation", path, load_lines);
+      $display("%s: %0d ERROR_SAMPLES loads near saturation", path, samples_lines);
       foreach (saturation[name]) $display("%s: %0d %s", path, saturation[name], name);
     end
     foreach (tally[name]) $display("%s: %0d mismatches of %s", path, tally[name], name);

@@ -7,6 +7,7 @@ module cdr_hist_eye_tb;
   localparam int LINE_CYCLE = 1;
   localparam int LINE_BIN = 2;
   localparam int LINE_LOAD = 3;
+  localparam int LINE_OVERRUN = 4;
   localparam logic [3:0] STATUS = 4'h2;
   localparam logic [3:0] CLEAR = 4'h3;
 
@@ -102,6 +103,7 @@ module cdr_hist_eye_tb;
     automatic int cycle = 0;
     automatic int bin_lines = 0;
     automatic int load_lines = 0;
+    automatic int overrun_lines = 0;
     automatic bit near_saturation = $test$plusargs("saturation") != 0;
     string header;
     logic [31:0] kind;
@@ -129,12 +131,20 @@ module cdr_hist_eye_tb;
       fields = $fscanf(handle, "%h %h %h %h %h %h %h %h %h\n", kind, inputs, data, flags, count,
                        samples, overrun, response, expected_data);
       if (fields != 9)
-        $fatal(1, "%s: line %0d has %0d fields", path, cycle + bin_lines + load_lines + 2, fields);
+        $fatal(1, "%s: line %0d has %0d fields", path,
+               cycle + bin_lines + load_lines + overrun_lines + 2, fields);
       if (kind == LINE_END) break;
 
       if (kind == LINE_LOAD) begin
         load_word(int'(inputs), int'(data), flags);
         load_lines++;
+        continue;
+      end
+
+      // EYE_OVERRUN loads, between two cycles as well
+      if (kind == LINE_OVERRUN) begin
+        dut.overrun = flags;
+        overrun_lines++;
         continue;
       end
 
@@ -193,6 +203,10 @@ module cdr_hist_eye_tb;
           count_saturation("words counted into a saturated bin", update[32] && update[31:0] == '1);
           count_saturation("words that saturate a bin", update[32] && update[31:0] == 32'hFFFFFFFE);
         end
+        count_saturation("skipped words counted into a saturated EYE_OVERRUN",
+                         dut.overrun_word && !dut.overrun_write && dut.overrun == '1);
+        count_saturation("skipped words that saturate EYE_OVERRUN",
+                         dut.overrun_word && !dut.overrun_write && dut.overrun == 32'hFFFFFFFE);
         count_saturation("bin reads returned at 2**32 - 1",
                          dut.read_capture && dut.bank_read_data[dut.read_bank] == '1);
         count_saturation("bin reads returned at 2**32 - 16 or above",
@@ -223,6 +237,7 @@ module cdr_hist_eye_tb;
     foreach (edges[name]) $display("%s: %0d %s", path, edges[name], name);
     if (near_saturation) begin
       $display("%s: %0d bins loaded near saturation", path, load_lines);
+      $display("%s: %0d EYE_OVERRUN loads near saturation", path, overrun_lines);
       foreach (saturation[name]) $display("%s: %0d %s", path, saturation[name], name);
     end
     foreach (tally[name]) $display("%s: %0d mismatches of %s", path, tally[name], name);
