@@ -193,3 +193,45 @@ The loads stand in for the 2**32 - 1 counts a bin would need, so only the last f
 saturation and those at it are simulated. ``ERROR_SAMPLES`` and ``EYE_OVERRUN``, which saturate in
 the same way, are still never near 2**32 - 1. The model is unchanged, so the cluster's cases and its
 bench were not run again.
+
+Sample and overrun counts near saturation
+-----------------------------------------
+
+``ERROR_SAMPLES`` and ``EYE_OVERRUN`` saturate at 2**32 - 1 through ``cdr_saturating_increment``,
+and the model limits both sums, but the loaded cases above left them far below that count. With
+``--near-saturation`` the generators now also set the count to ``2**32 - 1 - k``, with ``k`` from 1
+to 4 drawn from a random stream of the seed, once in every 2,500 cycles. ``ERROR_SAMPLES`` is loaded
+in a running engine while ``ERROR_COUNT`` is 0, because the RTL has registered its count compare
+before the load, and a load that changed the compare would stop the engine a cycle after the model.
+``EYE_OVERRUN`` is loaded after a skipped word, so that the next words are likely skipped too. The
+benches write the values into ``samples`` and ``overrun`` of the RTL between two cycles, as they do
+the bins, and the model takes them as its start values. With ``+saturation`` the benches count the
+words that bring each counter to 2**32 - 1 and those counted into it there, and fail if either count
+is zero. Given a loaded case of the previous section, the error bench stops with ``FAIL ...: the
+case has no words counted into a saturated ERROR_SAMPLES``.
+
+At commit 853a67c all twelve cases agree in every cycle. ``make test_hist_error`` takes 35.9 s and
+``make test_hist_eye`` 27.1 s with the build on one thread, against 34.0 s and 31.7 s at the
+commit before on the same machine. A loaded sample count changes when its engine stops, so the
+error test's stimulus departs from that of the previous section after the first load, and its words
+counted into a saturated bin are now 1,021, 949 and 1,062. The eye test's stimulus is unchanged, and
+the plain seeds' cases are byte-identical to those before.
+
+======================================================  =======  =======  =======
+loaded case                                             seed 1   seed 2   seed 3
+======================================================  =======  =======  =======
+``ERROR_SAMPLES`` loads                                 75       75       64
+words that saturate ``ERROR_SAMPLES``                   49       54       46
+words counted into a saturated ``ERROR_SAMPLES``        265      198      220
+``EYE_OVERRUN`` loads                                   29       29       27
+skipped words that saturate ``EYE_OVERRUN``             27       24       25
+skipped words counted into a saturated ``EYE_OVERRUN``  467      427      298
+======================================================  =======  =======  =======
+
+With both counters made to wrap to 0 in a local copy of the model (not committed), seed 1's loaded
+cases fail with 15,169 mismatches in the error test and 1,513 in the eye test. Of the error test's,
+13,561 are sample counts, such as ``cycle 390 samples 0: RTL ffffffff, model 00000000``, and the
+rest follow from stops and clears that the generator placed on the model's wrapped counts. Of the
+eye test's, 1,509 are ``EYE_OVERRUN`` and 4 are its read data. The same copy gives 0 mismatches on
+seed 1's loaded cases from the generators before this change, which was the gap. The model is
+unchanged, so the cluster's cases and its bench were not run again.

@@ -100,8 +100,10 @@ Closed:
   20 of 20). `make test_hist_error` and `make test_hist_eye` compare `cdr_hist_error` and
   `cdr_hist_eye` alone with the model in every cycle, host responses included, three seeds of 50,000
   cycles each, in CI. Each seed runs again with about half the bins loaded at or just below
-  2**32 - 1, so that bins reach and hold saturation. At 6bc07e8, 1,059 to 1,145 words per seed are
-  counted into a saturated error bin and 657 to 726 into a saturated eye bin.
+  2**32 - 1, and `ERROR_SAMPLES` and `EYE_OVERRUN` 1 to 4 counts below it, so that each reaches and
+  holds saturation. At 853a67c, 949 to 1,062 words per seed are counted into a saturated error bin,
+  657 to 726 into a saturated eye bin, 198 to 265 into a saturated `ERROR_SAMPLES` and 298 to 467
+  skipped words into a saturated `EYE_OVERRUN`.
 - The tile flow to GDS and hand-off views, with the input registers' port cells taking most of their
   hold, a two-pass hold repair and threshold swaps on the extraction (runs/tile-final-2.rst). Rebuilt
   from an empty build folder, it gives the same netlist, DEF, SPEF, abstract and views.
@@ -154,8 +156,8 @@ Weaknesses found and not yet addressed:
   which an error engine stops on its count, or in the last cycle of its clear, is reached only by
   `make test_hist_error`, on `cdr_hist_error` alone, and the eye histogram's like cycles only by
   `make test_hist_eye`, on `cdr_hist_eye` alone. Both tests leave out the top's local bus and the
-  ring. Their bins reach 2**32 - 1 only from values loaded a few counts below it, and
-  `ERROR_SAMPLES` and `EYE_OVERRUN` never come near it.
+  ring. Their bins, `ERROR_SAMPLES` and `EYE_OVERRUN` reach 2**32 - 1 only from values loaded a
+  few counts below it.
 - The ECO stages name changed nets for re-estimation by their database names, and the extraction
   file escapes bus brackets, so changed nets with brackets keep their old extracted parasitics in the
   stage reports (STA-1651 warnings in the hold stage). The final reports and the sign-off extract
@@ -182,10 +184,10 @@ Verilog, KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-s
                                    # error engines and the eye histogram against the model in
                                    # every cycle
     make test_hist_error           # cdr_hist_error against the model, three seeds of 50,000
-                                   # cycles, each also with bins loaded near 2**32 - 1
-                                   # (build/ci/hist_error)
-    make test_hist_eye             # cdr_hist_eye against the model, the same way
-                                   # (build/ci/hist_eye)
+                                   # cycles, each also with bins and ERROR_SAMPLES loaded near
+                                   # 2**32 - 1 (build/ci/hist_error)
+    make test_hist_eye             # cdr_hist_eye against the model, the same way, with bins and
+                                   # EYE_OVERRUN loaded (build/ci/hist_eye)
     make LEVEL=cdr_tile place      # tile flow through detailed placement
     make LEVEL=cdr_tile gds views  # tile to GDS and its hand-off views
     make views_ocv                 # tile views with the tile's own derate (not yet used)
