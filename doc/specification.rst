@@ -706,4 +706,6 @@ histogram bin saturation               needs 2**32 words in one bin, about 8.6 s
 ``EYE_OVERRUN`` saturation             needs 2**32 skipped words, about 8.6 s of ``clk_core``
 =====================================  ==============================================================
 
-The last two are reachable in silicon and remain unverified in simulation.
+The last two are reachable in silicon. No bench run of either level reaches them, so they are
+simulated only in the unit tests of ``cdr_hist_error`` and ``cdr_hist_eye``, from bins,
+``ERROR_SAMPLES`` and ``EYE_OVERRUN`` loaded a few counts below 2**32 - 1.
