@@ -14,6 +14,10 @@ CLUSTER_OPENROAD = $(CLUSTER_ENV) $(CLUSTER_TIME) $(CLUSTER_OPENROAD_COMMAND)
 CLUSTER_ODB_PYTHON = openroad -python -no_splash -exit
 CLUSTER_RTL = $(shell sed -e 's/\s*\/\/.*//' -e '/^-/d' -e '/^\s*$$/d' $(CLUSTER_FILE_LISTS) 2>/dev/null)
 CLUSTER_SETTINGS = flow/asap7.tcl flow/load.tcl flow/cluster/load.tcl flow/settings/cdr_cluster.tcl flow/settings/cdr_cluster.mk
+# The flow stages read the routed tile's views from before its trim stage, and the cluster's own
+# views, hand-off constraints, sign-off and checks read the final ones (TILE_VIEWS). With TILE_VIEWS
+# set to the stand-in views of make cluster_views, both read those.
+TILE_FLOW_VIEWS ?= $(if $(filter $(TILE_BUILD)/views,$(TILE_VIEWS)),$(TILE_BUILD)/views_flow,$(TILE_VIEWS))
 # The tile's views are named by absolute path so that they match none of the tile flow's
 # rules and are never rebuilt from here.
 CLUSTER_VIEWS = $(addprefix $(abspath $(TILE_FLOW_VIEWS))/,cdr_tile.lef cdr_tile_ss.lib cdr_tile_ff.lib)
