@@ -76,7 +76,8 @@
       "+test=ring_reset",
       "+test=bus_reset",
       "+test=core_reset",
-      "+test=host_reset"
+      "+test=host_reset",
+      "+test=timed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -243,6 +243,7 @@ OP_POLL = 0x07
 OP_CORE_RESET = 0x08
 OP_BACKGROUND = 0x09
 OP_PI_MODE = 0x0A
+OP_PLAN_EXACT = 0x0B
 
 CHECK_ERROR = 1 << 0
 EXPECT_ERROR = 1 << 1
@@ -252,6 +253,10 @@ CLEAR_MARK = 1 << 4
 IN_CLEAR = 1 << 5
 SAME_AS_LAST = 1 << 6
 IN_RESET_CLEAR = 1 << 7
+PROBE_STOP = 1 << 8
+PROBE_ERROR_CLEAR = 2 << 8
+PROBE_EYE_CLEAR = 3 << 8
+OUTCOME = 1 << 10
 
 REF_NOW, REF_PLAN, REF_RESPONSE = 0, 1, 2
 SEGMENT_OFF, SEGMENT_WORDS, SEGMENT_FIXED = 0, 1, 2
@@ -271,8 +276,9 @@ class Op:
 class Script:
     """A run as a list of operations, written by the scenario functions below."""
 
-    def __init__(self):
+    def __init__(self, realizations=None):
         self.ops = []
+        self.realizations = realizations or REALIZATIONS
 
     def read(self, address, expect=True, mask=cm.WORD_MASK, flags=0, error=None):
         self.ops.append(Op(OP_ACCESS, write=0, address=address, wdata=0, mask=mask,
@@ -298,6 +304,9 @@ class Script:
     def plan(self, lead):
         self.ops.append(Op(OP_PLAN, lead=lead))
 
+    def plan_exact(self, reference, offset, shift=0):
+        self.ops.append(Op(OP_PLAN_EXACT, reference=reference, offset=offset, shift=shift))
+
     def bank(self, base, loose_bins=(), full=False):
         self.ops.append(Op(OP_BANK, base=base, loose_bins=loose_bins, full=full, bins=None))
 
@@ -315,11 +324,12 @@ class Script:
 
 
 class Realization:
-    def __init__(self, latency, serve, parity, ring_phase):
+    def __init__(self, latency, serve, parity, ring_phase, planned_serve=None):
         self.latency = latency
         self.serve = serve
         self.parity = parity
         self.ring_phase = ring_phase
+        self.planned_serve = serve if planned_serve is None else planned_serve
 
 
 class ScriptRunner:
@@ -335,6 +345,7 @@ class ScriptRunner:
         self.enable_time = [None] * cm.TILES
         self.valid_before_enable = [0] * cm.TILES
         self.planned = None
+        self.plan_reference = None
         self.last_take = 0
         self.last_response = 0
         self.clear_take = None
@@ -450,12 +461,14 @@ class ScriptRunner:
         return error, data
 
     def access(self, op):
+        serve = self.real.serve
         if op.flags & AT_PLAN:
             take = self.planned
+            serve = self.real.planned_serve
             assert take is not None and take > self.time
         else:
             take = self.ring_edge_after(self.time)
-        self.advance(take + self.real.serve)
+        self.advance(take + serve)
         error, data = self.serve(op)
         self.advance(take + self.real.latency)
         if op.flags & CLEAR_MARK:
@@ -473,7 +486,7 @@ class ScriptRunner:
             if op.code == OP_ACCESS:
                 self.results.append(self.access(op))
             elif op.code == OP_BURST:
-                reference = {REF_NOW: self.time, REF_PLAN: self.planned,
+                reference = {REF_NOW: self.time, REF_PLAN: self.plan_reference,
                              REF_RESPONSE: self.last_response}[op.reference]
                 start = reference + op.offset
                 start += start & 1
@@ -492,6 +505,13 @@ class ScriptRunner:
                 self.advance(max(ends + [self.time]) + 40)
             elif op.code == OP_PLAN:
                 self.planned = self.ring_edge_after(self.time + op.lead - 1)
+                self.plan_reference = self.planned
+            elif op.code == OP_PLAN_EXACT:
+                reference = self.time if op.reference == REF_NOW else self.plan_reference
+                anchor = reference + op.offset
+                anchor += anchor & 1
+                self.plan_reference = anchor
+                self.planned = anchor + op.shift
             elif op.code == OP_BANK:
                 values = [None] * cm.BINS
                 for offset in range(cm.BINS) if op.bins is None else op.bins:
@@ -530,7 +550,7 @@ REALIZATIONS = [Realization(latency, serve, parity, phase)
 
 def expectations(script):
     """Runs every realization; returns per-op (error, low, high) or lists of them for banks."""
-    outcomes = [ScriptRunner(real).run(script) for real in REALIZATIONS]
+    outcomes = [ScriptRunner(real).run(script) for real in script.realizations]
     merged = []
     for position in range(len(outcomes[0])):
         column = [outcome[position] for outcome in outcomes]
@@ -592,6 +612,9 @@ def encode(script, name):
             words.append(OP_WAIT_IDLE << 24)
         elif op.code == OP_PLAN:
             words.append(OP_PLAN << 24 | op.lead)
+        elif op.code == OP_PLAN_EXACT:
+            words += [OP_PLAN_EXACT << 24 | op.reference, op.offset & cm.WORD_MASK,
+                      op.shift & cm.WORD_MASK]
         elif op.code == OP_BANK:
             bins = next(expected)
             words += [OP_BANK << 24 | op.base, len(op.bins)]
@@ -1229,6 +1252,77 @@ def scenario_lane_disable():
     return s
 
 
+# A planned access reaches the local bus in the fifth clk_core cycle after its take: two
+# synchronizer stages, Idle, Dispatch and the select register. After the testbench's first reset
+# the slot falls in the cycles that start at even clk_core edges.
+TIMED_SERVE = 5
+TIMED_PARITY = 1
+TIMED_REALIZATIONS = [Realization(latency, serve, TIMED_PARITY, phase, TIMED_SERVE)
+                      for latency, serve in ((20, 2), (40, 37), (60, 57)) for phase in (0, 7)]
+TIMED_LANE = 11
+TIMED_SYMBOL = 37
+TIMED_COUNT = 5
+TIMED_SAMPLE = 0x10
+TIMED_BURST = 40
+TIMED_WINDOW = 3
+TIMED_EYE_REPEATS = 2
+
+
+def scenario_timed():
+    s = Script(TIMED_REALIZATIONS)
+    lane = TIMED_LANE
+    s.write(tile_address(lane, cm.LOCK), 0x0040_007F)
+    s.write(tile_address(lane, cm.CONTROL), control(1, 1, TIMED_SYMBOL))
+    s.pi_mode(1 << lane, PI_FREE)
+    s.write(cm.ERROR_COUNT, TIMED_COUNT)
+    s.wait(400)
+
+    # starts swept across the cycle in which each engine stops on its count
+    stop = TIMED_BURST + 2 * TIMED_COUNT - TIMED_PARITY - TIMED_SERVE + 1
+    for engine in range(4):
+        decision = engine ^ (engine >> 1)
+        for shift in range(stop - TIMED_WINDOW, stop + TIMED_WINDOW + 1):
+            s.write(cm.ERROR_CONTROL, 0x10 << engine)
+            s.write(cm.ERROR_CONTROL, 1 << engine)
+            s.plan_exact(REF_NOW, 60, shift)
+            s.burst(lane, REF_PLAN, TIMED_BURST, kind=SEGMENT_FIXED, sample=TIMED_SAMPLE,
+                    decision=decision)
+            s.stop(lane, REF_PLAN, TIMED_BURST + 2 * (TIMED_COUNT + 2))
+            s.write(cm.ERROR_CONTROL, 1 << engine, flags=AT_PLAN | PROBE_STOP)
+            s.wait_idle()
+            s.read(cm.ERROR_CONTROL, mask=1 << engine, flags=OUTCOME)
+            s.read(cm.ERROR_CONTROL)
+            s.read(cm.ERROR_SAMPLES + engine)
+
+    # starts swept across the last cycle of each engine's clear
+    last = cm.CLEAR_CYCLES - 4
+    for engine in range(4):
+        for shift in range(4 - TIMED_WINDOW, 4 + TIMED_WINDOW + 1):
+            s.write(cm.ERROR_CONTROL, 0x10 << engine)
+            s.plan_exact(REF_NOW, 60)
+            s.write(cm.ERROR_CONTROL, 0x100 << engine, flags=AT_PLAN)
+            s.plan_exact(REF_PLAN, last, shift)
+            s.write(cm.ERROR_CONTROL, 1 << engine, flags=AT_PLAN | PROBE_ERROR_CLEAR)
+            s.read(cm.ERROR_CONTROL, mask=1 << engine, flags=OUTCOME)
+            s.read(cm.ERROR_CONTROL)
+    s.write(cm.ERROR_CONTROL, 0x0F0)
+    for engine in range(4):
+        s.bank(cm.ERROR_BANK_BASE + 0x100 * engine)
+
+    # eye clears swept across the last cycle of the clear before
+    for _ in range(TIMED_EYE_REPEATS):
+        for shift in range(4 - TIMED_WINDOW, 4 + TIMED_WINDOW + 1):
+            s.plan_exact(REF_NOW, 300)
+            s.write(cm.EYE_COMMAND, 1, flags=AT_PLAN)
+            s.plan_exact(REF_PLAN, last, shift)
+            s.write(cm.EYE_COMMAND, 1, flags=AT_PLAN | PROBE_EYE_CLEAR)
+            s.read(cm.EYE_STATUS)
+    s.wait(300)
+    s.read(cm.EYE_STATUS)
+    s.read(cm.SUMMARY)
+    return s
+
+
 SCENARIOS = {
     "registers": scenario_registers,
     "eye": scenario_eye,
@@ -1236,6 +1330,7 @@ SCENARIOS = {
     "error_count": scenario_error_count,
     "monitor": scenario_monitor,
     "lane_disable": scenario_lane_disable,
+    "timed": scenario_timed,
 }
 
 

@@ -60,6 +60,7 @@ module cdr_cluster_tb;
   localparam int OP_CORE_RESET = 'h08;
   localparam int OP_BACKGROUND = 'h09;
   localparam int OP_PI_MODE = 'h0A;
+  localparam int OP_PLAN_EXACT = 'h0B;
 
   localparam int CHECK_ERROR = 1 << 0;
   localparam int EXPECT_ERROR = 1 << 1;
@@ -69,6 +70,12 @@ module cdr_cluster_tb;
   localparam int IN_CLEAR = 1 << 5;
   localparam int SAME_AS_LAST = 1 << 6;
   localparam int IN_RESET_CLEAR = 1 << 7;
+  localparam int OUTCOME = 1 << 10;
+
+  localparam int PROBE_NONE = 0;
+  localparam int PROBE_STOP = 1;
+  localparam int PROBE_ERROR_CLEAR = 2;
+  localparam int PROBE_EYE_CLEAR = 3;
 
   localparam int SEGMENT_OFF = 0;
   localparam int SEGMENT_WORDS = 1;
@@ -148,13 +155,26 @@ module cdr_cluster_tb;
     end
   end
 
+  // a planned take at an exact clk_core edge lengthens the low phase before it, as a drift of
+  // the two clocks would
+  real ring_phase = RING_PHASE;
+  real ring_stretch = 0.0;
+  longint ring_stretch_edge = -1;
+  real ring_negedge_time = -1.0;
+
   initial begin
     #(RING_PHASE);
     forever begin
       clk_ring = 1;
       #(RING_PERIOD / 2.0);
       clk_ring = 0;
-      #(RING_PERIOD / 2.0);
+      ring_negedge_time = $realtime;
+      if (ring_edges + 1 == ring_stretch_edge) begin
+        #(RING_PERIOD / 2.0 + ring_stretch);
+        ring_phase += ring_stretch;
+      end else begin
+        #(RING_PERIOD / 2.0);
+      end
     end
   end
 
@@ -185,9 +205,7 @@ module cdr_cluster_tb;
   endfunction
 
   function automatic bit at_ring_negedge();
-    longint picoseconds = longint'($realtime * 1000.0 + 0.5);
-    longint phase = longint'(RING_PHASE * 1000.0 + RING_PERIOD * 500.0 + 0.5);
-    return (picoseconds - phase) % longint'(RING_PERIOD * 1000.0 + 0.5) == 0 && clk_ring == 0;
+    return clk_ring == 0 && $realtime == ring_negedge_time;
   endfunction
 
   task automatic mismatch(input string message);
@@ -1363,9 +1381,66 @@ module cdr_cluster_tb;
   logic [31:0] script [SCRIPT_WORDS];
   longint planned_ring = 0;
   longint planned_core = 0;
+  longint planned_take_core = -1;
   longint clear_take_core = -1000;
   longint clear_response_core = -1000;
   longint reset_release_core = -1000;
+
+  // Each probe command is turned away or accepted at the engine. Over a sweep in steps of one
+  // clk_core cycle, the last shift that is turned away before the first accepted one lands in the
+  // last cycle in which the engine runs or the bank clears.
+
+  int probe_kind = PROBE_NONE;
+  longint probe_shift = 0;
+  int probes_turned [longint];
+  int probes_accepted [longint];
+
+  task automatic note_probe(input bit turned);
+    longint key = longint'(probe_kind) << 32 | (probe_shift & 32'hFFFF_FFFF);
+    if (probe_kind == PROBE_NONE) begin
+      case_failure("outcome without a probe");
+      return;
+    end
+    if (turned) probes_turned[key] = probes_turned.exists(key) ? probes_turned[key] + 1 : 1;
+    else probes_accepted[key] = probes_accepted.exists(key) ? probes_accepted[key] + 1 : 1;
+    probe_kind = PROBE_NONE;
+  endtask
+
+  task automatic report_probes();
+    string names [4] = '{"", "in the stopping cycle", "in the last cycle of an error clear",
+                         "in the last cycle of an eye clear"};
+    longint shift;
+    longint last_turned;
+    longint first_accepted;
+    int turned;
+    int accepted;
+    int landed;
+    for (int kind = PROBE_STOP; kind <= PROBE_EYE_CLEAR; kind++) begin
+      last_turned = -1000000;
+      first_accepted = 1000000;
+      turned = 0;
+      accepted = 0;
+      foreach (probes_turned[key]) if (key >> 32 == kind) begin
+        shift = longint'(signed'(key[31:0]));
+        turned += probes_turned[key];
+        if (shift > last_turned) last_turned = shift;
+      end
+      foreach (probes_accepted[key]) if (key >> 32 == kind) begin
+        shift = longint'(signed'(key[31:0]));
+        accepted += probes_accepted[key];
+        if (shift < first_accepted) first_accepted = shift;
+      end
+      landed = 0;
+      if (first_accepted == last_turned + 1)
+        landed = probes_turned[longint'(kind) << 32 | (last_turned & 32'hFFFF_FFFF)];
+      else if (first_accepted <= last_turned)
+        mismatch($sformatf("probes %s: accepted at shift %0d, turned away at %0d", names[kind],
+                           first_accepted, last_turned));
+      $display("probes %s: %0d landed, at shift %0d; %0d turned away and %0d accepted in all",
+               names[kind], landed, last_turned, turned, accepted);
+      if (landed == 0) mismatch($sformatf("no probe landed %s", names[kind]));
+    end
+  endtask
 
   task automatic script_access(input int pc);
     logic [31:0] head = script[pc];
@@ -1379,6 +1454,16 @@ module cdr_cluster_tb;
     logic error;
     logic [31:0] rdata;
     host_access(write, address, wdata, (flags & AT_PLAN) != 0 ? planned_ring : 0, error, rdata);
+    if ((flags & AT_PLAN) != 0 && planned_take_core >= 0 && last_take_core != planned_take_core)
+      mismatch($sformatf("access to %h taken at clk_core edge %0d, planned %0d", address,
+                         last_take_core, planned_take_core));
+    if ((flags >> 8 & 3) != PROBE_NONE) begin
+      if (probe_kind != PROBE_NONE) case_failure("probe without an outcome");
+      probe_kind = flags >> 8 & 3;
+      probe_shift = last_take_core - planned_core;
+      if (probe_kind == PROBE_EYE_CLEAR) note_probe(error === 1'b1);
+    end
+    if ((flags & OUTCOME) != 0) note_probe(error !== 1'b0 || (rdata & mask) == 0);
     if ((flags & (AT_PLAN | CLEAR_MARK)) != 0
         && last_response_core - last_take_core > LATENCY_LIMIT)
       case_failure($sformatf("access to %h took %0d cycles, beyond the case's %0d", address,
@@ -1454,6 +1539,24 @@ module cdr_cluster_tb;
     wait_edge(idle + 40);
   endtask
 
+  // the ring edge placed at clk_core edge take, at the ring phase's fraction of a core cycle
+  task automatic plan_exact_take(input longint take);
+    real target = real'(take) * period_ns + RING_PHASE;
+    real natural;
+    longint ring_edge;
+    if (ring_stretch_edge > ring_edges) case_failure("exact plan before the last one's take");
+    ring_edge = longint'($floor((target - ring_phase) / RING_PERIOD + 1.0e-6)) + 1;
+    if (ring_edge < ring_edges + 3) begin
+      case_failure($sformatf("exact plan for clk_core edge %0d too soon", take));
+      return;
+    end
+    natural = ring_phase + real'(ring_edge - 1) * RING_PERIOD;
+    ring_stretch = real'(longint'((target - natural) * 1000.0 + 0.5)) / 1000.0;
+    ring_stretch_edge = ring_edge;
+    planned_ring = ring_edge;
+    planned_take_core = take;
+  endtask
+
   task automatic run_script(input string name);
     string path = {"tests/cases/cluster_", name, ".hex"};
     int pc = 2;
@@ -1497,9 +1600,17 @@ module cdr_cluster_tb;
         end
         OP_PLAN: begin
           target = $realtime + real'(script[pc][23:0]) * period_ns;
-          planned_ring = longint'($ceil((target - RING_PHASE) / RING_PERIOD)) + 1;
-          planned_core = core_edges_at(RING_PHASE + real'(planned_ring - 1) * RING_PERIOD);
+          planned_ring = longint'($ceil((target - ring_phase) / RING_PERIOD)) + 1;
+          planned_core = core_edges_at(ring_phase + real'(planned_ring - 1) * RING_PERIOD);
+          planned_take_core = -1;
           pc += 1;
+        end
+        OP_PLAN_EXACT: begin
+          reference = script[pc][0] ? planned_core : edge_count;
+          planned_core = reference + longint'(signed'(script[pc + 1]));
+          planned_core += planned_core & 1;
+          plan_exact_take(planned_core + longint'(signed'(script[pc + 2])));
+          pc += 3;
         end
         OP_BANK: begin
           script_bank(pc);
@@ -1564,6 +1675,10 @@ module cdr_cluster_tb;
       "host_reset": test_host_reset();
       "registers", "eye", "error", "error_count", "monitor", "lane_disable":
         run_script(test_name);
+      "timed": begin
+        run_script(test_name);
+        report_probes();
+      end
       default: case_failure({"unknown test ", test_name});
     endcase
     wait_core(40);
