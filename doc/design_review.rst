@@ -32,17 +32,17 @@ The last column names the bench runs and checks that cover each fault. A bench r
      - The banks swap only between sample slots, and only when the inactive bank has been cleared since
        it was last active. A full active bank stops counting, and ``EYE_OVERRUN`` counts the skipped
        samples. A ready flag tells the host that a full bank can be read.
-     - Cluster run ``test=eye`` and ``make test_hist_eye``, which compares ``cdr_hist_eye`` with the
-       model in every cycle.
+     - Cluster runs ``test=eye`` and ``test=timed``, and ``make test_hist_eye``, which compares
+       ``cdr_hist_eye`` with the model in every cycle.
    * - DR2
      - The error engines counted without end, so every host read and clear of them was refused. The
        SRAMs were never cleared, so counts after power-up started from random words.
      - high
      - An engine counts a programmed number of words or until stopped, and is read and cleared while
        stopped. Every core reset clears all six SRAMs before the first word is counted.
-     - Cluster runs ``test=error`` and ``test=error_count``, the gate-level runs, which start the
-       SRAMs from random contents, and ``make test_hist_error``, which compares ``cdr_hist_error``
-       with the model in every cycle.
+     - Cluster runs ``test=error``, ``test=error_count`` and ``test=timed``, the gate-level runs,
+       which start the SRAMs from random contents, and ``make test_hist_error``, which compares
+       ``cdr_hist_error`` with the model in every cycle.
    * - DR3
      - The integral gain was applied as ``floor(S / 2**ki)`` ahead of the integrator. Sums of 0 to +64
        then gave 0 and sums of -1 to -64 gave -1, so zero-mean votes walked the integrator down to

@@ -104,6 +104,20 @@ Closed:
   holds saturation. At 853a67c, 949 to 1,062 words per seed are counted into a saturated error bin,
   657 to 726 into a saturated eye bin, 198 to 265 into a saturated `ERROR_SAMPLES` and 298 to 467
   skipped words into a saturated `EYE_OVERRUN`.
+- Host commands in chosen `clk_core` cycles at the cluster level. For run `test=timed` the bench
+  lengthens the `clk_ring` low phase before a planned take, as a drift between the two clocks would,
+  so that the take falls on a chosen `clk_core` edge and the command reaches the local bus five
+  cycles later. The run sweeps the take one cycle at a time over seven cycles around three events,
+  an error engine's stop on `ERROR_COUNT`, the last cycle of an engine's clear and the last cycle of
+  an eye clear. The bench does not reach inside the design, so it takes the last command turned
+  away before the first accepted, by the host responses, as the one that landed in the critical
+  cycle, and fails the run if there is none. At db7637e 4 starts land in a stopping cycle, 4 in
+  the last cycle of an error clear and 2 eye clears in the last cycle of an eye clear, and the
+  model predicts every response. Model copies that take any of these commands fail the run with
+  12, 8 and 4 mismatches, a sweep moved off the critical cycles fails on three counts of 0, and a
+  take placed one cycle late fails on the bench's placement check. Function checks at db7637e:
+  bench 12 of 12 runs in 11.8 s of simulation (9.5 s before), coverage 99.1% and 98.9%, mutants
+  30 of 30 and 20 of 20, as before.
 - The tile flow to GDS and hand-off views, with the input registers' port cells taking most of their
   hold, a two-pass hold repair and threshold swaps on the extraction (runs/tile-final-2.rst). Rebuilt
   from an empty build folder, it gives the same netlist, DEF, SPEF, abstract and views.
@@ -152,12 +166,12 @@ Weaknesses found and not yet addressed:
 - The cluster's tree stage is not exactly repeatable: in run full-1 seven register-tree clock
   buffers came out of its repair mirrored the other way, on the same sites, so the later stages
   differed slightly from cluster-final-6. The cause was not found.
-- The cluster bench cannot place a host command in a chosen cycle, so a command in the cycle in
-  which an error engine stops on its count, or in the last cycle of its clear, is reached only by
-  `make test_hist_error`, on `cdr_hist_error` alone, and the eye histogram's like cycles only by
-  `make test_hist_eye`, on `cdr_hist_eye` alone. Both tests leave out the top's local bus and the
-  ring. Their bins, `ERROR_SAMPLES` and `EYE_OVERRUN` reach 2**32 - 1 only from values loaded a
-  few counts below it.
+- Cluster run `test=timed` reaches three of the histograms' critical cycles through the ring and
+  the local bus, with starts and eye clears only. A count write or a bin read in those cycles, the
+  last cycle of the reset clear and the eye's swap cycle are still reached only by
+  `make test_hist_error` and `make test_hist_eye`, on `cdr_hist_error` and `cdr_hist_eye` alone,
+  without the top's local bus and the ring. Their bins, `ERROR_SAMPLES` and `EYE_OVERRUN` reach
+  2**32 - 1 only from values loaded a few counts below it.
 - The ECO stages name changed nets for re-estimation by their database names, and the extraction
   file escapes bus brackets, so changed nets with brackets keep their old extracted parasitics in the
   stage reports (STA-1651 warnings in the hold stage). The final reports and the sign-off extract
