@@ -165,7 +165,16 @@ Open:
 Weaknesses found and not yet addressed:
 - The cluster's tree stage is not exactly repeatable: in run full-1 seven register-tree clock
   buffers came out of its repair mirrored the other way, on the same sites, so the later stages
-  differed slightly from cluster-final-6. The cause was not found.
+  differed slightly from cluster-final-6. The stage run again on full-1's placement at the same
+  thread count (run cts-repeat-1) gave the same tree and the same repair, but six register-tree
+  buffers mirrored the other way from full-1's, and the slack after the tree was cluster-final-6's
+  (-9.2 ps against full-1's -9.5 ps). `optimize_mirroring` on full-1's tree database in a fresh
+  session gave the same result in five runs at 1, 2 and 6 threads, so the choice follows the state
+  of the session that ran the repair. The six buffers share nets with one another, and a flip moves
+  a net's half-perimeter by up to 1.3 um (scripts/flip_hpwl.tcl), which suggests that the order in
+  which the cells are taken decides. Holding the clock tree's cells in place during
+  `optimize_mirroring` is the intended fix; it changes the tree stage and so waits for the cluster's
+  next run from that stage.
 - Cluster run `test=timed` reaches three of the histograms' critical cycles through the ring and
   the local bus, with starts and eye clears only. A count write or a bin read in those cycles, the
   last cycle of the reset clear and the eye's swap cycle are still reached only by

@@ -85,6 +85,13 @@ if any fails):
 sign-off products, together only (run tile-trim-1 timed its trimmed tile so, before the trim was
 part of the tile's final stage).
 
+## Probes
+
+`flip_hpwl.tcl` is no check. It prints, for each cell named in `CELLS`, the half-perimeter of its
+`A` and `Y` nets in the database `DB` as placed and mirrored about the y axis, and fails on a name
+that the database does not hold. Run cts-repeat-1 used it on the register-tree buffers whose
+mirroring differed between two runs of the cluster's tree stage.
+
 ## Bad inputs
 
 `checks_refused` builds a broken input for each check from the recipes in `tests/cases/` and
