@@ -1,4 +1,6 @@
 SIGNOFF_THREADS ?= 8
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same runs
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff_tile_flow signoff_tile signoff_cluster_flow signoff_cluster signoff_handoff signoff_checks \
   signoff_verdicts
@@ -20,19 +22,21 @@ signoff_tile: signoff_tile_flow
 	$(MAKE) $(TILE_SIGNOFF_REPORT)
 
 $(TILE_SIGNOFF_REPORT): $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds $(SIGNOFF_SOURCES)
-	-$(SIGNOFF) run signoff/cdr_tile.toml -j $(SIGNOFF_THREADS)
+	-$(SIGNOFF) run signoff/cdr_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # the cluster's flow needs only the tile's products, so it starts beside the tile's sign-off under make -j 2
 signoff_cluster_flow: signoff_tile_flow
 	$(MAKE) cluster_gds cluster_top_views cluster_bump_sources cluster_routed_image
 
-signoff_cluster: signoff_cluster_flow
+# The cluster's levels check and its power read the tile's own sign-off of the same GDS, so the
+# cluster's sign-off waits for the tile's.
+signoff_cluster: signoff_cluster_flow signoff_tile
 	$(MAKE) $(CLUSTER_SIGNOFF_REPORT)
 
 $(CLUSTER_SIGNOFF_REPORT): $(CLUSTER_BUILD)/1_synth.v $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.gds \
   $(TILE_VIEWS)/cdr_tile.lef $(TILE_VIEWS)/cdr_tile_ss.lib $(TILE_VIEWS)/cdr_tile_tt.lib $(TILE_VIEWS)/cdr_tile_ff.lib \
-  $(TILE_BUILD)/6_final.gds $(SIGNOFF_SOURCES)
-	-$(SIGNOFF) run signoff/cdr_cluster.toml -j $(SIGNOFF_THREADS)
+  $(TILE_BUILD)/6_final.gds $(TILE_SIGNOFF_REPORT) $(SIGNOFF_SOURCES)
+	-$(SIGNOFF) run signoff/cdr_cluster.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # hand-off views
 signoff_handoff: signoff_cluster
