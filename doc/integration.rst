@@ -9,13 +9,14 @@ its own supply mesh on M8 and M9, and takes its supply from bump sites on M9.
 
 The ports and registers are defined in the Kilkeel-CDR interface, and the constraints and their
 exceptions in the Kilkeel-CDR constraints. Every figure names the run that made it, and the runs are
-listed in Runs. The layout figures are those of release 1.0, whose cluster (run cluster-final-6)
-holds the tile of run tile-final-2.
+listed in Runs. The layout figures are those of run full-2, the current hand-off. Its tile is the
+routed tile of run full-1 with the delay-cell trim that now ends the tile's final stage, and its
+cluster database is that of run full-1, so figures from the cluster's own stage reports name full-1.
 
-The cluster is not signed off. Its sign-off run of release 1.0 (cluster-final-6) gives SIGNOFF OPEN,
-with every check passed except the port-buffer item, which is held open as a fault of the check. The project's
-flat timing of both levels still misses by 6.1 ps, and the Liberty views carry no on-chip variation.
-These are listed under Open items.
+The cluster is not signed off. Its sign-off in run full-2 gives SIGNOFF OPEN, with every check
+passed except the port-buffer item, which is held open as a fault of the check. The project's flat
+timing of both levels now passes, but with less than 1 ps of hold to spare at FF, and the Liberty
+views carry no on-chip variation. These are described under Sign-off and Open items.
 
 Outline and placement
 ---------------------
@@ -103,17 +104,18 @@ SRAMs left out. The SDC takes that mean from the sign-off library (``at_mean_arr
 that ``make handoff`` writes names the register nearest the mean as the reference pin of every port
 delay. The tiles' registers are clocked ahead of that mean, so that the DSP inputs, which reach the
 tiles with no cell of the block's, keep their hold at FF. The arrivals of the routed database, from
-its final stage report (run cluster-final-6), are as follows, in ps from the clock pin.
+its final stage report (run full-1), are as follows, in ps from the clock pin. The ``clk_ring`` row
+is that of run cluster-final-6.
 
 ==================================================  =================  =================
 arrival                                             SS                 FF
 ==================================================  =================  =================
-top's ``clk_core`` registers, mean                  531.8              348.7
-top's ``clk_core`` registers, earliest to latest    457.5 to 711.5     293.4 to 500.3
-tile clock pins, mean and spread                    322.3, 12.0        221.4, 13.5
+top's ``clk_core`` registers, mean                  532.1              348.8
+top's ``clk_core`` registers, earliest to latest    456.9 to 697.5     293.1 to 488.3
+tile clock pins, mean and spread                    322.4, 11.9        221.6, 13.0
 tile's own insertion delay, from its view           164.1              101.8
-tiles' registers against the top's mean             -45.4              -25.6
-SRAM clock pins against the top's mean              +17.2 to +109.8    +7.5 to +89.4
+tiles' registers against the top's mean             -45.6              -25.4
+SRAM clock pins against the top's mean              +22.5 to +116.2    +11.9 to +94.5
 ``clk_ring`` registers, least and greatest clock    68.2 to 87.4       45.3 to 60.0
 tree path of the Liberty view
 ==================================================  =================  =================
@@ -199,7 +201,7 @@ The block is full scan except the six flops of its three reset synchronizers, an
 on the chains. Every register is an ``SDFH`` flop, which has only a ``QN`` output, so each stage
 inverts the shifted data. A chain of ``n`` flops returns its input ``n`` cycles later, inverted when
 ``n`` is odd. The lengths are those of the chain lists of the stitching stages, and the shift
-simulation of the routed database passed through all 10 chains with them (run cluster-final-6).
+simulation of the routed database passed through all 10 chains with them (run full-2).
 
 =========  ===================================  ============  ==========  ===============
 chain      registers                            clock         flops       at ``scan_out``
@@ -249,19 +251,19 @@ of it. The analysis runs at 0.70 V.
 =========================  =======  ===============  ===============  =================
 drop                       limit    ``VDD``          ``VSS``          run
 =========================  =======  ===============  ===============  =================
-tile                       0.8%     0.51% (3.6 mV)   0.55% (3.8 mV)   tile-final-4
-cluster                    2.2%     0.95% (6.7 mV)   1.11% (7.8 mV)   cluster-final-6
+tile                       0.8%     0.51% (3.6 mV)   0.55% (3.8 mV)   full-2
+cluster                    2.2%     CLUSTER_IR_VDD   CLUSTER_IR_VSS   full-2
 =========================  =======  ===============  ===============  =================
 
 Power is read at TT with the activity of each level's sustained workload bench run
 (``test=workload``).
 
-=================================================  ============  ===============
-figure                                             value         run
-=================================================  ============  ===============
-tile                                               11.07 mW      tile-final-4
-cluster, with 16 tiles and each SRAM at 2.5 mW     213.0 mW      cluster-final-6
-=================================================  ============  ===============
+=================================================  ================  ===============
+figure                                             value             run
+=================================================  ================  ===============
+tile                                               11.15 mW          full-2
+cluster, with 16 tiles and each SRAM at 2.5 mW     CLUSTER_POWER_MW  full-2
+=================================================  ================  ===============
 
 The 2.5 mW for each SRAM is the specification's assumption for the IR analysis, set in the sign-off
 configuration, and not a figure of a power model. ``fakeram7_256x32`` has a typical-only Liberty view
@@ -320,15 +322,15 @@ mode SDC files are read on the routed database with its parasitics and written w
 which resolves each budget to a delay against a named register clock pin. They keep the sign-off's
 driving cells.
 
-The Liberty views carry no on-chip variation on the block's own paths: ``write_timing_model`` ignores
-``set_timing_derate``, and the tile's SS view written with and without the 5% derates came out
-byte-identical (run flat-timing-1). A chip that times the block through its views and applies its
-own derate to the block's cells sees the block's boundary paths without the derate inside the
-block. On the tile's boundary paths this read 18.7 ps (setup at SS) and 14.9 ps (hold at FF) better
-than flat timing of the same netlists. ``make views_ocv`` writes views that add each port's shift
-under the tile's derate (``build/cdr_tile/views_ocv``), which read these paths within 5 to 6 ps of
-flat timing. They are not yet in the hand-off. ``make -j 2 signoff`` also builds the hand-off views, once the sign-off runs of
-both levels have ended.
+The Liberty views carry no on-chip variation on the block's own paths: ``write_timing_model``
+ignores ``set_timing_derate``, and the tile's SS view written with and without the 5% derates came
+out byte-identical (run flat-timing-1). A chip that times the block through its views and applies
+its own derate to the block's cells sees the block's boundary paths without the derate inside the
+block. In that run the tile's boundary paths read 18.7 ps (setup at SS) and 14.9 ps (hold at FF)
+better through the views than in flat timing of the same netlists. ``make views_ocv`` writes views
+that add each port's shift under the tile's derate (``build/cdr_tile/views_ocv``), which read these
+paths within 5 to 6 ps of flat timing. They are not yet in the hand-off. ``make -j 2 signoff`` also
+builds the hand-off views, once the sign-off runs of both levels have ended.
 
 Placement scripts and slice map
 -------------------------------
@@ -376,12 +378,60 @@ registers of each symbol lie in its register band near the west edge, and the hi
 end. The vote tree stages stand in columns at the centre of their groups, the loop filter and code
 registers at mid-height, and each bus flop with its inverter under its pin in the bus band. In the
 routed tile every mapped cell lies within 1 um of its site (``scripts/check_slice_sites.py``, run
-tile-final-2).
+full-2).
 
 ``scripts/check_floorplan.py`` holds a placed or routed database to the outline, pin, keep-out,
 macro, scan and layer rules given in the Kilkeel-CDR constraints, section Floorplan and scan check.
 ``make cluster_faults`` gives the cluster's scan, floorplan and power-grid stages six broken copies,
 each of which must stop its stage.
+
+Sign-off
+--------
+
+Both levels went through sign-off in run full-2 (``make -j 2 signoff``). The tile's final stage ends
+with the delay-cell trim (``flow/trim_hold.tcl``), which pads 256 DSP inputs to a port margin of
+24 ps at FF, takes out 46 surplus delay cells, and routes and extracts the tile again. The trimmed
+tile's abstract is identical to full-1's. The cluster's flow stages read views of the tile written
+before the trim (``make LEVEL=cdr_tile flow_views``), because the trim changes only the hold arcs of
+the inputs and a new view would rebuild the cluster from its scan stage. The cluster's sign-off, its
+own views and its hand-off constraints read the trimmed tile's final views.
+
+The tile's sign-off gives SIGNOFF PASS with 28 checks. The cluster's gives SIGNOFF OPEN, with only
+the port-buffer item open.
+
+==============================  =====================  ================================
+figure, run full-2              tile                   cluster
+==============================  =====================  ================================
+setup at SS                     +25.9 ps               +3.6 ps
+hold at FF                      +9.0 ps                +2.8 ps
+hold at TT                      +18.9 ps               +19.0 ps
+hold at SS                      +33.0 ps               +27.3 ps
+cell area                       2,373.3 um2            1,316.5 um2, top cells
+utilization                     58.54%                 73.8%, with taps and SRAMs
+SLVT share                      1.51%                  3.63%, top cells
+==============================  =====================  ================================
+
+Flat timing (``make check_flat_timing``) times the cluster's netlist with the tile's netlist and
+extraction in place of its views, setup at SS and hold at FF. It reads the budgets once as the
+cluster's sign-off resolved them, and once against the mean arrival measured again in the flat
+netlist, which counts the tiles' registers too.
+
+=========================================  =============  =============
+flat timing, run full-2                    setup at SS    hold at FF
+=========================================  =============  =============
+budgets as the sign-off resolved them      +3.6 ps        +2.8 ps
+mean measured again in the flat netlist    +3.6 ps        +0.9 ps
+=========================================  =============  =============
+
+With the sign-off's budgets the worst paths are the top's own, as in the cluster's sign-off, and the
+bus into tile 0 keeps +3.7 ps of setup at SS (run full-2). With the mean measured again, the least
+hold at FF is on the bus into tile 0 (``bus_in_data[214]``, +0.9 ps), and the worst ``dsp_sample``
+path keeps +2.4 ps (``dsp_sample[7724]`` into tile 15). The DSP and bus inputs reach the tiles with
+no cell of the block's, so their hold rests on the tile's own margin and on the trunk, which clocks
+tiles 14 and 15 8.7 and 9.1 ps after the tiles' mean at FF. The trim's port margin of 24 ps is twice
+the tile's internal hold margin, because flat timing read the tile's inputs up to 20 ps worse at FF
+than the tile alone (run tile-trim-1). A chip that times the block flat has less than 1 ps of hold
+to spare on these inputs at FF.
 
 Open items
 ----------
@@ -389,23 +439,14 @@ Open items
 =============================================  ==============================================  ==================
 item                                           figure                                          run
 =============================================  ==============================================  ==================
-cluster sign-off                               SIGNOFF OPEN, 27 checks passed, the             cluster-final-6
-                                               port-buffer item open
-sign-off's port-buffer item                    10,914 ports wired straight to tile pins count  cluster-final-6
+cluster sign-off                               SIGNOFF OPEN, every check passed but the        full-2
+                                               port-buffer item
+sign-off's port-buffer item                    10,914 ports wired straight to tile pins count  full-2
                                                as unbuffered, a fault of the check. Every
-                                               such pin meets the tile's own port buffer.
-flat timing of both levels                     budgets as the sign-off resolved them: setup    cluster-final-6 with
-                                               -6.1 ps at SS on ``bus_in_data`` into tile 0,   tile-final-4,
-                                               hold +4.9 ps at FF; mean measured in the flat   flat-timing-1
-                                               netlist: hold -6.1 ps at FF on ``dsp_sample``
-                                               into tiles 15 and 14, setup +3.2 ps at SS
+                                               such pin meets the tile's own port buffer,
+                                               which ``scripts/check_tile_port_buffers.py``
+                                               checks in its place (PASS).
 =============================================  ==============================================  ==================
-
-The DSP and bus inputs reach the tiles with no cell of the block's, so their timing at the tile
-rests on the tile's own margin and on the trunk, which clocks tiles 14 and 15 9.4 and 9.8 ps after
-the tiles' mean at FF. The block's own timing through the tile's views meets them, and flat timing
-reads them up to 6.1 ps short, since the views carry no derate. A chip that times the block flat
-must allow for this.
 
 Beyond these, the four-state and scan simulations use the platform's RVT cell models renamed for the
 other flavours, and the capture state of scan (``scan_en`` 0, ``test_mode`` 1) is not timed.
