@@ -252,7 +252,7 @@ of it. The analysis runs at 0.70 V.
 drop                       limit    ``VDD``          ``VSS``          run
 =========================  =======  ===============  ===============  =================
 tile                       0.8%     0.51% (3.6 mV)   0.55% (3.8 mV)   full-2
-cluster                    2.2%     CLUSTER_IR_VDD   CLUSTER_IR_VSS   full-2
+cluster                    2.2%     0.97% (6.8 mV)   1.12% (7.8 mV)   full-2
 =========================  =======  ===============  ===============  =================
 
 Power is read at TT with the activity of each level's sustained workload bench run
@@ -262,7 +262,7 @@ Power is read at TT with the activity of each level's sustained workload bench r
 figure                                             value             run
 =================================================  ================  ===============
 tile                                               11.15 mW          full-2
-cluster, with 16 tiles and each SRAM at 2.5 mW     CLUSTER_POWER_MW  full-2
+cluster, with 16 tiles and each SRAM at 2.5 mW     214.1 mW          full-2
 =================================================  ================  ===============
 
 The 2.5 mW for each SRAM is the specification's assumption for the IR analysis, set in the sign-off
@@ -396,7 +396,7 @@ before the trim (``make LEVEL=cdr_tile flow_views``), because the trim changes o
 the inputs and a new view would rebuild the cluster from its scan stage. The cluster's sign-off, its
 own views and its hand-off constraints read the trimmed tile's final views.
 
-The tile's sign-off gives SIGNOFF PASS with 28 checks. The cluster's gives SIGNOFF OPEN, with only
+The tile's sign-off gives SIGNOFF PASS with 27 checks, the record being written by the same run. The cluster's gives SIGNOFF OPEN, with only
 the port-buffer item open.
 
 ==============================  =====================  ================================

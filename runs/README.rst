@@ -57,6 +57,10 @@ flat-full-1      2f3f593  both levels  flat timing     -6.0                 -6.5
 tile-trim-1      1407b72  cdr_tile     sign-off        +25.9       0        +9.0        0         0        2,373        tile-trim-1.rst
 flat-trim-1      1407b72  both levels  flat timing     +3.6                 +0.9                                        tile-trim-1.rst
 cluster-trim-1   1407b72  cdr_cluster  sign-off        +3.6        0        +2.8        0         0        1,317 (top)  tile-trim-1.rst
+tile-full-2      5f301c3  cdr_tile     sign-off        +25.9       0        +9.0        0         0        2,373        full-2.rst
+cts-repeat-1     4776e9f  cdr_cluster  clock tree      -9.2        -15.8    -15.5                                       full-2.rst
+flat-full-2      4776e9f  both levels  flat timing     +3.6                 +0.9                                        full-2.rst
+cluster-full-2   592b76c  cdr_cluster  sign-off        +3.6        0        +2.8        0         0        1,317 (top)  full-2.rst
 ===============  =======  ===========  ==============  ==========  =======  ==========  ========  =======  ===========  =======================
 
 RTL freeze

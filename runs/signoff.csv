@@ -10,7 +10,7 @@ cdr_cluster,exceptions,10
 cdr_cluster,hold_slack_ns,0.002767
 cdr_cluster,max_delays_ns,1
 cdr_cluster,period_ns,1
-cdr_cluster,power_mw,212.956
+cdr_cluster,power_mw,214.146
 cdr_cluster,setup_slack_ns,0.003565
 cdr_cluster,synth_cells,6215
 cdr_cluster,timed_endpoints,36905
@@ -18,15 +18,15 @@ cdr_cluster,wire_length_um,191216
 cdr_tile,bench_bus_latency_cycles,1
 cdr_tile,bench_loop_latency_cycles,7
 cdr_tile,bench_symbols_per_cycle,64
-cdr_tile,cell_area_um2,2361.68
+cdr_tile,cell_area_um2,2373.26
 cdr_tile,core_area_um2,4096.75
 cdr_tile,die_area_um2,4120.77
 cdr_tile,excepted_endpoints,0
 cdr_tile,exceptions,2
-cdr_tile,hold_slack_ns,0.008425
+cdr_tile,hold_slack_ns,0.009034
 cdr_tile,period_ns,1
-cdr_tile,power_mw,11.0726
-cdr_tile,setup_slack_ns,0.02235
+cdr_tile,power_mw,11.147
+cdr_tile,setup_slack_ns,0.02594
 cdr_tile,synth_cells,18324
 cdr_tile,timed_endpoints,7598
-cdr_tile,wire_length_um,119900
+cdr_tile,wire_length_um,121323

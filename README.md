@@ -10,54 +10,52 @@ status collection, and the eye and error histogram engines of one monitored lane
 
 ![routed tile](runs/cdr_tile_routed.png)
 
-The routed tile at 58.25% utilization, from its GDS (run tile-final-4, equal to full-1's tile).
+The routed tile at 58.5% utilization, from its GDS (run full-2).
 
-**Run full-1 is the current state of both levels:** `make -j 2 signoff` from an empty build folder
-on a clean clone, started at commit 8fd9e81 and taken up again at 2f3f593 after the cluster's hold
-stage gained a slew repair (runs/full-1.rst). The tile is signed off: SIGNOFF PASS. The cluster gives
-SIGNOFF OPEN, with 29 checks passed and only the port-buffer item open as a fault of the check
-('tool:' row). The project's own checks all pass except flat timing of both levels, which misses by
-6.0 ps (setup at SS, bus inputs of tile 0) and 6.5 ps (hold at FF, DSP inputs of the north tiles). A tile
-stage that pads the DSP inputs and takes out surplus delay cells (`make LEVEL=cdr_tile trim`, run
-tile-trim-1) passes all four flat readings and the tile's sign-off, but is not yet part of the flow.
-Release 1.0 is the commit tagged `v1.0` (runs/release-1.0.rst).
+**Run full-2 is the current state of both levels:** `make -j 2 signoff` in run full-1's build folder
+after the delay-cell trim became the last step of the tile's final stage (runs/full-2.rst). Only the
+tile's final stage and what follows were built again, since the cluster's flow reads the tile's views
+from before the trim, and those were unchanged. The tile is signed off: SIGNOFF PASS. The cluster
+gives SIGNOFF OPEN, with 28 checks passed and only the port-buffer item open as a fault of
+the check ('tool:' row). Every project check passes, flat timing of both levels included. Release 1.0
+is the commit tagged `v1.0` (runs/release-1.0.rst).
 
 ## Targets and results
 
-Figures come from run full-1: the tile from an empty build folder at 8fd9e81 (equal to
-tile-final-4) with its sign-off at 2f3f593, and the cluster from an empty build folder at 8fd9e81,
-from the hold stage on at 2f3f593. Bench, coverage and mutant figures come from the sign-off runs of
-the same commits.
+Figures come from run full-2: the tile's final stage at 5f301c3 on full-1's routed tile (built from
+an empty folder at 8fd9e81), the cluster's database of full-1 (from an empty folder at 8fd9e81, from
+the hold stage on at 2f3f593), the sign-offs of both levels at 592b76c with `--record`, and the
+project's checks at 4776e9f on the first pass's sign-off products of the same databases.
 
 | target | specification's limit | measured | commit | run |
 |---|---|---|---|---|
-| tile symbols per cycle | 64 | 64 | 2f3f593 | full-1, tile sign-off, bench `test=workload` |
-| cluster symbols per cycle | 1024 | 1024 | 2f3f593 | full-1, cluster sign-off, bench `test=workload` |
-| loop latency, sample register to code register | at most 8 cycles | 7 | 2f3f593 | full-1, both sign-offs, bench `test=workload` |
-| pass-through bus latency | 1 per tile, 16 in all | 1 and 16 | 2f3f593 | full-1, both sign-offs, bench `test=workload` |
+| tile symbols per cycle | 64 | 64 | 592b76c | full-2, tile sign-off, bench `test=workload` |
+| cluster symbols per cycle | 1024 | 1024 | 592b76c | full-2, cluster sign-off, bench `test=workload` |
+| loop latency, sample register to code register | at most 8 cycles | 7 | 592b76c | full-2, both sign-offs, bench `test=workload` |
+| pass-through bus latency | 1 per tile, 16 in all | 1 and 16 | 592b76c | full-2, both sign-offs, bench `test=workload` |
 | detectors per tile | 32 to 64, nearest 24,000 cells | 64 (18,324 cells at synthesis) | 8fd9e81 | full-1 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock compared in the run with `--record`) | 2f3f593 | full-1 |
-| tile utilization, routed cells and taps over the core | 58%, within one point | 58.25% | 8fd9e81 | full-1, tile sign-off |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, the record written by the same run | 592b76c | full-2 |
+| tile utilization, routed cells and taps over the core | 58%, within one point | 58.54% | 5f301c3 | full-2, tile sign-off |
 | tile outline | at most 4,240 um2 | 44.496 x 92.61 um, 4,120.8 um2 | 8fd9e81 | full-1 |
-| tile setup at SS and hold at FF, func and shift, routed | not negative | +22.4 ps and +8.4 ps | 8fd9e81 | full-1 |
-| tile power, bench workload | | 11.07 mW | 8fd9e81 | full-1 |
-| tile static IR drop | 0.8% | 0.51% VDD, 0.55% VSS | 8fd9e81 | full-1 |
-| scripted registers from their sites | at most 1 um | none beyond 1 um (1,623 registers) | 8fd9e81 | full-1, scripts/check_slice_sites.py |
-| cluster sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; only the port-buffer item open ('tool:' row) | 2f3f593 | full-1 |
-| cluster setup and hold, func and shift, SS, TT and FF, routed | not negative | setup +3.6 ps at SS; hold +2.8 ps at FF, +19.0 ps at TT, +27.3 ps at SS | 2f3f593 | full-1 |
-| cluster slew and capacitance, every corner | 320 ps, 23.04 fF | 0 pins over; worst 265 ps and 11.4 fF | 2f3f593 | full-1 |
-| cluster port skew, port registers from the mean | at most 50 ps | func: clk_ring 9.5 ps, no clk_core port register at the top (the scan ports are false in func); shift: clk_core 99.1 ps against its 500 ps | 2f3f593 | full-1 |
-| cluster register clock-pin slew at TT | at most 60 ps | 41.5 ps, none of 991 pins over | 2f3f593 | full-1 |
-| cluster routing, LVS and drc | sign-off drc, lvs, routing | PASS (0 of 26,444 nets open, 0 violations), PASS (7 of 7), PASS (258 rules) | 2f3f593 | full-1 |
-| skew between tiles at their port registers | at most 20 ps | 11.9 ps at SS, 13.0 ps at FF | 2f3f593 | full-1, scripts/check_tile_skew.py |
-| flat timing across both levels | setup and hold not negative at SS and FF | budgets as the sign-off resolved them: setup -6.0 ps at SS on bus inputs of tile 0 (FAIL, open), hold +2.8 ps at FF (PASS); mean measured again in the flat netlist: setup +3.6 ps at SS (PASS), hold -6.5 ps at FF on DSP sample inputs of tiles 15 and 14 (FAIL, open). With the tile of `make LEVEL=cdr_tile trim`: +3.6, +2.8, +3.6 and +0.9 ps, all PASS | 2f3f593, 1407b72 | full-1, tile-trim-1, scripts/check_flat_timing.tcl |
+| tile setup at SS and hold at FF, func and shift, routed | not negative | +25.9 ps and +9.0 ps | 5f301c3 | full-2 |
+| tile power, bench workload | | 11.15 mW | 5f301c3 | full-2 |
+| tile static IR drop | 0.8% | 0.55% | 5f301c3 | full-2 |
+| scripted registers from their sites | at most 1 um | none beyond 1 um (1,623 registers) | 5f301c3 | full-2, scripts/check_slice_sites.py |
+| cluster sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, the record written by the same run; only the port-buffer item open ('tool:' row) | 592b76c | full-2 |
+| cluster setup and hold, func and shift, SS, TT and FF, routed | not negative | setup +3.6 ps at SS; hold +2.8 ps at FF, +19.0 ps at TT, +27.3 ps at SS | 592b76c | full-2 |
+| cluster slew and capacitance, every corner | 320 ps, 23.04 fF | 0 pins over; worst 265 ps and 11.4 fF | 592b76c | full-2 |
+| cluster port skew, port registers from the mean | at most 50 ps | func: clk_ring 9.5 ps, no clk_core port register at the top (the scan ports are false in func); shift: clk_core 99.1 ps against its 500 ps | 592b76c | full-2 |
+| cluster register clock-pin slew at TT | at most 60 ps | 41.5 ps, none of 991 pins over | 592b76c | full-2 |
+| cluster routing, LVS and drc | sign-off drc, lvs, routing | PASS (0 of 26,444 nets open, 0 violations), PASS (7 of 7), PASS (258 rules) | 592b76c | full-2 |
+| skew between tiles at their port registers | at most 20 ps | 11.9 ps at SS, 13.0 ps at FF | 4776e9f | full-2, scripts/check_tile_skew.py |
+| flat timing across both levels | setup and hold not negative at SS and FF | budgets as the sign-off resolved them: setup +3.6 ps at SS, hold +2.8 ps at FF; mean measured again in the flat netlist: setup +3.6 ps at SS, hold +0.9 ps at FF (bus into tile 0), all PASS | 4776e9f | full-2, scripts/check_flat_timing.tcl |
 | cluster outline | at most 100,000 um2 | 63.504 x 1,535.49 um, 97,510 um2 | 8fd9e81 | full-1 |
-| channels between tiles | at most 10 um | 2.43 um, every cluster database from the floorplan to the routed one | 2f3f593 | full-1, scripts/check_tile_channels.py |
-| SLVT share | at most 25% of cells | 1.53% routed tile; 3.63% routed top | 2f3f593 | full-1, scripts/check_vt_share.py |
-| cluster static IR drop, from the bump sites | 2.2% | 0.97% VDD, 1.12% VSS | 2f3f593 | full-1 |
-| cluster power, bench workload, 16 tiles at their own runs' power | | 213.0 mW | 2f3f593 | full-1 |
-| bench coverage, tile and cluster | 90% of lines and branches | tile 100% and 100%; cluster 99.1% and 98.9% | 2f3f593 | full-1, both sign-offs |
-| mutants caught, tile and cluster | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 at each level | 2f3f593 | full-1, both sign-offs |
+| channels between tiles | at most 10 um | 2.43 um, every cluster database from the floorplan to the routed one | 4776e9f | full-2, scripts/check_tile_channels.py |
+| SLVT share | at most 25% of cells | 1.51% routed tile; 3.63% routed top | 4776e9f | full-2, scripts/check_vt_share.py |
+| cluster static IR drop, from the bump sites | 2.2% | 0.97% VDD, 1.12% VSS | 592b76c | full-2 |
+| cluster power, bench workload, 16 tiles at their own runs' power | | 214.1 mW | 592b76c | full-2 |
+| bench coverage, tile and cluster | 90% of lines and branches | tile 100% and 100%; cluster 99.1% and 98.9% | 592b76c | full-2, both sign-offs |
+| mutants caught, tile and cluster | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 at each level | 592b76c | full-2, both sign-offs |
 
 Timing and power that rest on the SRAM's typical-only view are estimates. Earlier runs are in the
 table of runs/README.rst.
@@ -67,24 +65,31 @@ table of runs/README.rst.
 ![routed cluster](runs/cdr_cluster_routed.png)
 ![north end of the routed cluster](runs/cdr_cluster_routed_north.png)
 
-The routed cluster of run full-1, from its GDS, turned on its side with the
-north end at the left: the column of 16 tiles below, the strip along the top. The second picture is
-the north end: four tiles, the SRAM stack (white, pins only, since the SRAM has no layout), and the
-host ports' region below it, crossed by M7 (teal).
+The routed cluster of run full-2 (full-1's database with the trimmed tile's GDS), from its GDS,
+turned on its side with the north end at the left: the column of 16 tiles below, the strip along the
+top. The second picture is the north end: four tiles, the SRAM stack (white, pins only, since the
+SRAM has no layout), and the host ports' region below it, crossed by M7 (teal).
 
 ## Status
 
 Signed off:
-- The tile: SIGNOFF PASS in run full-1 (`make -j 2 signoff` from an empty build folder, 27 checks,
-  the same databases as tile-final-4), with its own checks passing (scan shift through its 8 chains,
-  four-state reset of the RTL and the routed netlist, SLVT share 1.53%, slice sites).
+- The tile: SIGNOFF PASS in run full-2 (27 checks, the trimmed tile of the new final stage),
+  with its own checks passing (scan shift through its 8 chains, four-state reset of the RTL and the routed
+  netlist, SLVT share 1.51%, slice sites).
 
 Not signed off:
-- The cluster: SIGNOFF OPEN in run full-1 with every check but the port-buffer item passing
+- The cluster: SIGNOFF OPEN in run full-2 with every check but the port-buffer item passing
   (timing at every corner and mode, clocks, electrical limits, routing, LVS, drc, IR drop, power,
-  bench, coverage, mutants, equivalence, goals, lock, record).
+  bench, coverage, mutants, equivalence, levels, goals, lock, record).
 
 Closed:
+- Flat timing across both levels (scripts/check_flat_timing.tcl, run full-2): setup +3.6 ps at SS
+  and hold +2.8 ps at FF with the port budgets as the cluster's sign-off resolved them, and +3.6 ps
+  and +0.9 ps with the mean measured again in the flat netlist. The tile's final stage now ends with
+  a trim (`flow/trim_hold.tcl`, runs/tile-trim-1.rst) that pads the DSP inputs to a 24 ps port margin
+  at FF and takes out surplus delay cells that the repair at global route had placed on estimates.
+  Run full-1 had missed by 6.0 ps (setup at SS, bus into tile 0) and 6.5 ps (hold at FF, DSP inputs
+  of tiles 15 and 14). The margin at FF with the mean measured again is thin.
 - Specification, interface, constraints, design review and the integration manual (doc/), with every
   review row naming the run or check that covers it.
 - RTL of both levels at full size, frozen at commit 757b5a7; runs/README.rst lists the last changes and
@@ -138,23 +143,10 @@ Closed:
 Open:
 - The cluster's port-buffer item counts the 10,914 cluster ports wired straight to tile pins as
   unbuffered, since it sees the tile through its Liberty view. It was tried again in runs
-  cluster-final-6 and full-1 (signoff 1.6d, 12 of 13 electrical items passed), and still counts them, so it stays open as a fault of the check ('tool:' row in
-  signoff/pending), and scripts/check_tile_port_buffers.py stands in for it (PASS: every such pin
-  meets only the tile's own port buffer).
-- Flat timing across both levels (scripts/check_flat_timing.tcl, run full-1). With the port budgets
-  as the cluster's sign-off resolved them, setup misses at SS by 6.0 ps on `bus_in_data` into tile 0
-  and hold passes at FF (+2.8 ps). With the mean measured again in the flat netlist, hold misses at FF
-  by 6.5 ps on `dsp_sample` into tiles 15 and 14, while setup passes (+3.6 ps). The tile's views carry
-  no on-chip variation (run flat-timing-1), and the routed tile carries delay cells that the repair at
-  global route placed on estimates: up to 60 ps of hold over the margin at FF on bus inputs, each
-  costing twice as much setup at SS, and only 14 ps on some DSP inputs (run tile-trim-1). The stage
-  `make LEVEL=cdr_tile trim` pads the DSP inputs to a 24 ps port margin and takes out surplus delay
-  cells on full-1's tile. Its tile signs off (SIGNOFF PASS, 28 checks, 58.5% utilization, the same
-  abstract), the cluster's sign-off on it gives the same verdict and slack as full-1's (SIGNOFF
-  OPEN on the 'tool:' row alone), and with full-1's cluster all four flat readings pass (+3.6, +2.8,
-  +3.6, +0.9 ps). It is
-  not yet part of the tile's final stage, and both levels have not been signed off with it by
-  `make signoff`. The attempts are listed with the row in signoff/pending.
+  cluster-final-6, full-1 and full-2 (signoff 1.6d, 12 of 13 electrical items passed), and still
+  counts them, so it stays open as a fault of the check ('tool:' row in signoff/pending), and
+  scripts/check_tile_port_buffers.py stands in for it (PASS: every such pin meets only the tile's own
+  port buffer).
 - Clock structure: the analysis of the interface paths (runs/cluster-clock-1.rst) shows that most of
   the old hold miss into the monitor capture was derate on clock paths that share only the port, and
   that the tap chain scales differently from the trunk between corners. Moving the trunk spacing,
@@ -189,9 +181,9 @@ Weaknesses found and not yet addressed:
   read +3.2 ps.
 - The tile's threshold swap on the extraction (`flow/flavour.tcl`) turns an SLVT cell on a path short of
   setup into LVT, which is slower; only hold is checked before a swap is kept.
-- `make LEVEL=cdr_tile trim` routes the whole tile again rather than only the changed nets, so its
-  result depends on the thread count (pinned at 4), and one version lost 34 ps of setup on a bus
-  input whose wire came out longer.
+- The trim at the end of the tile's final stage routes the whole tile again rather than only the
+  changed nets, so its result depends on the thread count (pinned at 4), and one version lost 34 ps
+  of setup on a bus input whose wire came out longer.
 - A capture cycle (`scan_en` 0 with `test_mode` 1) has no mode of its own in the constraints.
 - The four-state and scan simulations use the platform's RVT models renamed for the other flavours.
 
@@ -212,21 +204,22 @@ Verilog, KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-s
     make test_hist_eye             # cdr_hist_eye against the model, the same way, with bins and
                                    # EYE_OVERRUN loaded (build/ci/hist_eye)
     make LEVEL=cdr_tile place      # tile flow through detailed placement
-    make LEVEL=cdr_tile gds views  # tile to GDS and its hand-off views
+    make LEVEL=cdr_tile gds views  # tile to GDS, with the trim at the end of its final stage,
+                                   # and its hand-off views
+    make LEVEL=cdr_tile flow_views # views of the tile before the trim, which the cluster's
+                                   # flow stages read
     make views_ocv                 # tile views with the tile's own derate (not yet used)
-    make LEVEL=cdr_tile trim       # the routed tile with padded DSP inputs and surplus delay
-                                   # cells taken out, in build/cdr_tile/trim (not yet used)
     make cluster                   # cluster flow through detailed placement
     make cluster_eco_hold          # cluster to its final database: tree, route, and the ECO
                                    # stages cluster_eco, cluster_eco_flavour, cluster_eco_hold
     make handoff                   # views of both levels for integration, in build/handoff
     make checks                    # the project's own checks on the newest databases
-    make check_flat_timing_trim    # flat timing with the trimmed tile in place of the signed-off one
     make -j 2 signoff              # every level to GDS, the signoff command on each, the
                                    # hand-off views and the own checks (about 7 hours; the
                                    # cluster's flow runs beside the tile's sign-off, and a
                                    # stopped run takes up again at the first stage whose
-                                   # inputs' content changed)
+                                   # inputs' content changed; SIGNOFF_FLAGS=--record also
+                                   # renews runs/signoff.csv)
 
 `build/` holds every generated file and is not committed.
 
