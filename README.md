@@ -132,13 +132,13 @@ Closed:
   slew repair and hold cells by script on the extraction with only the changed nets routed again
   (runs/cluster-eco-1.rst, runs/cluster-eco-2.rst, runs/release-1.0.rst, runs/full-1.rst).
 - `make handoff`: routed databases, GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and
-  mode SDCs of both levels with a manifest, built whole in release 1.0 and again in run full-1, and
-  described in doc/integration.rst.
-- The project's own checks on full-1's databases, each refusing a bad input: scan shift through all
-  10 chains (28,521 flops) and the tile's 8, four-state reset, SLVT share 3.63% and 1.53%, slice
+  mode SDCs of both levels with a manifest, built whole in release 1.0 and again in runs full-1 and
+  full-2, and described in the Kilkeel-CDR integration manual.
+- The project's own checks on full-2's databases, each refusing a bad input: scan shift through all
+  10 chains (28,521 flops) and the tile's 8, four-state reset, SLVT share 3.63% and 1.51%, slice
   sites, channels, skew between tiles (11.9 ps at SS, 13.0 ps at FF), the tiles' buffers behind the
-  cluster's straight ports, and the ground of the func-mode scan exception
-  (scripts/check_scan_ports.tcl). Flat timing is open (below).
+  cluster's straight ports, the ground of the func-mode scan exception
+  (scripts/check_scan_ports.tcl) and flat timing (above).
 
 Open:
 - The cluster's port-buffer item counts the 10,914 cluster ports wired straight to tile pins as
