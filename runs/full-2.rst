@@ -69,8 +69,9 @@ row stays, and scripts/check_tile_port_buffers.py stands in for it.
 Checks
 ------
 
-The checks ran after the first pass, on its sign-off products (the databases of both passes are the
-same).
+The checks ran after each pass, on its sign-off products, and gave the same figures both times (the
+databases of both passes are the same). ``make signoff`` then ends with status 2 at the verdicts,
+since the cluster is not signed off.
 
 =========================  ===================================================================
 check                      result

@@ -25,7 +25,7 @@ is the commit tagged `v1.0` (runs/release-1.0.rst).
 Figures come from run full-2: the tile's final stage at 5f301c3 on full-1's routed tile (built from
 an empty folder at 8fd9e81), the cluster's database of full-1 (from an empty folder at 8fd9e81, from
 the hold stage on at 2f3f593), the sign-offs of both levels at 592b76c with `--record`, and the
-project's checks at 4776e9f on the first pass's sign-off products of the same databases.
+project's checks, run after each pass (at 4776e9f and 592b76c) with the same figures.
 
 | target | specification's limit | measured | commit | run |
 |---|---|---|---|---|
