@@ -192,7 +192,54 @@ global_connect
 
 # legalization
 detailed_placement
+
+# Hold the clock tree's buffers and inverters still while mirroring. The greedy pass takes cells
+# that share nets in an order that follows the session's history, so the same tree came out with
+# six register-tree buffers mirrored the other way in a second run (run cts-repeat-1). The tree's
+# cells are found from the clock ports down through buffers and inverters.
+set tree_cells {}
+set tree_nets [list [[$block findBTerm clk_core] getNet] [[$block findBTerm clk_ring] getNet]]
+set seen_nets {}
+while {[llength $tree_nets] > 0} {
+  set net [lindex $tree_nets 0]
+  set tree_nets [lrange $tree_nets 1 end]
+  if {$net eq "NULL" || [dict exists $seen_nets [$net getName]]} {
+    continue
+  }
+  dict set seen_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend tree_cells [list $inst [$inst getOrient] [$inst getLocation]]
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal]} {
+        lappend tree_nets [$out getNet]
+      }
+    }
+  }
+}
+if {[llength $tree_cells] < 100} {
+  error "only [llength $tree_cells] clock-tree cells found to hold during optimize_mirroring"
+}
+foreach held $tree_cells {
+  [lindex $held 0] setPlacementStatus LOCKED
+}
 optimize_mirroring
+set turned 0
+foreach held $tree_cells {
+  lassign $held inst orient location
+  if {[$inst getOrient] ne $orient} {
+    incr turned
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+  }
+  $inst setPlacementStatus PLACED
+}
+puts "mirroring: [llength $tree_cells] clock-tree cells held in place, $turned turned back"
 check_placement -verbose
 estimate_parasitics -placement
 
