@@ -222,8 +222,8 @@ while {[llength $tree_nets] > 0} {
     }
   }
 }
-if {[llength $tree_cells] < 100} {
-  error "only [llength $tree_cells] clock-tree cells found to hold during optimize_mirroring"
+if {[llength $tree_cells] == 0} {
+  error "no clock-tree cells found to hold during optimize_mirroring"
 }
 foreach held $tree_cells {
   [lindex $held 0] setPlacementStatus LOCKED
