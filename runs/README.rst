@@ -61,6 +61,9 @@ tile-full-2      5f301c3  cdr_tile     sign-off        +25.9       0        +9.0
 cts-repeat-1     4776e9f  cdr_cluster  clock tree      -9.2        -15.8    -15.5                                       full-2.rst
 flat-full-2      4776e9f  both levels  flat timing     +3.6                 +0.9                                        full-2.rst
 cluster-full-2   592b76c  cdr_cluster  sign-off        +3.6        0        +2.8        0         0        1,317 (top)  full-2.rst
+tile-full-3      7441992  cdr_tile     sign-off        +25.9       0        +9.0        0         0        2,373        full-3.rst
+cts-full-3       bfdc538  cdr_cluster  clock tree      -10.2       -18.0    -14.6                                       full-3.rst
+gr-full-3        bfdc538  cdr_cluster  global route    -8.5 (GR)   -31.6    -30.0 (GR)  0                               full-3.rst
 ===============  =======  ===========  ==============  ==========  =======  ==========  ========  =======  ===========  =======================
 
 RTL freeze

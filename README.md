@@ -20,6 +20,11 @@ gives SIGNOFF OPEN, with 28 checks passed and only the port-buffer item open as 
 the check ('tool:' row). Every project check passes, flat timing of both levels included. Release 1.0
 is the commit tagged `v1.0` (runs/release-1.0.rst).
 
+Run full-3, `make -j 2 signoff SIGNOFF_FLAGS=--record` from an empty build folder on a new machine
+(runs/full-3.rst), had signed off the tile with full-2's figures and routed the cluster with no
+violation when its record was written; the cluster's ECO stages, its sign-off and the project's
+checks were still to run, so the figures below stay those of full-2.
+
 ## Targets and results
 
 Figures come from run full-2: the tile's final stage at 5f301c3 on full-1's routed tile (built from
@@ -125,7 +130,9 @@ Closed:
   30 of 30 and 20 of 20, as before.
 - The tile flow to GDS and hand-off views, with the input registers' port cells taking most of their
   hold, a two-pass hold repair and threshold swaps on the extraction (runs/tile-final-2.rst). Rebuilt
-  from an empty build folder, it gives the same netlist, DEF, SPEF, abstract and views.
+  from an empty build folder, it gives the same netlist, DEF, SPEF, abstract and views (run full-1),
+  and in run full-3, again from an empty folder on a new machine, the same sign-off figures as full-2
+  (SIGNOFF PASS, setup +25.9 ps, hold +9.0 ps, 58.54%, 11.15 mW).
 - The cluster flow to GDS and views on the routed tile: floorplan, trunk and register tree, routing,
   then stages on the routed database (`make cluster_eco cluster_eco_flavour cluster_eco_hold`): trunk
   spacing, leaf groups and balance with a second full route, threshold flavours on the extraction, and
@@ -155,18 +162,13 @@ Open:
   over 60 ps at TT at global route, so the branch is not merged and the cluster is still routed twice.
 
 Weaknesses found and not yet addressed:
-- The cluster's tree stage is not exactly repeatable: in run full-1 seven register-tree clock
-  buffers came out of its repair mirrored the other way, on the same sites, so the later stages
-  differed slightly from cluster-final-6. The stage run again on full-1's placement at the same
-  thread count (run cts-repeat-1) gave the same tree and the same repair, but six register-tree
-  buffers mirrored the other way from full-1's, and the slack after the tree was cluster-final-6's
-  (-9.2 ps against full-1's -9.5 ps). `optimize_mirroring` on full-1's tree database in a fresh
-  session gave the same result in five runs at 1, 2 and 6 threads, so the choice follows the state
-  of the session that ran the repair. The six buffers share nets with one another, and a flip moves
-  a net's half-perimeter by up to 1.3 um (scripts/flip_hpwl.tcl), which suggests that the order in
-  which the cells are taken decides. Holding the clock tree's cells in place during
-  `optimize_mirroring` is the intended fix; it changes the tree stage and so waits for the cluster's
-  next run from that stage.
+- The cluster's tree stage was not exactly repeatable: in run full-1 seven register-tree clock
+  buffers came out of its repair mirrored the other way, on the same sites, and run cts-repeat-1
+  on full-1's placement mirrored six of them differently again (-9.2 ps against -9.5 ps after the
+  tree). The choice followed the state of the session that ran the repair. The stage now holds
+  the tree's buffers and inverters locked during `optimize_mirroring` and checks them after it
+  (commits 7441992, bfdc538). In run full-3 it held 227 cells and turned none back, but the
+  stage has not yet been run twice on one placement to show that it now repeats exactly.
 - Cluster run `test=timed` reaches three of the histograms' critical cycles through the ring and
   the local bus, with starts and eye clears only. A count write or a bin read in those cycles, the
   last cycle of the reset clear and the eye's swap cycle are still reached only by
