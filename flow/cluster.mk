@@ -25,7 +25,7 @@ CLUSTER_FINAL_VIEWS = $(addprefix $(abspath $(TILE_VIEWS))/,cdr_tile.lef cdr_til
 CLUSTER_CONSTRAINTS = $(CLUSTER_SDC) constraints/cdr_cluster.sdc
 
 .PHONY: cluster cluster_views cluster_synth cluster_scan cluster_floorplan cluster_pdn \
-  cluster_global cluster_place cluster_image cluster_faults cluster_clean cluster_cts cluster_groute cluster_route cluster_eco cluster_eco_flavour cluster_eco_hold \
+  cluster_global cluster_place cluster_image cluster_faults cluster_clean cluster_cts cluster_groute cluster_route cluster_eco_flavour cluster_eco_hold \
   cluster_final cluster_gds cluster_top_views cluster_bump_sources cluster_signoff cluster_routed_image
 cluster: cluster_place cluster_image
 
@@ -131,27 +131,20 @@ cluster_groute: $(CLUSTER_BUILD)/5_1_groute.odb
 $(CLUSTER_BUILD)/5_1_groute.odb: $(CLUSTER_BUILD)/4_cts.odb flow/cluster/global_route.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
 	$(CLUSTER_OPENROAD) flow/cluster/global_route.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/5_1_groute.log
 
-# detailed route and fill
+# detailed route, fill and extraction
 cluster_route: $(CLUSTER_BUILD)/5_3_fill.odb
-$(CLUSTER_BUILD)/5_route.odb $(CLUSTER_BUILD)/5_3_fill.odb &: $(CLUSTER_BUILD)/5_1_groute.odb flow/cluster/detail_route.tcl $(CLUSTER_SETTINGS)
+$(CLUSTER_BUILD)/5_route.odb $(CLUSTER_BUILD)/5_3_fill.odb $(CLUSTER_BUILD)/5_3_fill.spef &: $(CLUSTER_BUILD)/5_1_groute.odb flow/cluster/detail_route.tcl $(CLUSTER_SETTINGS)
 	$(CLUSTER_ENV) THREADS=$(CLUSTER_ROUTE_THREADS) $(CLUSTER_TIME) openroad -no_init -no_splash -exit -threads $(CLUSTER_ROUTE_THREADS) flow/cluster/detail_route.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/5_route.log
-
-# routed ECO
-cluster_eco: $(CLUSTER_BUILD)/6_1_eco.odb
-$(CLUSTER_BUILD)/6_1_eco.odb $(CLUSTER_BUILD)/6_1_eco.spef &: $(CLUSTER_BUILD)/5_3_fill.odb flow/cluster/eco.tcl flow/cluster/eco_route.tcl \
-  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
-	$(CLUSTER_ENV) THREADS=$(CLUSTER_ROUTE_THREADS) $(CLUSTER_TIME) openroad -no_init -no_splash -exit -threads $(CLUSTER_ROUTE_THREADS) \
-	  flow/cluster/eco.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_eco.log
 
 # threshold flavour swaps
 cluster_eco_flavour: $(CLUSTER_BUILD)/6_2_flavour.odb
-$(CLUSTER_BUILD)/6_2_flavour.odb: $(CLUSTER_BUILD)/6_1_eco.odb $(CLUSTER_BUILD)/6_1_eco.spef \
+$(CLUSTER_BUILD)/6_2_flavour.odb: $(CLUSTER_BUILD)/5_3_fill.odb $(CLUSTER_BUILD)/5_3_fill.spef \
   flow/cluster/eco_flavour.tcl flow/cluster/eco_route.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
 	$(CLUSTER_OPENROAD) flow/cluster/eco_flavour.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_flavour.log
 
 # hold repair on the extraction
 cluster_eco_hold: $(CLUSTER_BUILD)/6_final.odb
-$(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.v &: $(CLUSTER_BUILD)/6_2_flavour.odb $(CLUSTER_BUILD)/6_1_eco.spef \
+$(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.v &: $(CLUSTER_BUILD)/6_2_flavour.odb $(CLUSTER_BUILD)/5_3_fill.spef \
   flow/cluster/eco_hold.tcl flow/cluster/eco_route.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
 	$(CLUSTER_ENV) THREADS=$(CLUSTER_ROUTE_THREADS) /usr/bin/time -f '%e s, %M kB' -o $(CLUSTER_BUILD)/logs/6_hold.time \
 	  openroad -no_init -no_splash -exit -threads $(CLUSTER_ROUTE_THREADS) flow/cluster/eco_hold.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_hold.log

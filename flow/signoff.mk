@@ -2,8 +2,8 @@ SIGNOFF_THREADS ?= 8
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same runs
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff_tile_flow signoff_tile signoff_cluster_flow signoff_cluster signoff_handoff signoff_checks \
-  signoff_verdicts
+.PHONY: signoff signoff_tile_views signoff_tile_flow signoff_tile signoff_cluster_flow signoff_cluster_products \
+  signoff_cluster signoff_handoff signoff_checks signoff_verdicts
 
 signoff: signoff_tile signoff_cluster signoff_handoff signoff_checks signoff_verdicts
 
@@ -15,7 +15,11 @@ SIGNOFF_SOURCES = $(wildcard designs/*.json constraints/*.sdc rtl/* tb/* sim/* t
 TILE_SIGNOFF_REPORT := build/signoff/cdr_tile/report.json
 CLUSTER_SIGNOFF_REPORT := build/signoff/cdr_cluster/report.json
 
-signoff_tile_flow:
+# the tile's views from before its trim, which the cluster's flow stages read
+signoff_tile_views:
+	$(MAKE) LEVEL=cdr_tile flow_views
+
+signoff_tile_flow: signoff_tile_views
 	$(MAKE) LEVEL=cdr_tile gds views flow_views routed_image
 
 signoff_tile: signoff_tile_flow
@@ -24,13 +28,19 @@ signoff_tile: signoff_tile_flow
 $(TILE_SIGNOFF_REPORT): $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds $(SIGNOFF_SOURCES)
 	-$(SIGNOFF) run signoff/cdr_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-# the cluster's flow needs only the tile's products, so it starts beside the tile's sign-off under make -j 2
-signoff_cluster_flow: signoff_tile_flow
-	$(MAKE) cluster_gds cluster_top_views cluster_bump_sources cluster_routed_image
+# The cluster's flow stages need only the tile's views from before its trim, so under make -j 2 they
+# run beside the tile's trim, layout stream and sign-off. The cluster's layout stream and its own
+# views take in the tile's final products. The supply points come first, because the tile's
+# sign-off reads them too and would otherwise be taken as stale and run again.
+signoff_cluster_flow: signoff_tile_views
+	$(MAKE) cluster_bump_sources cluster_final
+
+signoff_cluster_products: signoff_cluster_flow signoff_tile_flow
+	$(MAKE) cluster_gds cluster_top_views cluster_routed_image
 
 # The cluster's levels check and its power read the tile's own sign-off of the same GDS, so the
 # cluster's sign-off waits for the tile's.
-signoff_cluster: signoff_cluster_flow signoff_tile
+signoff_cluster: signoff_cluster_products signoff_tile
 	$(MAKE) $(CLUSTER_SIGNOFF_REPORT)
 
 $(CLUSTER_SIGNOFF_REPORT): $(CLUSTER_BUILD)/1_synth.v $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.gds \
@@ -42,9 +52,11 @@ $(CLUSTER_SIGNOFF_REPORT): $(CLUSTER_BUILD)/1_synth.v $(CLUSTER_BUILD)/6_final.o
 signoff_handoff: signoff_cluster
 	$(MAKE) LEVEL=cdr_tile handoff
 
-# the project's own checks read the sign-off's netlists and parasitics
+# The project's own checks read the sign-off's netlists and parasitics. They are independent of
+# each other, so four run at a time, and a failing one lets the others finish.
+CHECK_JOBS ?= 4
 signoff_checks: signoff_tile signoff_cluster
-	$(MAKE) checks
+	$(MAKE) -k -j $(CHECK_JOBS) checks
 
 signoff_verdicts: signoff_tile signoff_cluster signoff_checks
 	@for level in cdr_tile cdr_cluster; do \

@@ -22,6 +22,24 @@ foreach inst $trunk_cells {
 set_dont_touch [get_nets clk_trunk_*]
 set_dont_touch [get_cells clk_trunk_*]
 
+# trunk spacing
+# The trunk's nets take twice the spacing on M4 to M7, because coupling beside the SRAM stack (up
+# to 32 fF a segment against 10 fF in the south) clocked tiles 12 to 15 up to 73 ps late at SS
+# (run cluster-eco-2). Double width as well left 12 rectangles-only markers where the trunk meets
+# the pins' narrow wires. The rule is set before the first route, so the cluster is routed once.
+create_ndr -name clk_trunk_rule -spacing {M4:M7 *2}
+set trunk_rule_nets 0
+foreach net [$block getNets] {
+  if {[string match clk_trunk_* [$net getName]] || [$net getName] eq "clk_core"} {
+    $net setNonDefaultRule [$block findNonDefaultRule clk_trunk_rule]
+    incr trunk_rule_nets
+  }
+}
+puts "trunk nets on the wide-spacing rule: $trunk_rule_nets"
+if {$trunk_rule_nets < 2} {
+  error "the trunk spacing rule found only $trunk_rule_nets nets"
+}
+
 # register and clk_ring trees
 clock_tree_synthesis -clk_nets [list clk_core_registers [[[$block findBTerm clk_ring] getNet] getName]] \
   -root_buf $trunk_buffer -buf_list $tree_buffers -sink_clustering_enable -repair_clock_nets
@@ -76,6 +94,134 @@ foreach sram_pin $sram_pins {
     [[net_driver [[$leaf findITerm A] getNet]] getName] [$leaf getName] [$branch getName] [expr {double($distance) / $dbu}]]
   incr sram_index
 }
+
+# leaf net splits
+# The tree builder's leaf clusters spread up to 270 um along the strip, and their clock pins saw
+# up to 243 ps of slew at TT against 60. Each leaf is cut into groups at most leaf_span long, and a
+# group beyond leaf_reach of the leaf buffer gets a copy of it on the same input net, so the number
+# of levels stays. Deeper nets go first so that their new buffers load the nets above. The SRAM
+# feeds have no register on their leaves and are left as they are.
+set leaf_span 50.0
+set leaf_reach 30.0
+proc pin_point {iterm} {
+  global dbu
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc clock_depth {net} {
+  set depth 0
+  while {[set driver [leaf_driver $net]] ne "NULL"} {
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    incr depth
+  }
+  return $depth
+}
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match clk_trunk_* [$net getName]] || [$net getName] eq "clk_core"} {
+    continue
+  }
+  set driver [leaf_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] eq "CORE" \
+        && [[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    lappend leaf_nets [list [clock_depth $net] [$net getName]]
+  }
+}
+if {[llength $leaf_nets] == 0} {
+  error "no leaf nets of the register trees found"
+}
+set split_count 0
+set removed 0
+foreach entry [lsort -integer -decreasing -index 0 $leaf_nets] {
+  set net [$block findNet [lindex $entry 1]]
+  set driver [leaf_driver $net]
+  set leaf [$driver getInst]
+  lassign [pin_point $driver] driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [pin_point $iterm] x y
+    lappend sinks [list $y $x $iterm]
+  }
+  set sinks [lsort -real -index 0 $sinks]
+  set low [lindex $sinks 0 0]
+  set high [lindex $sinks end 0]
+  set far 0.0
+  foreach sink $sinks {
+    set far [expr {max($far, abs([lindex $sink 0] - $driver_y) + abs([lindex $sink 1] - $driver_x))}]
+  }
+  if {$high - $low <= $leaf_span && $far <= $leaf_reach + $leaf_span / 2} {
+    continue
+  }
+  set count [expr {max(1, int(ceil(($high - $low) / $leaf_span)))}]
+  set step [expr {($high - $low) / $count + 1e-6}]
+  set groups [dict create]
+  foreach sink $sinks {
+    dict lappend groups [expr {min($count - 1, int(([lindex $sink 0] - $low) / $step))}] $sink
+  }
+  set parent [[$leaf findITerm A] getNet]
+  dict for {index members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_y [expr {$sum_y + [lindex $member 0]}]
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+    if {abs($centre_y - $driver_y) + abs($centre_x - $driver_x) <= $leaf_reach} {
+      continue
+    }
+    set name clk_leaf_split_$split_count
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+    $buffer setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts [format "leaf %s: %d pins from %.1f to %.1f um move to %s at (%.1f, %.1f)" [$net getName] [llength $members] \
+      [lindex $members 0 0] [lindex $members end 0] $name $centre_x $centre_y]
+    incr split_count
+  }
+  if {[llength [$net getITerms]] == 1} {
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm Y] disconnect
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "leaf nets [llength $leaf_nets], leaf buffers added: $split_count, leaf buffers left without load and removed: $removed"
+
 set_propagated_clock [all_clocks]
 global_connect
 detailed_placement
@@ -141,6 +287,130 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/cluster/flow_exceptions.tcl
 estimate_parasitics -placement
+
+# port registers
+# Registers on port paths must lie within 50 ps of the clock's mean at every corner. A late one
+# beyond port_window at SS gets its own clock buffer on the ancestor net that brings it closest to
+# the mean, and an early one gets delay buffers, one at a time while each brings it closer. Scan
+# controls and resets are static or asynchronous in every sign-off mode and are left out.
+set port_window 20.0
+set port_registers {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] in {clk_core clk_ring scan_en test_mode rst_core_n rst_ring_n}} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set pins [get_fanin -to $port -startpoints_only -flat]
+  }
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] getType] eq "CORE" && [$inst findITerm CLK] ne "NULL"} {
+      lappend port_registers [$inst getName]
+    }
+  }
+}
+lassign [::clock_arrival::measure clk_core] name register_pins means
+set mean_ss [sta::time_sta_ui [dict get $means ss]]
+set core_registers [dict create]
+foreach pin [dict keys $register_pins] {
+  dict set core_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+}
+set core_port_registers {}
+foreach name [lsort -unique $port_registers] {
+  if {[dict exists $core_registers $name]} {
+    lappend core_port_registers $name
+  }
+}
+set port_registers $core_port_registers
+if {[llength $port_registers] == 0} {
+  error "no clk_core registers found on port paths"
+}
+set port_index 0
+foreach inst_name $port_registers {
+  set inst [$block findInst $inst_name]
+  set clock_pin [$inst findITerm CLK]
+  set pin_name $inst_name/CLK
+  set arrival [pin_arrival $pin_name ss]
+  if {abs($arrival - $mean_ss) <= $port_window} {
+    puts [format "port register %s: %.1f ps at SS, mean %.1f ps" $inst_name $arrival $mean_ss]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$arrival > $mean_ss} {
+    set leaf [[leaf_driver [$clock_pin getNet]] getInst]
+    set old_net [$clock_pin getNet]
+    set name clk_port_leaf_$port_index
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $clock_pin disconnect
+    $clock_pin connect $output
+    set best ""
+    set net [[$leaf findITerm A] getNet]
+    while {![$net isDoNotTouch] && [set driver [leaf_driver $net]] ne "NULL" \
+        && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set trial [pin_arrival $pin_name ss]
+      [$buffer findITerm A] disconnect
+      if {$best eq "" || abs($trial - $mean_ss) < abs($best_arrival - $mean_ss)} {
+        set best $net
+        set best_arrival $trial
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$best eq "" || abs($best_arrival - $mean_ss) >= abs($arrival - $mean_ss)} {
+      $clock_pin disconnect
+      $clock_pin connect $old_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      puts [format "port register %s: %.1f ps at SS, mean %.1f ps, no earlier net comes closer" $inst_name $arrival $mean_ss]
+      continue
+    }
+    [$buffer findITerm A] connect $best
+    estimate_parasitics -placement
+    puts [format "port register %s: %.1f ps at SS, mean %.1f ps, %s from %s, %.1f ps" $inst_name $arrival \
+      $mean_ss $name [$best getName] $best_arrival]
+  } else {
+    set count 0
+    while {$count < 10} {
+      set net [$clock_pin getNet]
+      insert_buffer -buffer_cell $delay_buffer -net [$net getName] -load_pins [get_pins $pin_name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clk_port_delay_${port_index}_$count -net_name clk_port_delay_${port_index}_${count}_net
+      estimate_parasitics -placement
+      set trial [pin_arrival $pin_name ss]
+      if {abs($trial - $mean_ss) >= abs($arrival - $mean_ss)} {
+        set buffer [$block findInst clk_port_delay_${port_index}_$count]
+        set output [$clock_pin getNet]
+        $clock_pin disconnect
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm Y] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        break
+      }
+      set arrival $trial
+      incr count
+    }
+    puts [format "port register %s: %.1f ps at SS, mean %.1f ps, %d delay buffers" $inst_name $arrival $mean_ss $count]
+  }
+  incr port_index
+}
+detailed_placement
+estimate_parasitics -placement
+foreach inst_name $port_registers {
+  set pin_name $inst_name/CLK
+  puts [format "port register %s after the change: %.1f ps at SS, %.1f ps at FF" $inst_name [pin_arrival $pin_name ss] [pin_arrival $pin_name ff]]
+}
 report_cluster_stage 4_1_tree
 write_db $build/4_1_tree.odb
 

@@ -85,6 +85,13 @@ check_placement -verbose
 
 write_db $build/5_3_fill.odb
 
+# Extract after the write, because extraction drops the router's patch wires from the database in
+# memory (min-area and corner-spacing misses in run cluster-final-4). The flavour and hold stages
+# read this SPEF instead of extracting.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/5_3_fill.spef
+
 set violations 0
 if {[file exists $build/reports/5_route_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type:} [read [open $build/reports/5_route_drc.rpt]]]

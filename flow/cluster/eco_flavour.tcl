@@ -4,18 +4,18 @@ source flow/cluster/cell_report.tcl
 source flow/cluster/timing_report.tcl
 source flow/cluster/stage_report.tcl
 source flow/cluster/eco_route.tcl
-read_db $build/6_1_eco.odb
+read_db $build/5_3_fill.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/cluster/flow_exceptions.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# Read the ECO stage's extraction, because extracting here would drop the router's patch wires
-# from this stage's database (min-area and corner-spacing misses in run cluster-final-4).
+# Read the routed database's extraction, because extracting here would drop the router's patch
+# wires from this stage's database (min-area and corner-spacing misses in run cluster-final-4).
 estimate_parasitics -placement
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/6_1_eco.spef
+  read_spef -corner $corner $build/5_3_fill.spef
 }
 set block [ord::get_db_block]
 

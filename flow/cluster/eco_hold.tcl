@@ -11,14 +11,14 @@ source flow/cluster/flow_exceptions.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# The ECO stage's extraction stands, because the flavour stage changed no wire. The estimate
+# The routed database's extraction stands, because the flavour stage changed no wire. The estimate
 # goes first, after the fill is removed, so that the resizer's parasitics stay consistent
 # (EST-0104).
 proc read_extraction {source} {
   global build liberty_corners
   estimate_parasitics -$source
   foreach corner $liberty_corners {
-    read_spef -corner $corner $build/6_1_eco.spef
+    read_spef -corner $corner $build/5_3_fill.spef
   }
 }
 set block [ord::get_db_block]
@@ -27,11 +27,11 @@ open_eco
 read_extraction placement
 
 # design rules on the extraction
-# The ECO stage repairs slew on estimates and then routes the cluster again, and a routed net can
-# come out longer than its estimate: in run full-1 two nets from tile 15's outputs (mon_error[5]
-# and mon_sample[7]) to top buffers 83 and 92 um away read 419 and 338 ps at SS against 320 ps.
-# The design rules are repaired here on the ECO stage's own extraction, with a margin, before the
-# hold cells go in; the new buffers are legalised and routed with them.
+# The tree and global-route stages repair slew on estimates, and a routed net can come out longer
+# than its estimate: in run full-1 two nets from tile 15's outputs (mon_error[5] and mon_sample[7])
+# to top buffers 83 and 92 um away read 419 and 338 ps at SS against 320 ps. The design rules are
+# repaired here on the routed database's own extraction, with a margin, before the hold cells go
+# in; the new buffers are legalised and routed with them.
 set slew_before [sta::max_slew_violation_count]
 set cap_before [sta::max_capacitance_violation_count]
 repair_all_nets -slew_margin 10 -cap_margin 10
@@ -145,7 +145,7 @@ global_connect
 
 set changed [legalise_and_route 6_3_hold]
 estimate_parasitics -global_routing
-spef_without $build/6_1_eco.spef $changed $build/eco_unchanged.spef
+spef_without $build/5_3_fill.spef $changed $build/eco_unchanged.spef
 foreach corner $liberty_corners {
   read_spef -corner $corner $build/eco_unchanged.spef
 }

@@ -1,16 +1,3 @@
-# Estimate first, so that a net that an edit changes later has a placement estimate while
-# every other net keeps its extraction.
-proc read_routed_parasitics {spef} {
-  global extraction_rules
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $spef
-  estimate_parasitics -placement
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
-}
-
 # SPEF copy without the named nets
 proc spef_without {spef names copy} {
   set skip [dict create]
@@ -126,18 +113,6 @@ proc legalise_and_route {stage {extra_nets {}}} {
   return $changed
 }
 
-# Estimate every net, then read the extraction back for the nets not changed. This also
-# clears the estimator's list of nets that edits outside the resizer left without parasitics.
-proc estimate_changed {changed spef source} {
-  global build
-  estimate_parasitics -$source
-  set dropped [spef_without $spef $changed $build/eco_unchanged.spef]
-  puts "[llength $changed] changed nets estimated from $source, $dropped of them left the extraction"
-  foreach corner {ss ff} {
-    read_spef -corner $corner $build/eco_unchanged.spef
-  }
-}
-
 # nets changed since the snapshot
 proc changed_nets {} {
   global eco_before
@@ -149,34 +124,4 @@ proc changed_nets {} {
     }
   }
   return $changed
-}
-
-# Remove every signal wire before detailed routing, because routing over the old wires broke
-# 751 nets and crashed after the first iteration (run cluster-eco-1).
-proc route_again {stage} {
-  global build fill_cells
-  set block [ord::get_db_block]
-  set removed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
-  }
-  puts "$stage: wires of $removed nets removed"
-  detailed_route -output_drc $build/reports/${stage}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 24 -verbose 1
-  set violations 0
-  if {[file exists $build/reports/${stage}_drc.rpt]} {
-    set violations [regexp -all -line {^\s*violation type:} [read [open $build/reports/${stage}_drc.rpt]]]
-  }
-  puts "$stage: $violations routing violations left"
-
-  # fill of every flavour
-  set fill_masters {}
-  foreach flavour {L R SL} {
-    lappend fill_masters {*}[string map [list _75t_L _75t_$flavour] $fill_cells]
-  }
-  filler_placement $fill_masters
-  global_connect
-  check_placement -verbose
 }

@@ -60,16 +60,13 @@ set trunk_column_step 2.0
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10
-# Offset of the tiles' registers from the top's mean, in ps. Targets of -30 and 0 ps left tile
-# 0's bus inputs 44.5 ps short of setup (run cluster-gr-3), and +10 and +30 ps left the DSP
-# inputs under the hold margin at FF (run cluster-cts-4). Global route moves the offsets by
-# about -10 ps at SS and -7 ps at FF.
-set balance_target {ss -5 ff 15}
-# The ECO stage takes one more delay buffer out of the tap chain than these targets ask for,
-# which clocks the tiles about 25 ps earlier at SS and 15 ps at FF. The tile of tile-final-2
-# has less delay behind its DSP pins, and on the routed cluster of cluster-final-5 its DSP
-# inputs read 6.2 ps short of hold at FF, while the tile inputs kept 44.7 ps of setup at SS.
-set eco_balance_target {ss -30 ff 0}
+# Offset of the tiles' registers from the top's mean, in ps, as the tree stage estimates it.
+# Targets of -30 and 0 ps here left tile 0's bus inputs 44.5 ps short of setup (run cluster-gr-3),
+# and +10 and +30 ps left the DSP inputs under the hold margin at FF (run cluster-cts-4). On the
+# routed cluster, -30 ps at SS and 0 ps at FF kept the DSP inputs' hold and the tile inputs' setup
+# (runs cluster-final-5 and full-2), and global route moves the offsets by about -10 ps at SS and
+# -7 ps at FF, so the tree stage aims at -20 and +7 ps.
+set balance_target {ss -20 ff 7}
 set hold_margin 10
 
 # routing

@@ -212,13 +212,15 @@ Verilog, KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-s
                                    # flow stages read
     make views_ocv                 # tile views with the tile's own derate (not yet used)
     make cluster                   # cluster flow through detailed placement
-    make cluster_eco_hold          # cluster to its final database: tree, route, and the ECO
-                                   # stages cluster_eco, cluster_eco_flavour, cluster_eco_hold
+    make cluster_eco_hold          # cluster to its final database: clock structure in the tree
+                                   # stage, one route, then cluster_eco_flavour and
+                                   # cluster_eco_hold on the routed database
     make handoff                   # views of both levels for integration, in build/handoff
     make checks                    # the project's own checks on the newest databases
     make -j 2 signoff              # every level to GDS, the signoff command on each, the
-                                   # hand-off views and the own checks (about 7 hours; the
-                                   # cluster's flow runs beside the tile's sign-off, and a
+                                   # hand-off views and the own checks (the cluster's flow
+                                   # starts from the tile's views before its trim and runs
+                                   # beside the tile's trim and sign-off, and a
                                    # stopped run takes up again at the first stage whose
                                    # inputs' content changed; SIGNOFF_FLAGS=--record also
                                    # renews runs/signoff.csv)

@@ -136,25 +136,26 @@ parasitics, and the abstract LEF in the SS session.
 ## Cluster
 
 The cluster's stages are in `cluster.mk`, with scripts in `flow/cluster/` and their products in
-`build/cdr_cluster/`. After synthesis, scan, floorplan, power grid, placement, the clock tree
-(`cts.tcl`, `clock_trunk.tcl`), global route and detailed route (`5_3_fill.odb`), four stages work
-on the routed database:
+`build/cdr_cluster/`. After synthesis, scan, floorplan, power grid and placement, the clock tree
+stage (`cts.tcl`, `clock_trunk.tcl`) builds the whole clock structure: the trunk to the tiles on its
+wide-spacing rule, the register and `clk_ring` trees, the SRAM feeds, the leaf nets cut into groups
+at most 50 um long along the strip, the tap's delay chain balanced against the tiles, and the port
+registers brought within 20 ps of the mean at SS. Global route and detailed route follow, and the
+cluster is routed once (`5_3_fill.odb`, with its extraction `5_3_fill.spef` written after the
+database). Three stages then work on the routed database:
 
 | target | script | output |
 | --- | --- | --- |
-| `cluster_eco` | `eco.tcl`, `eco_route.tcl` | `6_1_eco.odb`, `6_1_eco.spef` |
-| `cluster_eco_flavour` | `eco_flavour.tcl` | `6_2_flavour.odb` |
-| `cluster_eco_hold` | `eco_hold.tcl` | `6_final.odb`, `.def`, `.v` |
+| `cluster_eco_flavour` | `eco_flavour.tcl`, `eco_route.tcl` | `6_2_flavour.odb` |
+| `cluster_eco_hold` | `eco_hold.tcl`, `eco_route.tcl` | `6_final.odb`, `.def`, `.v` |
 | `cluster_final` | `final_report.tcl` | `6_final.spef`, `reports/6_final_*.txt` |
 
-`cluster_eco` sets the trunk's spacing rule, cuts the leaf nets into groups along the strip,
-balances the tap's chain and the port registers, repairs, and routes the whole design again.
 `cluster_eco_flavour` swaps threshold flavours of the trunk, the tap's chain and the cells of
-failing setup paths on that stage's extraction. `cluster_eco_hold` first repairs slew and capacitance on the
-same extraction with a 10% margin, since a net routed again by the ECO stage can come out longer
-than its estimate, then puts hold cells in front of the inputs short of the margin at any corner,
-and routes only the changed nets again. A stage that extracts does so after writing its database, since extraction drops the
-router's patch wires from the database in memory.
+failing setup paths on the routed extraction; a swap changes no wire. `cluster_eco_hold` first
+repairs slew and capacitance on the same extraction with a 10% margin, since a routed net can come
+out longer than its estimate, then puts hold cells in front of the inputs short of the margin at
+any corner, and routes only the changed nets again. A stage that extracts does so after writing its
+database, since extraction drops the router's patch wires from the database in memory.
 
 ## Hand-off
 
