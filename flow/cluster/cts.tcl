@@ -292,7 +292,10 @@ estimate_parasitics -placement
 # Registers on port paths must lie within 50 ps of the clock's mean at every corner. A late one
 # beyond port_window at SS gets its own clock buffer on the ancestor net that brings it closest to
 # the mean, and an early one gets delay buffers, one at a time while each brings it closer. Scan
-# controls and resets are static or asynchronous in every sign-off mode and are left out.
+# controls and resets are static or asynchronous in every sign-off mode and are left out. Trials
+# are timed on the placement estimate taken before them, with the edited nets' wires left as they
+# were, because estimating again before each trial timed the whole cluster again (about 25 minutes
+# for one register in a trial); the cluster is estimated once after the last register.
 set port_window 20.0
 set port_registers {}
 foreach port [concat [all_inputs] [all_outputs]] {
@@ -327,6 +330,8 @@ set port_registers $core_port_registers
 if {[llength $port_registers] == 0} {
   error "no clk_core registers found on port paths"
 }
+puts "port registers of clk_core: [llength $port_registers]"
+flush stdout
 set port_index 0
 foreach inst_name $port_registers {
   set inst [$block findInst $inst_name]
@@ -355,7 +360,6 @@ foreach inst_name $port_registers {
     while {![$net isDoNotTouch] && [set driver [leaf_driver $net]] ne "NULL" \
         && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       [$buffer findITerm A] connect $net
-      estimate_parasitics -placement
       set trial [pin_arrival $pin_name ss]
       [$buffer findITerm A] disconnect
       if {$best eq "" || abs($trial - $mean_ss) < abs($best_arrival - $mean_ss)} {
@@ -369,12 +373,10 @@ foreach inst_name $port_registers {
       $clock_pin connect $old_net
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $output
-      estimate_parasitics -placement
       puts [format "port register %s: %.1f ps at SS, mean %.1f ps, no earlier net comes closer" $inst_name $arrival $mean_ss]
       continue
     }
     [$buffer findITerm A] connect $best
-    estimate_parasitics -placement
     puts [format "port register %s: %.1f ps at SS, mean %.1f ps, %s from %s, %.1f ps" $inst_name $arrival \
       $mean_ss $name [$best getName] $best_arrival]
   } else {
@@ -384,7 +386,6 @@ foreach inst_name $port_registers {
       insert_buffer -buffer_cell $delay_buffer -net [$net getName] -load_pins [get_pins $pin_name] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clk_port_delay_${port_index}_$count -net_name clk_port_delay_${port_index}_${count}_net
-      estimate_parasitics -placement
       set trial [pin_arrival $pin_name ss]
       if {abs($trial - $mean_ss) >= abs($arrival - $mean_ss)} {
         set buffer [$block findInst clk_port_delay_${port_index}_$count]
@@ -395,7 +396,6 @@ foreach inst_name $port_registers {
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $output
         $clock_pin connect $net
-        estimate_parasitics -placement
         break
       }
       set arrival $trial
@@ -404,6 +404,7 @@ foreach inst_name $port_registers {
     puts [format "port register %s: %.1f ps at SS, mean %.1f ps, %d delay buffers" $inst_name $arrival $mean_ss $count]
   }
   incr port_index
+  flush stdout
 }
 detailed_placement
 estimate_parasitics -placement
