@@ -136,6 +136,12 @@ cluster_route: $(CLUSTER_BUILD)/5_3_fill.odb
 $(CLUSTER_BUILD)/5_route.odb $(CLUSTER_BUILD)/5_3_fill.odb $(CLUSTER_BUILD)/5_3_fill.spef &: $(CLUSTER_BUILD)/5_1_groute.odb flow/cluster/detail_route.tcl $(CLUSTER_SETTINGS)
 	$(CLUSTER_ENV) THREADS=$(CLUSTER_ROUTE_THREADS) $(CLUSTER_TIME) openroad -no_init -no_splash -exit -threads $(CLUSTER_ROUTE_THREADS) flow/cluster/detail_route.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/5_route.log
 
+# worst interface paths with their clock paths, on a database named by INTERFACE_DB
+.PHONY: cluster_interface_report
+cluster_interface_report:
+	$(CLUSTER_ENV) INTERFACE_DB=$(INTERFACE_DB) INTERFACE_SPEF=$(INTERFACE_SPEF) $(CLUSTER_OPENROAD_COMMAND) \
+	  flow/cluster/interface_report.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/interface_report.log
+
 # threshold flavour swaps
 cluster_eco_flavour: $(CLUSTER_BUILD)/6_2_flavour.odb
 $(CLUSTER_BUILD)/6_2_flavour.odb: $(CLUSTER_BUILD)/5_3_fill.odb $(CLUSTER_BUILD)/5_3_fill.spef \

@@ -291,12 +291,13 @@ estimate_parasitics -placement
 # port registers
 # Registers on port paths must lie within 50 ps of the clock's mean at every corner. A late one
 # beyond port_window at SS gets its own clock buffer on the ancestor net that brings it closest to
-# the mean, and an early one gets delay buffers, one at a time while each brings it closer. Scan
-# controls and resets are static or asynchronous in every sign-off mode and are left out. Trials
-# are timed on the placement estimate taken before them, with the edited nets' wires left as they
-# were, because estimating again before each trial timed the whole cluster again (about 25 minutes
-# for one register in a trial); the cluster is estimated once after the last register.
+# the mean, and an early one gets as many delay buffers as its gap holds. Scan
+# controls and resets are static or asynchronous in every sign-off mode and are left out. Every
+# choice is foretold from one timing of the cluster, because each trial edit of the clock network
+# timed the whole cluster again (over seven minutes a trial); the cluster is estimated and timed
+# once after the last register. A delay buffer is taken as the tap chain's mean step at SS.
 set port_window 20.0
+set port_step [expr {$chain > 0 ? ([pin_arrival clk_core_tap/A ss] - $tap_start(ss)) / $chain : 25.0}]
 set port_registers {}
 foreach port [concat [all_inputs] [all_outputs]] {
   if {[get_full_name $port] in {clk_core clk_ring scan_en test_mode rst_core_n rst_ring_n}} {
@@ -344,8 +345,25 @@ foreach inst_name $port_registers {
   }
   lassign [$inst getLocation] x y
   if {$arrival > $mean_ss} {
+    # The register's arrival through a copy of its leaf buffer hung on an ancestor net is
+    # foretold as its arrival now less the tree's delay from that net to the leaf's input.
     set leaf [[leaf_driver [$clock_pin getNet]] getInst]
-    set old_net [$clock_pin getNet]
+    set leaf_input [pin_arrival [$leaf getName]/A ss]
+    set best ""
+    set net [[$leaf findITerm A] getNet]
+    while {![$net isDoNotTouch] && [set driver [leaf_driver $net]] ne "NULL" \
+        && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set trial [expr {$arrival - ($leaf_input - [pin_arrival [[$driver getInst] getName]/Y ss])}]
+      if {$best eq "" || abs($trial - $mean_ss) < abs($best_arrival - $mean_ss)} {
+        set best $net
+        set best_arrival $trial
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$best eq "" || abs($best_arrival - $mean_ss) >= abs($arrival - $mean_ss)} {
+      puts [format "port register %s: %.1f ps at SS, mean %.1f ps, no earlier net comes closer" $inst_name $arrival $mean_ss]
+      continue
+    }
     set name clk_port_leaf_$port_index
     set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
     $buffer setLocation $x $y
@@ -355,53 +373,18 @@ foreach inst_name $port_registers {
     [$buffer findITerm Y] connect $output
     $clock_pin disconnect
     $clock_pin connect $output
-    set best ""
-    set net [[$leaf findITerm A] getNet]
-    while {![$net isDoNotTouch] && [set driver [leaf_driver $net]] ne "NULL" \
-        && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      [$buffer findITerm A] connect $net
-      set trial [pin_arrival $pin_name ss]
-      [$buffer findITerm A] disconnect
-      if {$best eq "" || abs($trial - $mean_ss) < abs($best_arrival - $mean_ss)} {
-        set best $net
-        set best_arrival $trial
-      }
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
-    if {$best eq "" || abs($best_arrival - $mean_ss) >= abs($arrival - $mean_ss)} {
-      $clock_pin disconnect
-      $clock_pin connect $old_net
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-      puts [format "port register %s: %.1f ps at SS, mean %.1f ps, no earlier net comes closer" $inst_name $arrival $mean_ss]
-      continue
-    }
     [$buffer findITerm A] connect $best
-    puts [format "port register %s: %.1f ps at SS, mean %.1f ps, %s from %s, %.1f ps" $inst_name $arrival \
+    puts [format "port register %s: %.1f ps at SS, mean %.1f ps, %s from %s, about %.1f ps" $inst_name $arrival \
       $mean_ss $name [$best getName] $best_arrival]
   } else {
-    set count 0
-    while {$count < 10} {
-      set net [$clock_pin getNet]
-      insert_buffer -buffer_cell $delay_buffer -net [$net getName] -load_pins [get_pins $pin_name] \
+    set count [expr {int(round(($mean_ss - $arrival) / $port_step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $delay_buffer -net [[$clock_pin getNet] getName] -load_pins [get_pins $pin_name] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clk_port_delay_${port_index}_$count -net_name clk_port_delay_${port_index}_${count}_net
-      set trial [pin_arrival $pin_name ss]
-      if {abs($trial - $mean_ss) >= abs($arrival - $mean_ss)} {
-        set buffer [$block findInst clk_port_delay_${port_index}_$count]
-        set output [$clock_pin getNet]
-        $clock_pin disconnect
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm Y] disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output
-        $clock_pin connect $net
-        break
-      }
-      set arrival $trial
-      incr count
+        -buffer_name clk_port_delay_${port_index}_$index -net_name clk_port_delay_${port_index}_${index}_net
     }
-    puts [format "port register %s: %.1f ps at SS, mean %.1f ps, %d delay buffers" $inst_name $arrival $mean_ss $count]
+    puts [format "port register %s: %.1f ps at SS, mean %.1f ps, %d delay buffers of about %.1f ps" $inst_name $arrival \
+      $mean_ss $count $port_step]
   }
   incr port_index
   flush stdout
