@@ -1,4 +1,6 @@
 SIGNOFF_THREADS ?= 8
+# The cluster's sign-off runs alone at the end of a run, so it takes every core but one.
+CLUSTER_SIGNOFF_THREADS ?= 14
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same runs
 SIGNOFF_FLAGS ?=
 
@@ -46,7 +48,7 @@ signoff_cluster: signoff_cluster_products signoff_tile
 $(CLUSTER_SIGNOFF_REPORT): $(CLUSTER_BUILD)/1_synth.v $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.gds \
   $(TILE_VIEWS)/cdr_tile.lef $(TILE_VIEWS)/cdr_tile_ss.lib $(TILE_VIEWS)/cdr_tile_tt.lib $(TILE_VIEWS)/cdr_tile_ff.lib \
   $(TILE_BUILD)/6_final.gds $(TILE_SIGNOFF_REPORT) $(SIGNOFF_SOURCES)
-	-$(SIGNOFF) run signoff/cdr_cluster.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	-$(SIGNOFF) run signoff/cdr_cluster.toml -j $(CLUSTER_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # hand-off views
 signoff_handoff: signoff_cluster
