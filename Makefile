@@ -143,7 +143,7 @@ $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_ss.lib ;
 # session writes to a folder of its own, and a file is replaced only when its content changes, so
 # that a rerun of the stages before the trim that gives the same views leaves the cluster as it is.
 FLOW_VIEWS := $(BUILD_DIR)/views_flow
-flow_views: $(FLOW_VIEWS)/$(TOP)_ss.lib $(FLOW_VIEWS)/$(TOP)_ff.lib $(FLOW_VIEWS)/$(TOP).lef
+flow_views: $(FLOW_VIEWS)/$(TOP)_ss.lib $(FLOW_VIEWS)/$(TOP)_tt.lib $(FLOW_VIEWS)/$(TOP)_ff.lib $(FLOW_VIEWS)/$(TOP).lef
 $(FLOW_VIEWS)/written_%: $(BUILD_DIR)/6_2_flavour.odb $(BUILD_DIR)/6_1_fill.spef flow/views.tcl constraints/$(LEVEL)_views.sdc
 	rm -rf $(FLOW_VIEWS)/new_$* && mkdir -p $(FLOW_VIEWS)/new_$*
 	VIEW_CORNER=$* VIEW_DB=$(BUILD_DIR)/6_2_flavour.odb VIEW_SPEF=$(BUILD_DIR)/6_1_fill.spef VIEW_DIR=$(FLOW_VIEWS)/new_$* \
@@ -155,6 +155,7 @@ $(FLOW_VIEWS)/written_%: $(BUILD_DIR)/6_2_flavour.odb $(BUILD_DIR)/6_1_fill.spef
 	rm -rf $(FLOW_VIEWS)/new_$*
 	touch $@
 $(FLOW_VIEWS)/$(TOP)_ss.lib $(FLOW_VIEWS)/$(TOP).lef: $(FLOW_VIEWS)/written_ss ;
+$(FLOW_VIEWS)/$(TOP)_tt.lib: $(FLOW_VIEWS)/written_tt ;
 $(FLOW_VIEWS)/$(TOP)_ff.lib: $(FLOW_VIEWS)/written_ff ;
 
 # views with the tile's own derate, not yet read by the cluster or the sign-off

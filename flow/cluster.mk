@@ -149,9 +149,11 @@ $(CLUSTER_BUILD)/6_2_flavour.odb: $(CLUSTER_BUILD)/5_3_fill.odb $(CLUSTER_BUILD)
 	$(CLUSTER_OPENROAD) flow/cluster/eco_flavour.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_flavour.log
 
 # hold repair on the extraction
+# The stage times TT as well, so it reads the tile's TT view from before the trim, which only this
+# stage takes in.
 cluster_eco_hold: $(CLUSTER_BUILD)/6_final.odb
 $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.v &: $(CLUSTER_BUILD)/6_2_flavour.odb $(CLUSTER_BUILD)/5_3_fill.spef \
-  flow/cluster/eco_hold.tcl flow/cluster/eco_route.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
+  $(abspath $(TILE_FLOW_VIEWS))/cdr_tile_tt.lib flow/cluster/eco_hold.tcl flow/cluster/eco_route.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
 	$(CLUSTER_ENV) THREADS=$(CLUSTER_ROUTE_THREADS) /usr/bin/time -f '%e s, %M kB' -o $(CLUSTER_BUILD)/logs/6_hold.time \
 	  openroad -no_init -no_splash -exit -threads $(CLUSTER_ROUTE_THREADS) flow/cluster/eco_hold.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_hold.log
 
