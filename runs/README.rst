@@ -64,6 +64,12 @@ cluster-full-2   592b76c  cdr_cluster  sign-off        +3.6        0        +2.8
 tile-full-3      7441992  cdr_tile     sign-off        +25.9       0        +9.0        0         0        2,373        full-3.rst
 cts-full-3       bfdc538  cdr_cluster  clock tree      -10.2       -18.0    -14.6                                       full-3.rst
 gr-full-3        bfdc538  cdr_cluster  global route    -8.5 (GR)   -31.6    -30.0 (GR)  0                               full-3.rst
+tile-full-4      7fdc76b  cdr_tile     sign-off        +25.9       0        +9.0        0         0        2,373        full-4.rst
+cts-full-4       9f1fe10  cdr_cluster  clock tree      -22.3       -29.5    +0.9                                        full-4.rst
+cts-repeat-2     2395f52  cdr_cluster  clock tree      -22.3       -29.5    +0.9                                        full-4.rst
+gr-full-4        9f1fe10  cdr_cluster  global route    -3.2 (GR)   -10.1    -25.8 (GR)  0                               full-4.rst
+route-full-4     2395f52  cdr_cluster  detailed route                                               0                     full-4.rst
+hold-full-4      2066136  cdr_cluster  hold ECO        +5.9        0        +8.4                                        full-4.rst
 ===============  =======  ===========  ==============  ==========  =======  ==========  ========  =======  ===========  =======================
 
 RTL freeze

@@ -88,6 +88,11 @@ Not signed off:
   bench, coverage, mutants, equivalence, levels, goals, lock, record).
 
 Closed:
+- The cluster's tree stage repeats exactly: run twice on run full-4's placement at 6 threads, it gave
+  byte-identical DEF and stage reports (run cts-repeat-2 in runs/full-4.rst). It holds the clock
+  tree's buffers and inverters locked during `optimize_mirroring` (commits 7441992, bfdc538), since in
+  runs full-1 and cts-repeat-1 the pass had mirrored six or seven tree buffers differently from one
+  session to the next.
 - Flat timing across both levels (scripts/check_flat_timing.tcl, run full-2): setup +3.6 ps at SS
   and hold +2.8 ps at FF with the port budgets as the cluster's sign-off resolved them, and +3.6 ps
   and +0.9 ps with the mean measured again in the flat netlist. The tile's final stage now ends with
@@ -133,11 +138,14 @@ Closed:
   from an empty build folder, it gives the same netlist, DEF, SPEF, abstract and views (run full-1),
   and in run full-3, again from an empty folder on a new machine, the same sign-off figures as full-2
   (SIGNOFF PASS, setup +25.9 ps, hold +9.0 ps, 58.54%, 11.15 mW).
-- The cluster flow to GDS and views on the routed tile: floorplan, trunk and register tree, routing,
-  then stages on the routed database (`make cluster_eco cluster_eco_flavour cluster_eco_hold`): trunk
-  spacing, leaf groups and balance with a second full route, threshold flavours on the extraction, and
-  slew repair and hold cells by script on the extraction with only the changed nets routed again
-  (runs/cluster-eco-1.rst, runs/cluster-eco-2.rst, runs/release-1.0.rst, runs/full-1.rst).
+- The cluster flow to GDS and views on the routed tile: floorplan, a tree stage that builds the
+  whole clock structure (trunk on its wide-spacing rule, register and `clk_ring` trees, SRAM feeds,
+  leaf nets cut into groups of at most 50 um, the tap's chain balanced against the tiles), one
+  global and one detailed route, then stages on the routed database and its extraction
+  (`make cluster_eco_flavour cluster_eco_hold`): threshold flavours, and slew repair and hold cells
+  by script with only the changed nets routed again (runs/full-4.rst). Until commit 6d04942 the clock
+  fixes lived in an ECO stage that routed the whole cluster a second time (runs/cluster-eco-1.rst,
+  runs/cluster-eco-2.rst, runs/full-1.rst).
 - `make handoff`: routed databases, GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and
   mode SDCs of both levels with a manifest, built whole in release 1.0 and again in runs full-1 and
   full-2, and described in the Kilkeel-CDR integration manual.
@@ -162,13 +170,6 @@ Open:
   over 60 ps at TT at global route, so the branch is not merged and the cluster is still routed twice.
 
 Weaknesses found and not yet addressed:
-- The cluster's tree stage was not exactly repeatable: in run full-1 seven register-tree clock
-  buffers came out of its repair mirrored the other way, on the same sites, and run cts-repeat-1
-  on full-1's placement mirrored six of them differently again (-9.2 ps against -9.5 ps after the
-  tree). The choice followed the state of the session that ran the repair. The stage now holds
-  the tree's buffers and inverters locked during `optimize_mirroring` and checks them after it
-  (commits 7441992, bfdc538). In run full-3 it held 227 cells and turned none back, but the
-  stage has not yet been run twice on one placement to show that it now repeats exactly.
 - Cluster run `test=timed` reaches three of the histograms' critical cycles through the ring and
   the local bus, with starts and eye clears only. A count write or a bin read in those cycles, the
   last cycle of the reset clear and the eye's swap cycle are still reached only by
