@@ -9,13 +9,13 @@ its own supply mesh on M8 and M9, and takes its supply from bump sites on M9.
 
 The ports and registers are defined in the Kilkeel-CDR interface, and the constraints and their
 exceptions in the Kilkeel-CDR constraints. Every figure names the run that made it, and the runs are
-listed in Runs. The layout figures are those of run full-2, the current hand-off. Its tile is the
-routed tile of run full-1 with the delay-cell trim that now ends the tile's final stage, and its
-cluster database is that of run full-1, so figures from the cluster's own stage reports name full-1.
+listed in Runs. The layout figures are those of run full-4, the current hand-off, which built both
+levels from an empty build folder; its cluster's clock structure is built in the tree stage and the
+cluster is routed once. Figures that name an earlier run keep that run's value here.
 
-The cluster is not signed off. Its sign-off in run full-2 gives SIGNOFF OPEN, with every check
+The cluster is not signed off. Its sign-off in run full-4 gives SIGNOFF OPEN, with every check
 passed except the port-buffer item, which is held open as a fault of the check. The project's flat
-timing of both levels now passes, but with less than 1 ps of hold to spare at FF, and the Liberty
+timing of both levels passes, but with 1.9 ps of hold to spare at FF, and the Liberty
 views carry no on-chip variation. These are described under Sign-off and Open items.
 
 Outline and placement
@@ -252,7 +252,7 @@ of it. The analysis runs at 0.70 V.
 drop                       limit    ``VDD``          ``VSS``          run
 =========================  =======  ===============  ===============  =================
 tile                       0.8%     0.51% (3.6 mV)   0.55% (3.8 mV)   full-2
-cluster                    2.2%     0.97% (6.8 mV)   1.12% (7.8 mV)   full-2
+cluster                    2.2%     0.95% (6.7 mV)   1.10% (7.7 mV)   full-4
 =========================  =======  ===============  ===============  =================
 
 Power is read at TT with the activity of each level's sustained workload bench run
@@ -261,8 +261,8 @@ Power is read at TT with the activity of each level's sustained workload bench r
 =================================================  ================  ===============
 figure                                             value             run
 =================================================  ================  ===============
-tile                                               11.15 mW          full-2
-cluster, with 16 tiles and each SRAM at 2.5 mW     214.1 mW          full-2
+tile                                               11.15 mW          full-4
+cluster, with 16 tiles and each SRAM at 2.5 mW     214.1 mW          full-4
 =================================================  ================  ===============
 
 The 2.5 mW for each SRAM is the specification's assumption for the IR analysis, set in the sign-off
@@ -388,27 +388,29 @@ each of which must stop its stage.
 Sign-off
 --------
 
-Both levels went through sign-off in run full-2 (``make -j 2 signoff``). The tile's final stage ends
-with the delay-cell trim (``flow/trim_hold.tcl``), which pads 256 DSP inputs to a port margin of
-24 ps at FF, takes out 46 surplus delay cells, and routes and extracts the tile again. The trimmed
-tile's abstract is identical to full-1's. The cluster's flow stages read views of the tile written
-before the trim (``make LEVEL=cdr_tile flow_views``), because the trim changes only the hold arcs of
-the inputs and a new view would rebuild the cluster from its scan stage. The cluster's sign-off, its
-own views and its hand-off constraints read the trimmed tile's final views.
+Both levels went through sign-off in run full-4 (``make -j 2 signoff`` from an empty build folder,
+with the cluster's flow changed during the run; runs/full-4.rst gives the commits). The tile's final
+stage ends with the delay-cell trim (``flow/trim_hold.tcl``), which pads 256 DSP inputs to a port
+margin of 24 ps at FF, takes out 46 surplus delay cells, and routes and extracts the tile again. The
+cluster's flow stages read views of the tile written before the trim (``make LEVEL=cdr_tile
+flow_views``), because the trim changes only the hold arcs of the inputs and a new view would rebuild
+the cluster from its scan stage. The cluster's sign-off, its own views and its hand-off constraints
+read the trimmed tile's final views.
 
-The tile's sign-off gives SIGNOFF PASS with 27 checks, the record being written by the same run. The cluster's gives SIGNOFF OPEN, with only
-the port-buffer item open.
+The tile's sign-off gives SIGNOFF PASS with 27 checks, the record being written by the same run. The
+cluster's gives SIGNOFF OPEN, with only the port-buffer item open. The tile's figures equal those of
+runs full-2 and full-3.
 
 ==============================  =====================  ================================
-figure, run full-2              tile                   cluster
+figure, run full-4              tile                   cluster
 ==============================  =====================  ================================
-setup at SS                     +25.9 ps               +3.6 ps
-hold at FF                      +9.0 ps                +2.8 ps
-hold at TT                      +18.9 ps               +19.0 ps
-hold at SS                      +33.0 ps               +27.3 ps
-cell area                       2,373.3 um2            1,316.5 um2, top cells
+setup at SS                     +25.9 ps               +5.9 ps
+hold at FF                      +9.0 ps                +8.5 ps
+hold at TT                      +18.9 ps               +19.1 ps
+hold at SS                      +33.0 ps               +28.8 ps
+cell area                       2,373.3 um2            1,296.9 um2, top cells
 utilization                     58.54%                 73.8%, with taps and SRAMs
-SLVT share                      1.51%                  3.63%, top cells
+SLVT share                      1.51%                  3.32%, top cells
 ==============================  =====================  ================================
 
 Flat timing (``make check_flat_timing``) times the cluster's netlist with the tile's netlist and
@@ -417,21 +419,20 @@ cluster's sign-off resolved them, and once against the mean arrival measured aga
 netlist, which counts the tiles' registers too.
 
 =========================================  =============  =============
-flat timing, run full-2                    setup at SS    hold at FF
+flat timing, run full-4                    setup at SS    hold at FF
 =========================================  =============  =============
-budgets as the sign-off resolved them      +3.6 ps        +2.8 ps
-mean measured again in the flat netlist    +3.6 ps        +0.9 ps
+budgets as the sign-off resolved them      +2.2 ps        +5.0 ps
+mean measured again in the flat netlist    +5.9 ps        +1.9 ps
 =========================================  =============  =============
 
-With the sign-off's budgets the worst paths are the top's own, as in the cluster's sign-off, and the
-bus into tile 0 keeps +3.7 ps of setup at SS (run full-2). With the mean measured again, the least
-hold at FF is on the bus into tile 0 (``bus_in_data[214]``, +0.9 ps), and the worst ``dsp_sample``
-path keeps +2.4 ps (``dsp_sample[7724]`` into tile 15). The DSP and bus inputs reach the tiles with
-no cell of the block's, so their hold rests on the tile's own margin and on the trunk, which clocks
-tiles 14 and 15 8.7 and 9.1 ps after the tiles' mean at FF. The trim's port margin of 24 ps is twice
-the tile's internal hold margin, because flat timing read the tile's inputs up to 20 ps worse at FF
-than the tile alone (run tile-trim-1). A chip that times the block flat has less than 1 ps of hold
-to spare on these inputs at FF.
+With the sign-off's budgets the least setup at SS is on the bus into tile 0 (``bus_in_data[117]``,
++2.2 ps). With the mean measured again, the least hold at FF is on the bus into tile 0
+(``bus_in_data[214]``, +1.9 ps), and the worst ``dsp_sample`` path keeps +2.5 ps
+(``dsp_sample[7724]`` into tile 15). The DSP and bus inputs reach the tiles with no cell of the
+block's, so their hold rests on the tile's own margin and on the trunk. The trim's port margin of
+24 ps is twice the tile's internal hold margin, because flat timing read the tile's inputs up to 20
+ps worse at FF than the tile alone (run tile-trim-1). A chip that times the block flat has less than
+2 ps of hold to spare on these inputs at FF.
 
 Open items
 ----------
@@ -439,9 +440,9 @@ Open items
 =============================================  ==============================================  ==================
 item                                           figure                                          run
 =============================================  ==============================================  ==================
-cluster sign-off                               SIGNOFF OPEN, every check passed but the        full-2
+cluster sign-off                               SIGNOFF OPEN, every check passed but the        full-4
                                                port-buffer item
-sign-off's port-buffer item                    10,914 ports wired straight to tile pins count  full-2
+sign-off's port-buffer item                    10,914 ports wired straight to tile pins count  full-4
                                                as unbuffered, a fault of the check. Every
                                                such pin meets the tile's own port buffer,
                                                which ``scripts/check_tile_port_buffers.py``

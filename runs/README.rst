@@ -70,6 +70,8 @@ cts-repeat-2     2395f52  cdr_cluster  clock tree      -22.3       -29.5    +0.9
 gr-full-4        9f1fe10  cdr_cluster  global route    -3.2 (GR)   -10.1    -25.8 (GR)  0                               full-4.rst
 route-full-4     2395f52  cdr_cluster  detailed route                                               0                     full-4.rst
 hold-full-4      2066136  cdr_cluster  hold ECO        +5.9        0        +8.4                                        full-4.rst
+cluster-full-4   2066136  cdr_cluster  sign-off        +5.9        0        +8.5        0         0        1,297 (top)  full-4.rst
+flat-full-4      2066136  both levels  flat timing     +5.9                 +1.9 (FF)                                   full-4.rst
 ===============  =======  ===========  ==============  ==========  =======  ==========  ========  =======  ===========  =======================
 
 RTL freeze

@@ -157,3 +157,101 @@ names it among the stage's inputs. On the routed extraction the stage then read:
     hold round 1: 1 inputs short of 10 ps, worst 6.5 ps
     hold round 2: no inputs short of 10 ps
     hold: 79 delay cells; setup 5.9 ps at SS, hold 8.4 ps at FF, 19.1 ps at TT, 28.8 ps at SS
+
+The changed nets alone were routed again: the router's first pass still went over the whole die, and
+the stage ended with no violation (``6_4_route: 0 routing violations left``) after 32.4 minutes at
+14 threads, against 66 minutes for the same stage in run full-1.
+
+Final database
+--------------
+
+The flow's final report reads the extraction of the final database (``6_final``, SS and FF in one
+session, flow constraints), beside full-1's, the last final database of the flow with the ECO stage:
+
+==================================  =============  =============
+figure, flow's final report         full-4         full-1
+==================================  =============  =============
+setup WNS at SS                     +5.9 ps        +0.1 ps
+hold WNS at FF                      +8.5 ps        +2.9 ps
+hold WNS at SS                      +28.8 ps       +27.3 ps
+max slew and capacitance            0 and 0        2 and 0
+tiles' registers from the top's     -45.9 ps SS,   -46.0 ps SS,
+mean                                -25.3 ps FF    -25.7 ps FF
+tile pin spread                     10.9 ps SS,
+                                    12.2 ps FF
+top to tile, setup at SS            +30.1 ps
+top cell area with taps             1,624.8 um2
+==================================  =============  =============
+
+The tiles' offsets from the top's mean came out where full-1's had, so the tree stage's targets of
+-20 and +7 ps on the placement estimate stand for the routed -30 and 0 ps that the ECO stage used
+to aim at, with the tiles a further 15 to 25 ps earlier once routed.
+
+Flow time
+---------
+
+The cluster's flow, from the tile's views to the final database, GDS and views, took 132 minutes
+of stage time here: synthesis to placement 6.1, tree 28.2, global route 12.0, detailed route and
+extraction 28.7, flavours 21.6, hold 32.4, final report, GDS and views about 3. With the tile's
+views ready 39 minutes after the start, a run from an empty folder reaches the cluster's sign-off
+after about 2 hours 51 minutes, against about 5 hours 20 minutes with run full-1's stage times,
+the ECO stage's second route and the cluster waiting for the tile's trim.
+
+Sign-off
+--------
+
+The cluster's sign-off (signoff 1.6d, -j 14, started at 21:17, about 64 minutes) gave SIGNOFF OPEN with 28
+checks passed, the lock compared; only the port-buffer item is open, counting the same 10,914 ports
+wired straight to tile pins as in full-2 (the 'tool:' row stays, and
+``scripts/check_tile_port_buffers.py`` passes in its place). The run wrote runs/signoff.csv:
+
+==================================  ============  ============
+figure, cluster sign-off            full-4        full-2
+==================================  ============  ============
+setup at SS                         +5.9 ps       +3.6 ps
+hold at FF, TT, SS                  +8.5, +19.1,  +2.8, +19.0,
+                                    +28.8 ps      +27.3 ps
+slew, worst pin                     284 ps        265 ps
+capacitance, worst pin              12.0 fF       11.4 fF
+register clock-pin slew at TT       42.3 ps       41.5 ps
+port skew, clk_ring in func         13.7 ps       9.5 ps
+port skew, clk_core in shift        77.8 ps       99.1 ps
+routing, LVS, drc                   PASS          PASS
+IR drop, VDD and VSS                0.95%, 1.10%  0.97%, 1.12%
+power, bench workload               214.1 mW      214.1 mW
+cell area, top                      1,296.9 um2   1,316.5 um2
+wire length                         191,456 um    191,216 um
+==================================  ============  ============
+
+The timing audits of ``func`` and ``shift`` at SS, one thread each, set the run's length: the clocks,
+exceptions, constraints and SDC checks that wait for them ended after 3,818 to 3,836 s, while drc
+ended after 1,367 s and mutants after 894 s.
+
+Hand-off and checks
+-------------------
+
+``make handoff`` collected both levels (25 lines of manifest). The project's checks ran four at a
+time after the sign-offs and all passed:
+
+==================================  ==============================================================
+check                               full-4
+==================================  ==============================================================
+scan shift                          cluster 10 chains, 28,521 flops; tile 8 chains, 1,721 flops
+four-state reset                    RTL of both levels, routed tile and routed cluster
+SLVT share                          3.32% top, 1.51% tile
+slice sites                         1,623 registers, none beyond 1.0 um
+channels                            widest 2.430 um, every cluster database
+skew between tiles                  pins 10.9 ps apart at SS, 12.2 ps at FF, no tile beyond 20 ps
+tile port buffers                   10,914 straight ports, no tile pin without its buffer
+func-mode scan exception            10 scan inputs reach 10 flops with SI unselected
+flat timing, sign-off budgets       setup +2.2 ps at SS, hold +5.0 ps at FF
+flat timing, mean measured again    setup +5.9 ps at SS, hold +1.9 ps at FF
+==================================  ==============================================================
+
+Not done
+--------
+
+The run is not the single ``make signoff`` on a clean checkout that the work asks for, since the
+cluster's flow changed during it (commits 393ab54, 9f1fe10, 2395f52, 2066136) and the tile ran under
+the earlier make rules. The top's tile-facing registers are still clocked from the tap, the tap's
+chain does not track the trunk between corners, and the port registers' balance misses.

@@ -10,57 +10,56 @@ status collection, and the eye and error histogram engines of one monitored lane
 
 ![routed tile](runs/cdr_tile_routed.png)
 
-The routed tile at 58.5% utilization, from its GDS (run full-2).
+The routed tile at 58.5% utilization, from its GDS (run full-4, the same picture as full-2's).
 
-**Run full-2 is the current state of both levels:** `make -j 2 signoff` in run full-1's build folder
-after the delay-cell trim became the last step of the tile's final stage (runs/full-2.rst). Only the
-tile's final stage and what follows were built again, since the cluster's flow reads the tile's views
-from before the trim, and those were unchanged. The tile is signed off: SIGNOFF PASS. The cluster
-gives SIGNOFF OPEN, with 28 checks passed and only the port-buffer item open as a fault of
-the check ('tool:' row). Every project check passes, flat timing of both levels included. Release 1.0
-is the commit tagged `v1.0` (runs/release-1.0.rst).
-
-Run full-3, `make -j 2 signoff SIGNOFF_FLAGS=--record` from an empty build folder on a new machine
-(runs/full-3.rst), had signed off the tile with full-2's figures and routed the cluster with no
-violation when its record was written; the cluster's ECO stages, its sign-off and the project's
-checks were still to run, so the figures below stay those of full-2.
+**Run full-4 is the current state of both levels** (runs/full-4.rst): both levels built from an
+empty build folder on a new machine, the tile at 7fdc76b, and the cluster with its clock structure
+now built in the tree stage and routed once (9f1fe10 up to global route, 2395f52 on, and 2066136
+from the hold stage on, after that stage had stopped on a missing view), then both sign-offs with
+`--record`, the hand-off views and the project's checks. The tile is signed off: SIGNOFF PASS, 27
+checks, its figures equal to full-2's. The cluster gives SIGNOFF OPEN with 28 checks passed and
+only the port-buffer item open as a fault of the check ('tool:' row). Every project check passes,
+flat timing of both levels included. Because the cluster's flow changed while the run went on,
+full-4 is not yet the single `make signoff` on a clean checkout that closes the work; with the
+cluster routed once it should take about four hours, by full-4's stage times. Release 1.0 is the
+commit tagged `v1.0` (runs/release-1.0.rst).
 
 ## Targets and results
 
-Figures come from run full-2: the tile's final stage at 5f301c3 on full-1's routed tile (built from
-an empty folder at 8fd9e81), the cluster's database of full-1 (from an empty folder at 8fd9e81, from
-the hold stage on at 2f3f593), the sign-offs of both levels at 592b76c with `--record`, and the
-project's checks, run after each pass (at 4776e9f and 592b76c) with the same figures.
+Figures come from run full-4 (runs/full-4.rst): both levels built from an empty build folder, the
+tile at 7fdc76b and the cluster's flow at 9f1fe10 to 2066136, both sign-offs with `--record`, the
+cluster's at 2066136 (the tile's views, RTL, benches and constraints unchanged since 7fdc76b), and the
+project's checks after them.
 
 | target | specification's limit | measured | commit | run |
 |---|---|---|---|---|
-| tile symbols per cycle | 64 | 64 | 592b76c | full-2, tile sign-off, bench `test=workload` |
-| cluster symbols per cycle | 1024 | 1024 | 592b76c | full-2, cluster sign-off, bench `test=workload` |
-| loop latency, sample register to code register | at most 8 cycles | 7 | 592b76c | full-2, both sign-offs, bench `test=workload` |
-| pass-through bus latency | 1 per tile, 16 in all | 1 and 16 | 592b76c | full-2, both sign-offs, bench `test=workload` |
-| detectors per tile | 32 to 64, nearest 24,000 cells | 64 (18,324 cells at synthesis) | 8fd9e81 | full-1 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, the record written by the same run | 592b76c | full-2 |
-| tile utilization, routed cells and taps over the core | 58%, within one point | 58.54% | 5f301c3 | full-2, tile sign-off |
-| tile outline | at most 4,240 um2 | 44.496 x 92.61 um, 4,120.8 um2 | 8fd9e81 | full-1 |
-| tile setup at SS and hold at FF, func and shift, routed | not negative | +25.9 ps and +9.0 ps | 5f301c3 | full-2 |
-| tile power, bench workload | | 11.15 mW | 5f301c3 | full-2 |
-| tile static IR drop | 0.8% | 0.55% | 5f301c3 | full-2 |
-| scripted registers from their sites | at most 1 um | none beyond 1 um (1,623 registers) | 5f301c3 | full-2, scripts/check_slice_sites.py |
-| cluster sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, the record written by the same run; only the port-buffer item open ('tool:' row) | 592b76c | full-2 |
-| cluster setup and hold, func and shift, SS, TT and FF, routed | not negative | setup +3.6 ps at SS; hold +2.8 ps at FF, +19.0 ps at TT, +27.3 ps at SS | 592b76c | full-2 |
-| cluster slew and capacitance, every corner | 320 ps, 23.04 fF | 0 pins over; worst 265 ps and 11.4 fF | 592b76c | full-2 |
-| cluster port skew, port registers from the mean | at most 50 ps | func: clk_ring 9.5 ps, no clk_core port register at the top (the scan ports are false in func); shift: clk_core 99.1 ps against its 500 ps | 592b76c | full-2 |
-| cluster register clock-pin slew at TT | at most 60 ps | 41.5 ps, none of 991 pins over | 592b76c | full-2 |
-| cluster routing, LVS and drc | sign-off drc, lvs, routing | PASS (0 of 26,444 nets open, 0 violations), PASS (7 of 7), PASS (258 rules) | 592b76c | full-2 |
-| skew between tiles at their port registers | at most 20 ps | 11.9 ps at SS, 13.0 ps at FF | 4776e9f | full-2, scripts/check_tile_skew.py |
-| flat timing across both levels | setup and hold not negative at SS and FF | budgets as the sign-off resolved them: setup +3.6 ps at SS, hold +2.8 ps at FF; mean measured again in the flat netlist: setup +3.6 ps at SS, hold +0.9 ps at FF (bus into tile 0), all PASS | 4776e9f | full-2, scripts/check_flat_timing.tcl |
-| cluster outline | at most 100,000 um2 | 63.504 x 1,535.49 um, 97,510 um2 | 8fd9e81 | full-1 |
-| channels between tiles | at most 10 um | 2.43 um, every cluster database from the floorplan to the routed one | 4776e9f | full-2, scripts/check_tile_channels.py |
-| SLVT share | at most 25% of cells | 1.51% routed tile; 3.63% routed top | 4776e9f | full-2, scripts/check_vt_share.py |
-| cluster static IR drop, from the bump sites | 2.2% | 0.97% VDD, 1.12% VSS | 592b76c | full-2 |
-| cluster power, bench workload, 16 tiles at their own runs' power | | 214.1 mW | 592b76c | full-2 |
-| bench coverage, tile and cluster | 90% of lines and branches | tile 100% and 100%; cluster 99.1% and 98.9% | 592b76c | full-2, both sign-offs |
-| mutants caught, tile and cluster | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 at each level | 592b76c | full-2, both sign-offs |
+| tile symbols per cycle | 64 | 64 | 7fdc76b | full-4, tile sign-off, bench `test=workload` |
+| cluster symbols per cycle | 1024 | 1024 | 2066136 | full-4, cluster sign-off, bench `test=workload` |
+| loop latency, sample register to code register | at most 8 cycles | 7 | 7fdc76b, 2066136 | full-4, both sign-offs, bench `test=workload` |
+| pass-through bus latency | 1 per tile, 16 in all | 1 and 16 | 7fdc76b, 2066136 | full-4, both sign-offs, bench `test=workload` |
+| detectors per tile | 32 to 64, nearest 24,000 cells | 64 (18,324 cells at synthesis) | 7fdc76b | full-4, tile sign-off |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed with the lock compared, the record written by the same run | 7fdc76b | full-4 |
+| tile utilization, routed cells and taps over the core | 58%, within one point | 58.54% | 7fdc76b | full-4, tile sign-off |
+| tile outline | at most 4,240 um2 | 44.496 x 92.61 um, 4,120.8 um2 | 7fdc76b | full-4, tile sign-off |
+| tile setup at SS and hold at FF, func and shift, routed | not negative | +25.9 ps and +9.0 ps | 7fdc76b | full-4 |
+| tile power, bench workload | | 11.15 mW | 7fdc76b | full-4 |
+| tile static IR drop | 0.8% | 0.55% | 7fdc76b | full-4 |
+| scripted registers from their sites | at most 1 um | none beyond 1 um (1,623 registers) | 2066136 | full-4, scripts/check_slice_sites.py |
+| cluster sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed with the lock compared, the record written by the same run; only the port-buffer item open ('tool:' row) | 2066136 | full-4 |
+| cluster setup and hold, func and shift, SS, TT and FF, routed | not negative | setup +5.9 ps at SS; hold +8.5 ps at FF, +19.1 ps at TT, +28.8 ps at SS | 2066136 | full-4 |
+| cluster slew and capacitance, every corner | 320 ps, 23.04 fF | 0 pins over; worst 284 ps and 12.0 fF | 2066136 | full-4 |
+| cluster port skew, port registers from the mean | at most 50 ps | func: clk_ring 13.7 ps, no clk_core port register at the top (the scan ports are false in func); shift: clk_core 77.8 ps against its 500 ps | 2066136 | full-4 |
+| cluster register clock-pin slew at TT | at most 60 ps | 42.3 ps, none of 991 pins over | 2066136 | full-4 |
+| cluster routing, LVS and drc | sign-off drc, lvs, routing | PASS (0 of 26,235 nets open, 0 violations), PASS (7 of 7), PASS (258 rules) | 2066136 | full-4 |
+| skew between tiles at their port registers | at most 20 ps | tile pins 10.9 ps apart at SS and 12.2 ps at FF, no tile beyond 20 ps of the mean | 2066136 | full-4, scripts/check_tile_skew.py |
+| flat timing across both levels | setup and hold not negative at SS and FF | budgets as the sign-off resolved them: setup +2.2 ps at SS, hold +5.0 ps at FF; mean measured again in the flat netlist: setup +5.9 ps at SS, hold +1.9 ps at FF | 2066136 | full-4, scripts/check_flat_timing.tcl |
+| cluster outline | at most 100,000 um2 | 63.504 x 1,535.49 um, 97,510 um2 | 2066136 | full-4, cluster sign-off |
+| channels between tiles | at most 10 um | 2.43 um, every cluster database from the floorplan to the routed one | 2066136 | full-4, scripts/check_tile_channels.py |
+| SLVT share | at most 25% of cells | 1.51% routed tile; 3.32% routed top | 2066136 | full-4, scripts/check_vt_share.py |
+| cluster static IR drop, from the bump sites | 2.2% | 0.95% VDD, 1.10% VSS | 2066136 | full-4 |
+| cluster power, bench workload, 16 tiles at their own runs' power | | 214.1 mW | 2066136 | full-4 |
+| bench coverage, tile and cluster | 90% of lines and branches | tile 100% and 100%; cluster 99.1% and 98.9% | 7fdc76b, 2066136 | full-4, both sign-offs |
+| mutants caught, tile and cluster | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 at each level | 7fdc76b, 2066136 | full-4, both sign-offs |
 
 Timing and power that rest on the SRAM's typical-only view are estimates. Earlier runs are in the
 table of runs/README.rst.
@@ -70,7 +69,7 @@ table of runs/README.rst.
 ![routed cluster](runs/cdr_cluster_routed.png)
 ![north end of the routed cluster](runs/cdr_cluster_routed_north.png)
 
-The routed cluster of run full-2 (full-1's database with the trimmed tile's GDS), from its GDS,
+The routed cluster of run full-4, from its GDS,
 turned on its side with the north end at the left: the column of 16 tiles below, the strip along the
 top. The second picture is the north end: four tiles, the SRAM stack (white, pins only, since the
 SRAM has no layout), and the host ports' region below it, crossed by M7 (teal).
@@ -78,12 +77,12 @@ SRAM has no layout), and the host ports' region below it, crossed by M7 (teal).
 ## Status
 
 Signed off:
-- The tile: SIGNOFF PASS in run full-2 (27 checks, the trimmed tile of the new final stage),
-  with its own checks passing (scan shift through its 8 chains, four-state reset of the RTL and the routed
+- The tile: SIGNOFF PASS in run full-4 from an empty build folder (27 checks, lock compared), as in
+  runs full-2 and full-3, with its own checks passing (scan shift through its 8 chains, four-state reset of the RTL and the routed
   netlist, SLVT share 1.51%, slice sites).
 
 Not signed off:
-- The cluster: SIGNOFF OPEN in run full-2 with every check but the port-buffer item passing
+- The cluster: SIGNOFF OPEN in run full-4 with every check but the port-buffer item passing
   (timing at every corner and mode, clocks, electrical limits, routing, LVS, drc, IR drop, power,
   bench, coverage, mutants, equivalence, levels, goals, lock, record).
 
@@ -93,13 +92,14 @@ Closed:
   tree's buffers and inverters locked during `optimize_mirroring` (commits 7441992, bfdc538), since in
   runs full-1 and cts-repeat-1 the pass had mirrored six or seven tree buffers differently from one
   session to the next.
-- Flat timing across both levels (scripts/check_flat_timing.tcl, run full-2): setup +3.6 ps at SS
-  and hold +2.8 ps at FF with the port budgets as the cluster's sign-off resolved them, and +3.6 ps
-  and +0.9 ps with the mean measured again in the flat netlist. The tile's final stage now ends with
-  a trim (`flow/trim_hold.tcl`, runs/tile-trim-1.rst) that pads the DSP inputs to a 24 ps port margin
-  at FF and takes out surplus delay cells that the repair at global route had placed on estimates.
-  Run full-1 had missed by 6.0 ps (setup at SS, bus into tile 0) and 6.5 ps (hold at FF, DSP inputs
-  of tiles 15 and 14). The margin at FF with the mean measured again is thin.
+- Flat timing across both levels (scripts/check_flat_timing.tcl, run full-4): setup +2.2 ps at SS
+  and hold +5.0 ps at FF with the port budgets as the cluster's sign-off resolved them, and +5.9 ps
+  and +1.9 ps with the mean measured again in the flat netlist (run full-2: +3.6, +2.8, +3.6 and
+  +0.9 ps). The tile's final stage ends with a trim (`flow/trim_hold.tcl`, runs/tile-trim-1.rst)
+  that pads the DSP inputs to a 24 ps port margin at FF and takes out surplus delay cells that the
+  repair at global route had placed on estimates. Run full-1 had missed by 6.0 ps (setup at SS, bus
+  into tile 0) and 6.5 ps (hold at FF, DSP inputs of tiles 15 and 14). The margin at FF with the mean
+  measured again is still thin.
 - Specification, interface, constraints, design review and the integration manual (doc/), with every
   review row naming the run or check that covers it.
 - RTL of both levels at full size, frozen at commit 757b5a7; runs/README.rst lists the last changes and
@@ -147,27 +147,32 @@ Closed:
   fixes lived in an ECO stage that routed the whole cluster a second time (runs/cluster-eco-1.rst,
   runs/cluster-eco-2.rst, runs/full-1.rst).
 - `make handoff`: routed databases, GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and
-  mode SDCs of both levels with a manifest, built whole in release 1.0 and again in runs full-1 and
-  full-2, and described in the Kilkeel-CDR integration manual.
-- The project's own checks on full-2's databases, each refusing a bad input: scan shift through all
-  10 chains (28,521 flops) and the tile's 8, four-state reset, SLVT share 3.63% and 1.51%, slice
-  sites, channels, skew between tiles (11.9 ps at SS, 13.0 ps at FF), the tiles' buffers behind the
+  mode SDCs of both levels with a manifest, built whole in release 1.0 and again in runs full-1,
+  full-2 and full-4, and described in the Kilkeel-CDR integration manual.
+- The project's own checks on full-4's databases, run four at a time by `make signoff`, each refusing
+  a bad input: scan shift through all 10 chains (28,521 flops) and the tile's 8, four-state reset,
+  SLVT share 3.32% and 1.51%, slice sites, channels, skew between tiles (tile pins 10.9 ps apart at
+  SS and 12.2 ps at FF, no tile beyond 20 ps of the mean), the tiles' buffers behind the
   cluster's straight ports, the ground of the func-mode scan exception
   (scripts/check_scan_ports.tcl) and flat timing (above).
 
 Open:
 - The cluster's port-buffer item counts the 10,914 cluster ports wired straight to tile pins as
   unbuffered, since it sees the tile through its Liberty view. It was tried again in runs
-  cluster-final-6, full-1 and full-2 (signoff 1.6d, 12 of 13 electrical items passed), and still
+  cluster-final-6, full-1, full-2 and full-4 (signoff 1.6d, 12 of 13 electrical items passed), and still
   counts them, so it stays open as a fault of the check ('tool:' row in signoff/pending), and
   scripts/check_tile_port_buffers.py stands in for it (PASS: every such pin meets only the tile's own
   port buffer).
-- Clock structure: the analysis of the interface paths (runs/cluster-clock-1.rst) shows that most of
-  the old hold miss into the monitor capture was derate on clock paths that share only the port, and
-  that the tap chain scales differently from the trunk between corners. Moving the trunk spacing,
-  the leaf groups and the balance into the tree stage was tried on the branch `cluster-cts` (runs
-  cluster-cts-7 and cluster-gr-7), which left DSP inputs 16.3 ps short of hold at FF and 75 clock pins
-  over 60 ps at TT at global route, so the branch is not merged and the cluster is still routed twice.
+- Clock structure: the trunk's spacing rule, the leaf groups and the tap chain's balance are now
+  built in the tree stage, and the cluster is routed once (run full-4). On the routed extraction of
+  full-4 no interface path gets a reconvergence credit, and the worst ones (a port bus input of tile
+  0 at -5.9 ps at SS before the flavour stage, tile 15's monitor outputs at 0.0 ps at FF before the
+  hold stage) lose 42.3 and 32.3 ps to the derate on their separate clock paths. Two fixes named by
+  that analysis are not made: the top's registers that talk to tiles are still clocked through the
+  tap and the register tree instead of their tile's trunk branch, and the tap's chain is still
+  BUFx4 cells in adjacent rows, whose delay scales between corners unlike the trunk's. The port
+  registers' balance in the tree stage foretells each choice without the new wire and missed by
+  about 50 ps on the two it moved (the ends of scan chain 8, timed only in `shift`).
 
 Weaknesses found and not yet addressed:
 - Cluster run `test=timed` reaches three of the histograms' critical cycles through the ring and
@@ -176,7 +181,7 @@ Weaknesses found and not yet addressed:
   `make test_hist_error` and `make test_hist_eye`, on `cdr_hist_error` and `cdr_hist_eye` alone,
   without the top's local bus and the ring. Their bins, `ERROR_SAMPLES` and `EYE_OVERRUN` reach
   2**32 - 1 only from values loaded a few counts below it.
-- The ECO stages name changed nets for re-estimation by their database names, and the extraction
+- The hold stage names changed nets for re-estimation by their database names, and the extraction
   file escapes bus brackets, so changed nets with brackets keep their old extracted parasitics in the
   stage reports (STA-1651 warnings in the hold stage). The final reports and the sign-off extract
   afresh, so only the stage reports and the decisions taken on them are affected. In release 1.0 the
