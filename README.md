@@ -136,7 +136,7 @@ Closed:
 - The tile flow to GDS and hand-off views, with the input registers' port cells taking most of their
   hold, a two-pass hold repair and threshold swaps on the extraction (runs/tile-final-2.rst). Rebuilt
   from an empty build folder, it gives the same netlist, DEF, SPEF, abstract and views (run full-1),
-  and in run full-3, again from an empty folder on a new machine, the same sign-off figures as full-2
+  and in runs full-3 and full-4, again from empty folders on new machines, the same sign-off figures as full-2
   (SIGNOFF PASS, setup +25.9 ps, hold +9.0 ps, 58.54%, 11.15 mW).
 - The cluster flow to GDS and views on the routed tile: floorplan, a tree stage that builds the
   whole clock structure (trunk on its wide-spacing rule, register and `clk_ring` trees, SRAM feeds,
