@@ -40,8 +40,51 @@ if {$trunk_rule_nets < 2} {
   error "the trunk spacing rule found only $trunk_rule_nets nets"
 }
 
+# tile-facing registers on their tile's trunk branch
+# A register that captures a tile's outputs shares only the clk_core port with the tile when it
+# hangs on the tap, so the 5% derate acts on about 500 ps of separate clock path on each side
+# (32.3 ps of tile 15's monitor outputs' hold at FF in run full-4). Each group named in
+# branch_registers (a lane and a name pattern) leaves the tap for a branch buffer on the trunk
+# net of that lane's tile pin, so its paths from the tile share the trunk down to that net, and a
+# delay chain on the branch later matches the tile's own insertion delay.
+set branch_nets {}
+set branch_lanes {}
+foreach {lane pattern} $branch_registers {
+  set trunk_net [[dict get $tile_pins $lane] getNet]
+  set members {}
+  foreach iterm [$registers_net getITerms] {
+    if {[$iterm isInputSignal] && [string match $pattern [[$iterm getInst] getName]]} {
+      lappend members $iterm
+    }
+  }
+  if {[llength $members] == 0} {
+    error "branch of lane $lane: no register on the tap matches $pattern"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $members {
+    lassign [pin_centre $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+  }
+  set x [expr {[$core xMin] + round(($sum_x / [llength $members] - [$core xMin]) / double($site_dbu)) * $site_dbu}]
+  set y [expr {$sum_y / [llength $members]}]
+  $trunk_net setDoNotTouch 0
+  set branch_net [place_buffer clk_branch_$lane clk_branch_${lane}_net $x $y $trunk_net]
+  $trunk_net setDoNotTouch 1
+  foreach iterm $members {
+    $iterm connect $branch_net
+    set register_pins [lsearch -all -inline -not -exact $register_pins $iterm]
+  }
+  lappend branch_nets clk_branch_${lane}_net
+  lappend branch_lanes $lane
+  puts [format "branch of lane %d: %d registers matching %s on %s from %s at (%.1f, %.1f)" $lane [llength $members] \
+    $pattern clk_branch_${lane}_net [$trunk_net getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 # register and clk_ring trees
-clock_tree_synthesis -clk_nets [list clk_core_registers [[[$block findBTerm clk_ring] getNet] getName]] \
+clock_tree_synthesis -clk_nets [concat [list clk_core_registers [[[$block findBTerm clk_ring] getNet] getName]] $branch_nets] \
   -root_buf $trunk_buffer -buf_list $tree_buffers -sink_clustering_enable -repair_clock_nets
 
 # SRAM clock feeds
@@ -231,15 +274,40 @@ estimate_parasitics -placement
 # The chain length that comes closest to both corners' balance targets is taken, because the
 # trunk changes less between corners than the register tree. The step per buffer is measured
 # on the second buffer, because the first also sharpens the slew at the tap.
+# With tap_chain_segment above 0 the chain is built like the trunk: trunk buffers on the trunk's
+# spacing rule, the first beside the tap and each next one tap_chain_segment um further along the
+# tap's column, the last driving the tap back from the far end. Each buffer then adds itself and
+# two segments of wire, about what a trunk buffer drives, so that the chain scales between
+# corners as the trunk does. With 0 the chain is delay buffers in the rows beside the tap.
 proc delay_tap {count} {
-  global block dbu row_height delay_buffer chain
+  global block dbu row_height delay_buffer trunk_buffer tap_chain_segment chain
+  set tap [$block findInst clk_core_tap]
+  lassign [$tap getLocation] tap_x tap_y
   for {set index 0} {$index < $count} {incr index} {
-    set tap [$block findInst clk_core_tap]
-    lassign [$tap getLocation] tap_x tap_y
-    insert_buffer -buffer_cell $delay_buffer -net [[[$tap findITerm A] getNet] getName] -load_pins [get_pins clk_core_tap/A] \
+    insert_buffer -buffer_cell [expr {$tap_chain_segment > 0 ? $trunk_buffer : $delay_buffer}] \
+      -net [[[$tap findITerm A] getNet] getName] -load_pins [get_pins clk_core_tap/A] \
       -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu + ($chain + 1) * $row_height}]] \
       -buffer_name clk_core_delay_$chain -net_name clk_core_delay_${chain}_net
     incr chain
+  }
+  if {$tap_chain_segment > 0} {
+    # insert_buffer adds a number to each name, so the chain is found from the tap back.
+    set rule [$block findNonDefaultRule clk_trunk_rule]
+    set buffers {}
+    set net [[$tap findITerm A] getNet]
+    while {[set driver [leaf_driver $net]] ne "NULL" && [string match clk_core_delay_* [[$driver getInst] getName]]} {
+      set buffers [linsert $buffers 0 [$driver getInst]]
+      $net setNonDefaultRule $rule
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {[llength $buffers] != $chain} {
+      error "tap chain: [llength $buffers] buffers found from the tap, $chain inserted"
+    }
+    set index 0
+    foreach inst $buffers {
+      $inst setLocation $tap_x [expr {$tap_y + round($index * $tap_chain_segment * $dbu) + round($row_height * $dbu)}]
+      incr index
+    }
   }
   estimate_parasitics -placement
 }
@@ -267,20 +335,139 @@ if {max($gap(ss), $gap(ff)) > $balance_tolerance} {
     }
     return $worst
   }
-  set best 2
-  for {set count 3} {$count <= 40} {incr count} {
-    if {[miss $count] < [miss $best]} {
-      set best $count
+  if {$tap_chain_segment == 0} {
+    set best 2
+    for {set count 3} {$count <= 40} {incr count} {
+      if {[miss $count] < [miss $best]} {
+        set best $count
+      }
+    }
+    delay_tap [expr {$best - 2}]
+  } else {
+    # The trunk-buffer chain's step grows with its length, since the wire back to the tap grows,
+    # so it is lengthened one buffer at a time, each timed, while the next step, foretold from the
+    # last one, comes closer to both corners' targets.
+    proc measured_miss {count} {
+      upvar gap gap delay delay
+      set worst 0.0
+      foreach corner {ss ff} {
+        set worst [expr {max($worst, abs($gap($corner) - $delay($corner,$count)))}]
+      }
+      return $worst
+    }
+    set count 2
+    while {$count < 40} {
+      set next_miss 0.0
+      foreach corner {ss ff} {
+        set next [expr {2 * $delay($corner,$count) - $delay($corner,[expr {$count - 1}])}]
+        set next_miss [expr {max($next_miss, abs($gap($corner) - $next))}]
+      }
+      if {$next_miss >= [measured_miss $count]} {
+        break
+      }
+      delay_tap 1
+      incr count
+      foreach corner {ss ff} {
+        set delay($corner,$count) [expr {[pin_arrival clk_core_tap/A $corner] - $tap_start($corner)}]
+      }
     }
   }
-  delay_tap [expr {$best - 2}]
 }
 foreach corner {ss ff} {
   set chain_delay [expr {[pin_arrival clk_core_tap/A $corner] - $tap_start($corner)}]
   puts [format "balance at %s: %d delay buffers, %.1f ps for %.1f ps" $corner $chain $chain_delay $gap($corner)]
 }
+
+# branch delay chains
+# Each branch's registers are brought to its tile's registers (pin arrival and the view's
+# insertion delay) with the chain length that comes closest at both corners, measured as the
+# tap's chain is.
+foreach lane $branch_lanes {
+  set tile_name [[[dict get $tile_pins $lane] getInst] getName]
+  proc branch_mean {lane corner} {
+    global block
+    set pins {}
+    set net [$block findNet clk_branch_${lane}_net]
+    set nets [list $net]
+    set sum 0.0
+    set count 0
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] eq $net} {
+          set sum [expr {$sum + [pin_arrival [$inst getName]/CLK $corner]}]
+          incr count
+        } elseif {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    return [expr {$sum / $count}]
+  }
+  proc branch_chain {lane count} {
+    global block dbu row_height delay_buffer branch_chain_length
+    set branch [$block findInst clk_branch_$lane]
+    lassign [$branch getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set position $branch_chain_length($lane)
+      set feed [[$branch findITerm A] getNet]
+      set held [$feed isDoNotTouch]
+      $feed setDoNotTouch 0
+      insert_buffer -buffer_cell $delay_buffer -net [$feed getName] -load_pins [get_pins clk_branch_$lane/A] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + ($position + 1) * $row_height}]] \
+        -buffer_name clk_branch_delay_${lane}_$position -net_name clk_branch_delay_${lane}_${position}_net
+      $feed setDoNotTouch $held
+      incr branch_chain_length($lane)
+    }
+    estimate_parasitics -placement
+  }
+  set branch_chain_length($lane) 0
+  foreach corner {ss ff} {
+    set branch_gap($corner) [expr {[pin_arrival $tile_name/clk_core $corner] + [tile_insertion_delay $corner] \
+      - [branch_mean $lane $corner]}]
+    set branch_start($corner) [pin_arrival clk_branch_$lane/A $corner]
+  }
+  if {max($branch_gap(ss), $branch_gap(ff)) > $balance_tolerance} {
+    foreach count {1 2} {
+      branch_chain $lane 1
+      foreach corner {ss ff} {
+        set branch_delay($corner,$count) [expr {[pin_arrival clk_branch_$lane/A $corner] - $branch_start($corner)}]
+      }
+    }
+    proc branch_miss {count} {
+      upvar branch_gap gap branch_delay delay
+      set worst 0.0
+      foreach corner {ss ff} {
+        set step [expr {$delay($corner,2) - $delay($corner,1)}]
+        set worst [expr {max($worst, abs($gap($corner) - $delay($corner,2) - ($count - 2) * $step))}]
+      }
+      return $worst
+    }
+    set best 2
+    for {set count 0} {$count <= 20} {incr count} {
+      if {[branch_miss $count] < [branch_miss $best]} {
+        set best $count
+      }
+    }
+    if {$best < 2} {
+      error "branch of lane $lane: the best chain has $best buffers, fewer than the two measured"
+    }
+    branch_chain $lane [expr {$best - 2}]
+  }
+  foreach corner {ss ff} {
+    puts [format "branch of lane %d at %s: %d delay buffers, registers %.1f ps for the tile's %.1f ps" $lane $corner \
+      $branch_chain_length($lane) [branch_mean $lane $corner] \
+      [expr {[pin_arrival $tile_name/clk_core $corner] + [tile_insertion_delay $corner]}]]
+  }
+}
 detailed_placement
 set_dont_touch [get_nets clk_core_delay_*]
+set_dont_touch [get_nets -quiet clk_branch_*]
 
 # Read the SDC again, because port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
@@ -297,7 +484,7 @@ estimate_parasitics -placement
 # timed the whole cluster again (over seven minutes a trial); the cluster is estimated and timed
 # once after the last register. A delay buffer is taken as the tap chain's mean step at SS.
 set port_window 20.0
-set port_step [expr {$chain > 0 ? ([pin_arrival clk_core_tap/A ss] - $tap_start(ss)) / $chain : 25.0}]
+set port_step [expr {$chain > 0 && $tap_chain_segment == 0 ? ([pin_arrival clk_core_tap/A ss] - $tap_start(ss)) / $chain : 25.0}]
 set port_registers {}
 foreach port [concat [all_inputs] [all_outputs]] {
   if {[get_full_name $port] in {clk_core clk_ring scan_en test_mode rst_core_n rst_ring_n}} {

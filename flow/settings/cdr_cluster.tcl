@@ -60,6 +60,17 @@ set trunk_column_step 2.0
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10
+# Two options of the tree stage, tried at global route in run cluster-clock-2 and off in the
+# flow until a full run has taken them through sign-off; the environment variables of the same
+# names set them for a trial in a build folder of its own.
+# Registers that capture a tile's outputs, as pairs of a lane and a name pattern, clocked from
+# that tile's trunk branch (the trial: 15 u_monitor.monitor_*, the capture of tile 15's monitor
+# segment). Empty: every top register hangs on the tap.
+set branch_registers [expr {[info exists ::env(BRANCH_REGISTERS)] ? $::env(BRANCH_REGISTERS) : {}}]
+# Length of one step of the tap's chain along its column, in um, for a chain of trunk buffers
+# with the trunk's share of wire (the trial: 47.52, half the tile pitch). 0: delay buffers in the
+# rows beside the tap.
+set tap_chain_segment [expr {[info exists ::env(TAP_CHAIN_SEGMENT)] ? $::env(TAP_CHAIN_SEGMENT) : 0}]
 # Offset of the tiles' registers from the top's mean, in ps, as the tree stage estimates it.
 # Targets of -30 and 0 ps here left tile 0's bus inputs 44.5 ps short of setup (run cluster-gr-3),
 # and +10 and +30 ps left the DSP inputs under the hold margin at FF (run cluster-cts-4). On the
