@@ -72,6 +72,16 @@ route-full-4     2395f52  cdr_cluster  detailed route                           
 hold-full-4      2066136  cdr_cluster  hold ECO        +5.9        0        +8.4                                        full-4.rst
 cluster-full-4   2066136  cdr_cluster  sign-off        +5.9        0        +8.5        0         0        1,297 (top)  full-4.rst
 flat-full-4      2066136  both levels  flat timing     +5.9                 +1.9 (FF)                                   full-4.rst
+tile-full-5      92ddd1a  cdr_tile     sign-off        +25.9       0        +9.0        0         0        2,373        full-5.rst
+cts-full-5       92ddd1a  cdr_cluster  clock tree      -22.3       -29.5    +0.9                                        full-5.rst
+gr-full-5        92ddd1a  cdr_cluster  global route    -3.2 (GR)   -10.1    -25.8 (GR)  0                               full-5.rst
+route-full-5     92ddd1a  cdr_cluster  detailed route                                             0                     full-5.rst
+hold-full-5      92ddd1a  cdr_cluster  hold ECO        +5.9        0        +8.4                                        full-5.rst
+cluster-full-5   92ddd1a  cdr_cluster  sign-off        +5.9        0        +8.5        0         0        1,297 (top)  full-5.rst
+flat-full-5      92ddd1a  both levels  flat timing     +5.9                 +1.9 (FF)                                   full-5.rst
+clock-trial-1    9497d0b  cdr_cluster  global route    -8.1 (GR)   -14.9    -23.7 (GR)  0                  1,286 (top)  cluster-clock-2.rst
+clock-trial-4    9497d0b  cdr_cluster  global route    -7.3 (GR)   -21.0    +8.0 (GR)   0                  1,287 (top)  cluster-clock-2.rst
+cts-off-1        9497d0b  cdr_cluster  clock tree      -22.3       -29.5    +0.9                                        cluster-clock-2.rst
 ===============  =======  ===========  ==============  ==========  =======  ==========  ========  =======  ===========  =======================
 
 RTL freeze

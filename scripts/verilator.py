@@ -23,6 +23,10 @@ endmodule
 """
 
 
+# a compiler crash on a precompiled header that another make process rewrites
+RACE = re.compile(r"internal compiler error: Bus error|PCH files were found, but they were invalid")
+
+
 class SimulationError(Exception):
     pass
 
@@ -55,6 +59,17 @@ def run_bench(top, sources, work, defines=(), blocks=(), timeout=900):
     command += [f"-D{define}" for define in defines]
     command += options + [str(source) for source in inputs]
     compiled = _run(command, work / "compile.log", deadline, timeout)
+    if compiled.returncode != 0 and blocks and RACE.search(compiled.stdout):
+        # In a hierarchical build, Verilator's makefile builds a block's library in two make
+        # processes at once when the top's verilation ends before the block's compile, and one
+        # compiler then reads a precompiled header that the other is writing (a bus error in
+        # cc1plus, run full-5). The same command once more, with the objects kept, finishes the
+        # build in one process; any other failure, or a second one, stands.
+        first = work / "compile_first.log"
+        (work / "compile.log").replace(first)
+        compiled = _run(command, work / "compile.log", deadline, timeout)
+        if compiled.returncode == 0:
+            print(f"verilator: the hierarchical build crashed once on a precompiled header and was run again, see {first}")
     if compiled.returncode != 0:
         errors = [line for line in compiled.stdout.splitlines() if line.startswith(("%Error", "%Warning"))]
         raise SimulationError(f"verilator exited with {compiled.returncode}: {' | '.join(errors[:5])}")

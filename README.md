@@ -12,54 +12,53 @@ status collection, and the eye and error histogram engines of one monitored lane
 
 The routed tile at 58.5% utilization, from its GDS (run full-4, the same picture as full-2's).
 
-**Run full-4 is the current state of both levels** (runs/full-4.rst): both levels built from an
-empty build folder on a new machine, the tile at 7fdc76b, and the cluster with its clock structure
-now built in the tree stage and routed once (9f1fe10 up to global route, 2395f52 on, and 2066136
-from the hold stage on, after that stage had stopped on a missing view), then both sign-offs with
-`--record`, the hand-off views and the project's checks. The tile is signed off: SIGNOFF PASS, 27
-checks, its figures equal to full-2's. The cluster gives SIGNOFF OPEN with 28 checks passed and
-only the port-buffer item open as a fault of the check ('tool:' row). Every project check passes,
-flat timing of both levels included. Because the cluster's flow changed while the run went on,
-full-4 is not yet the single `make signoff` on a clean checkout that closes the work; with the
-cluster routed once it should take about four hours, by full-4's stage times. Release 1.0 is the
+**Run full-5 is the current state of both levels** (runs/full-5.rst): one
+`make -j 2 signoff SIGNOFF_FLAGS=--record` on a fresh clone of main at 92ddd1a with an empty build
+folder and the lock compared, which built both levels, the cluster's stages on the routed database
+included, both sign-offs, the hand-off and the project's checks in one go (23:12 to 03:41). The
+tile is signed off: SIGNOFF PASS, 27 checks. The cluster gives SIGNOFF OPEN with 28 checks passed
+and only the port-buffer item open as a fault of the check ('tool:' row). Every project check
+passes, flat timing of both levels included, but the cluster's scan-shift check passed only when
+run alone: inside `make signoff` its Verilator build crashed twice on a race of Verilator's
+hierarchical makefile, and `make signoff` ended with rc=2 (runs/full-5.rst). Both sign-offs' figures equal run full-4's, and the
+runs/signoff.csv that full-5 wrote is byte for byte full-4's. Release 1.0 is the
 commit tagged `v1.0` (runs/release-1.0.rst).
 
 ## Targets and results
 
-Figures come from run full-4 (runs/full-4.rst): both levels built from an empty build folder, the
-tile at 7fdc76b and the cluster's flow at 9f1fe10 to 2066136, both sign-offs with `--record`, the
-cluster's at 2066136 (the tile's views, RTL, benches and constraints unchanged since 7fdc76b), and the
-project's checks after them.
+Figures come from run full-5 (runs/full-5.rst): one `make -j 2 signoff SIGNOFF_FLAGS=--record` at
+commit 92ddd1a from an empty build folder, both levels, both sign-offs and the project's checks after
+them.
 
 | target | specification's limit | measured | commit | run |
 |---|---|---|---|---|
-| tile symbols per cycle | 64 | 64 | 7fdc76b | full-4, tile sign-off, bench `test=workload` |
-| cluster symbols per cycle | 1024 | 1024 | 2066136 | full-4, cluster sign-off, bench `test=workload` |
-| loop latency, sample register to code register | at most 8 cycles | 7 | 7fdc76b, 2066136 | full-4, both sign-offs, bench `test=workload` |
-| pass-through bus latency | 1 per tile, 16 in all | 1 and 16 | 7fdc76b, 2066136 | full-4, both sign-offs, bench `test=workload` |
-| detectors per tile | 32 to 64, nearest 24,000 cells | 64 (18,324 cells at synthesis) | 7fdc76b | full-4, tile sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed with the lock compared, the record written by the same run | 7fdc76b | full-4 |
-| tile utilization, routed cells and taps over the core | 58%, within one point | 58.54% | 7fdc76b | full-4, tile sign-off |
-| tile outline | at most 4,240 um2 | 44.496 x 92.61 um, 4,120.8 um2 | 7fdc76b | full-4, tile sign-off |
-| tile setup at SS and hold at FF, func and shift, routed | not negative | +25.9 ps and +9.0 ps | 7fdc76b | full-4 |
-| tile power, bench workload | | 11.15 mW | 7fdc76b | full-4 |
-| tile static IR drop | 0.8% | 0.55% | 7fdc76b | full-4 |
-| scripted registers from their sites | at most 1 um | none beyond 1 um (1,623 registers) | 2066136 | full-4, scripts/check_slice_sites.py |
-| cluster sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed with the lock compared, the record written by the same run; only the port-buffer item open ('tool:' row) | 2066136 | full-4 |
-| cluster setup and hold, func and shift, SS, TT and FF, routed | not negative | setup +5.9 ps at SS; hold +8.5 ps at FF, +19.1 ps at TT, +28.8 ps at SS | 2066136 | full-4 |
-| cluster slew and capacitance, every corner | 320 ps, 23.04 fF | 0 pins over; worst 284 ps and 12.0 fF | 2066136 | full-4 |
-| cluster port skew, port registers from the mean | at most 50 ps | func: clk_ring 13.7 ps, no clk_core port register at the top (the scan ports are false in func); shift: clk_core 77.8 ps against its 500 ps | 2066136 | full-4 |
-| cluster register clock-pin slew at TT | at most 60 ps | 42.3 ps, none of 991 pins over | 2066136 | full-4 |
-| cluster routing, LVS and drc | sign-off drc, lvs, routing | PASS (0 of 26,235 nets open, 0 violations), PASS (7 of 7), PASS (258 rules) | 2066136 | full-4 |
-| skew between tiles at their port registers | at most 20 ps | tile pins 10.9 ps apart at SS and 12.2 ps at FF, no tile beyond 20 ps of the mean | 2066136 | full-4, scripts/check_tile_skew.py |
-| flat timing across both levels | setup and hold not negative at SS and FF | budgets as the sign-off resolved them: setup +2.2 ps at SS, hold +5.0 ps at FF; mean measured again in the flat netlist: setup +5.9 ps at SS, hold +1.9 ps at FF | 2066136 | full-4, scripts/check_flat_timing.tcl |
-| cluster outline | at most 100,000 um2 | 63.504 x 1,535.49 um, 97,510 um2 | 2066136 | full-4, cluster sign-off |
-| channels between tiles | at most 10 um | 2.43 um, every cluster database from the floorplan to the routed one | 2066136 | full-4, scripts/check_tile_channels.py |
-| SLVT share | at most 25% of cells | 1.51% routed tile; 3.32% routed top | 2066136 | full-4, scripts/check_vt_share.py |
-| cluster static IR drop, from the bump sites | 2.2% | 0.95% VDD, 1.10% VSS | 2066136 | full-4 |
-| cluster power, bench workload, 16 tiles at their own runs' power | | 214.1 mW | 2066136 | full-4 |
-| bench coverage, tile and cluster | 90% of lines and branches | tile 100% and 100%; cluster 99.1% and 98.9% | 7fdc76b, 2066136 | full-4, both sign-offs |
-| mutants caught, tile and cluster | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 at each level | 7fdc76b, 2066136 | full-4, both sign-offs |
+| tile symbols per cycle | 64 | 64 | 92ddd1a | full-5, tile sign-off, bench `test=workload` |
+| cluster symbols per cycle | 1024 | 1024 | 92ddd1a | full-5, cluster sign-off, bench `test=workload` |
+| loop latency, sample register to code register | at most 8 cycles | 7 | 92ddd1a | full-5, both sign-offs, bench `test=workload` |
+| pass-through bus latency | 1 per tile, 16 in all | 1 and 16 | 92ddd1a | full-5, both sign-offs, bench `test=workload` |
+| detectors per tile | 32 to 64, nearest 24,000 cells | 64 (18,324 cells at synthesis) | 92ddd1a | full-5, tile sign-off |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed with the lock compared, the record written by the same run | 92ddd1a | full-5 |
+| tile utilization, routed cells and taps over the core | 58%, within one point | 58.54% | 92ddd1a | full-5, tile sign-off |
+| tile outline | at most 4,240 um2 | 44.496 x 92.61 um, 4,120.8 um2 | 92ddd1a | full-5, tile sign-off |
+| tile setup at SS and hold at FF, func and shift, routed | not negative | +25.9 ps and +9.0 ps | 92ddd1a | full-5 |
+| tile power, bench workload | | 11.15 mW | 92ddd1a | full-5 |
+| tile static IR drop | 0.8% | 0.55% | 92ddd1a | full-5 |
+| scripted registers from their sites | at most 1 um | none beyond 1 um (1,623 registers) | 92ddd1a | full-5, scripts/check_slice_sites.py |
+| cluster sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed with the lock compared, the record written by the same run; only the port-buffer item open ('tool:' row) | 92ddd1a | full-5 |
+| cluster setup and hold, func and shift, SS, TT and FF, routed | not negative | setup +5.9 ps at SS; hold +8.5 ps at FF, +19.1 ps at TT, +28.8 ps at SS | 92ddd1a | full-5 |
+| cluster slew and capacitance, every corner | 320 ps, 23.04 fF | 0 pins over; worst 284 ps and 12.0 fF | 92ddd1a | full-5 |
+| cluster port skew, port registers from the mean | at most 50 ps | func: clk_ring 13.7 ps, no clk_core port register at the top (the scan ports are false in func); shift: clk_core 77.8 ps against its 500 ps | 92ddd1a | full-5 |
+| cluster register clock-pin slew at TT | at most 60 ps | 42.3 ps, none of 991 pins over | 92ddd1a | full-5 |
+| cluster routing, LVS and drc | sign-off drc, lvs, routing | PASS (0 of 26,235 nets open, 0 violations), PASS (7 of 7), PASS (258 rules) | 92ddd1a | full-5 |
+| skew between tiles at their port registers | at most 20 ps | tile pins 10.9 ps apart at SS and 12.2 ps at FF, no tile beyond 20 ps of the mean | 92ddd1a | full-5, scripts/check_tile_skew.py |
+| flat timing across both levels | setup and hold not negative at SS and FF | budgets as the sign-off resolved them: setup +2.2 ps at SS, hold +5.0 ps at FF; mean measured again in the flat netlist: setup +5.9 ps at SS, hold +1.9 ps at FF | 92ddd1a | full-5, scripts/check_flat_timing.tcl |
+| cluster outline | at most 100,000 um2 | 63.504 x 1,535.49 um, 97,510 um2 | 92ddd1a | full-5, cluster sign-off |
+| channels between tiles | at most 10 um | 2.43 um, every cluster database from the floorplan to the routed one | 92ddd1a | full-5, scripts/check_tile_channels.py |
+| SLVT share | at most 25% of cells | 1.51% routed tile; 3.32% routed top | 92ddd1a | full-5, scripts/check_vt_share.py |
+| cluster static IR drop, from the bump sites | 2.2% | 0.95% VDD, 1.10% VSS | 92ddd1a | full-5 |
+| cluster power, bench workload, 16 tiles at their own runs' power | | 214.1 mW | 92ddd1a | full-5 |
+| bench coverage, tile and cluster | 90% of lines and branches | tile 100% and 100%; cluster 99.1% and 98.9% | 92ddd1a | full-5, both sign-offs |
+| mutants caught, tile and cluster | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 at each level | 92ddd1a | full-5, both sign-offs |
 
 Timing and power that rest on the SRAM's typical-only view are estimates. Earlier runs are in the
 table of runs/README.rst.
@@ -77,22 +76,28 @@ SRAM has no layout), and the host ports' region below it, crossed by M7 (teal).
 ## Status
 
 Signed off:
-- The tile: SIGNOFF PASS in run full-4 from an empty build folder (27 checks, lock compared), as in
-  runs full-2 and full-3, with its own checks passing (scan shift through its 8 chains, four-state reset of the RTL and the routed
+- The tile: SIGNOFF PASS in run full-5 from an empty build folder (27 checks, lock compared), as in
+  runs full-2, full-3 and full-4, with its own checks passing (scan shift through its 8 chains, four-state reset of the RTL and the routed
   netlist, SLVT share 1.51%, slice sites).
 
 Not signed off:
-- The cluster: SIGNOFF OPEN in run full-4 with every check but the port-buffer item passing
+- The cluster: SIGNOFF OPEN in run full-5 with every check but the port-buffer item passing
   (timing at every corner and mode, clocks, electrical limits, routing, LVS, drc, IR drop, power,
   bench, coverage, mutants, equivalence, levels, goals, lock, record).
 
 Closed:
+- One `make -j 2 signoff SIGNOFF_FLAGS=--record` from an empty build folder on a fresh clone of
+  main (run full-5, commit 92ddd1a, about 4.5 hours) rebuilds both levels with the cluster's stages
+  on the routed database, signs both off as above and builds the hand-off; its figures and its
+  runs/signoff.csv equal run full-4's, and the cluster's stage reports are the same files. Every
+  project check passed in it except the cluster's scan shift, whose build crashed (see Weaknesses)
+  and which passed when run alone on the same databases.
 - The cluster's tree stage repeats exactly: run twice on run full-4's placement at 6 threads, it gave
   byte-identical DEF and stage reports (run cts-repeat-2 in runs/full-4.rst). It holds the clock
   tree's buffers and inverters locked during `optimize_mirroring` (commits 7441992, bfdc538), since in
   runs full-1 and cts-repeat-1 the pass had mirrored six or seven tree buffers differently from one
   session to the next.
-- Flat timing across both levels (scripts/check_flat_timing.tcl, run full-4): setup +2.2 ps at SS
+- Flat timing across both levels (scripts/check_flat_timing.tcl, runs full-4 and full-5): setup +2.2 ps at SS
   and hold +5.0 ps at FF with the port budgets as the cluster's sign-off resolved them, and +5.9 ps
   and +1.9 ps with the mean measured again in the flat netlist (run full-2: +3.6, +2.8, +3.6 and
   +0.9 ps). The tile's final stage ends with a trim (`flow/trim_hold.tcl`, runs/tile-trim-1.rst)
@@ -149,7 +154,7 @@ Closed:
 - `make handoff`: routed databases, GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and
   mode SDCs of both levels with a manifest, built whole in release 1.0 and again in runs full-1,
   full-2 and full-4, and described in the Kilkeel-CDR integration manual.
-- The project's own checks on full-4's databases, run four at a time by `make signoff`, each refusing
+- The project's own checks on full-5's databases, run four at a time by `make signoff`, each refusing
   a bad input: scan shift through all 10 chains (28,521 flops) and the tile's 8, four-state reset,
   SLVT share 3.32% and 1.51%, slice sites, channels, skew between tiles (tile pins 10.9 ps apart at
   SS and 12.2 ps at FF, no tile beyond 20 ps of the mean), the tiles' buffers behind the
@@ -159,22 +164,35 @@ Closed:
 Open:
 - The cluster's port-buffer item counts the 10,914 cluster ports wired straight to tile pins as
   unbuffered, since it sees the tile through its Liberty view. It was tried again in runs
-  cluster-final-6, full-1, full-2 and full-4 (signoff 1.6d, 12 of 13 electrical items passed), and still
+  cluster-final-6, full-1, full-2, full-4 and full-5 (signoff 1.6d, 12 of 13 electrical items passed), and still
   counts them, so it stays open as a fault of the check ('tool:' row in signoff/pending), and
   scripts/check_tile_port_buffers.py stands in for it (PASS: every such pin meets only the tile's own
   port buffer).
-- Clock structure: the trunk's spacing rule, the leaf groups and the tap chain's balance are now
-  built in the tree stage, and the cluster is routed once (run full-4). On the routed extraction of
-  full-4 no interface path gets a reconvergence credit, and the worst ones (a port bus input of tile
-  0 at -5.9 ps at SS before the flavour stage, tile 15's monitor outputs at 0.0 ps at FF before the
-  hold stage) lose 42.3 and 32.3 ps to the derate on their separate clock paths. Two fixes named by
-  that analysis are not made: the top's registers that talk to tiles are still clocked through the
-  tap and the register tree instead of their tile's trunk branch, and the tap's chain is still
-  BUFx4 cells in adjacent rows, whose delay scales between corners unlike the trunk's. The port
-  registers' balance in the tree stage foretells each choice without the new wire and missed by
-  about 50 ps on the two it moved (the ends of scan chain 8, timed only in `shift`).
+- Clock structure: the trunk's spacing rule, the leaf groups and the tap chain's balance are
+  built in the tree stage, and the cluster is routed once (runs full-4 and full-5). On the routed
+  extraction of full-4 no interface path gets a reconvergence credit, and the worst ones (a port
+  bus input of tile 0 at -5.9 ps at SS before the flavour stage, tile 15's monitor outputs at 0.0 ps
+  at FF before the hold stage) lose 42.3 and 32.3 ps to the derate on their separate clock paths.
+  The interface report now gives each part of the clock paths at SS and FF: the tap's chain of
+  BUFx4 cells scales by 1.74 from FF to SS, the trunk by 1.46, so the tiles' offset from the top's
+  mean cannot be set at both corners (runs/cluster-clock-2.rst). Two options of the tree stage
+  answer this and are committed off: the monitor capture clocked from tile 15's trunk branch, and a
+  tap chain of trunk buffers with a trunk stage's wire (ratio 1.52). Together, at global route on
+  full-4's placement, hold at FF passed with no negative endpoint (full-4: -25.8 ps, ports wired
+  straight to tile pins), the tiles sat -0.4/+6.2 ps from the top's mean (full-4: -28.2/+0.2 ps)
+  and 44 fewer buffers were placed, but setup read -7.3 ps (full-4: -3.2 ps) on histogram and SRAM
+  paths, and the bus inputs' setup into tile 0 fell from +44.3 to +21.2 ps as the port budgets'
+  reference register changed. They wait for a full run through both sign-offs, with the balance
+  targets set again. The port registers' balance in the tree stage foretells each choice without
+  the new wire and missed by about 50 ps on the two it moved (the ends of scan chain 8, timed only
+  in `shift`).
 
 Weaknesses found and not yet addressed:
+- The cluster's scan-shift check builds the tile as a Verilator hierarchical block, and under
+  `make -k -j 4 checks` that build crashed twice in run full-5 (a bus error in the compiler on a
+  precompiled header that a second make process was rebuilding), so `make signoff` ended with
+  rc=2; run alone the check passed. scripts/verilator.py now runs such a crashed build once more
+  with its objects kept, which has not yet been seen to act on the crash.
 - Cluster run `test=timed` reaches three of the histograms' critical cycles through the ring and
   the local bus, with starts and eye clears only. A count write or a bin read in those cycles, the
   last cycle of the reset clear and the eye's swap cycle are still reached only by
