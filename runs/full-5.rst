@@ -96,7 +96,9 @@ run again), it failed the same way. Run alone (``make check_scan_cluster``, 04:0
 same databases), the build finished and the check passed. That run used the scan check's build
 helper with one change that is now committed: a hierarchical build that fails on such a crash is
 run once more with its objects kept. In this run the build did not crash, so the second attempt
-was not used, and the change has not yet been seen to act on the crash.
+was not used. Run by hand with a stand-in for Verilator that prints the crash once, the helper ran
+the build a second time and the bench ran; without blocks the same crash failed the check. The
+change has not yet met the real crash.
 
 ==================================  ==============================================================
 check                               full-5

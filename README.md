@@ -192,7 +192,9 @@ Weaknesses found and not yet addressed:
   `make -k -j 4 checks` that build crashed twice in run full-5 (a bus error in the compiler on a
   precompiled header that a second make process was rebuilding), so `make signoff` ended with
   rc=2; run alone the check passed. scripts/verilator.py now runs such a crashed build once more
-  with its objects kept, which has not yet been seen to act on the crash.
+  with its objects kept. That was seen to act only with a stand-in for Verilator that crashes once
+  (a second crash, or a crash of a build without blocks, still fails), run by hand and not in CI;
+  it has not yet met the real crash.
 - Cluster run `test=timed` reaches three of the histograms' critical cycles through the ring and
   the local bus, with starts and eye clears only. A count write or a bin read in those cycles, the
   last cycle of the reset clear and the eye's swap cycle are still reached only by
