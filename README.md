@@ -18,9 +18,11 @@ folder and the lock compared, which built both levels, the cluster's stages on t
 included, both sign-offs, the hand-off and the project's checks in one go (23:12 to 03:41). The
 tile is signed off: SIGNOFF PASS, 27 checks. The cluster gives SIGNOFF OPEN with 28 checks passed
 and only the port-buffer item open as a fault of the check ('tool:' row). Every project check
-passes, flat timing of both levels included, but the cluster's scan-shift check passed only when
-run alone: inside `make signoff` its Verilator build crashed twice on a race of Verilator's
-hierarchical makefile, and `make signoff` ended with rc=2 (runs/full-5.rst). Both sign-offs' figures equal run full-4's, and the
+passes, flat timing of both levels included, but inside `make signoff` the cluster's scan-shift
+check failed twice when its Verilator build crashed on a race of Verilator's hierarchical makefile,
+and `make signoff` ended with rc=2. With the build run once more after such a crash (commit
+cef7456), `make -k -j 4 checks` on the same databases met the crash again and passed every check
+(runs/full-5.rst). Both sign-offs' figures equal run full-4's, and the
 runs/signoff.csv that full-5 wrote is byte for byte full-4's. Release 1.0 is the
 commit tagged `v1.0` (runs/release-1.0.rst).
 
@@ -192,9 +194,10 @@ Weaknesses found and not yet addressed:
   `make -k -j 4 checks` that build crashed twice in run full-5 (a bus error in the compiler on a
   precompiled header that a second make process was rebuilding), so `make signoff` ended with
   rc=2; run alone the check passed. scripts/verilator.py now runs such a crashed build once more
-  with its objects kept. That was seen to act only with a stand-in for Verilator that crashes once
-  (a second crash, or a crash of a build without blocks, still fails), run by hand and not in CI;
-  it has not yet met the real crash.
+  with its objects kept (a second crash, or a crash of a build without blocks, still fails). With
+  it, `make -k -j 4 checks` on full-5's databases (04:10 to 04:32, rc=0) met the crash again, ran
+  the build a second time, and every check passed, the cluster's scan shift included. The race
+  itself is Verilator's and is not removed, and no full `make signoff` has yet run with the helper.
 - Cluster run `test=timed` reaches three of the histograms' critical cycles through the ring and
   the local bus, with starts and eye clears only. A count write or a bin read in those cycles, the
   last cycle of the reset clear and the eye's swap cycle are still reached only by
