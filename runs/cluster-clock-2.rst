@@ -158,7 +158,7 @@ With the chain tracking the tiles, the ports wired straight to tile pins, whose 
 repair, pass hold at FF at global route (+7.5 ps) for the first time, and every hold miss at global
 route is gone. The bus inputs into tile 0 keep +21.2 ps of setup at SS, 23 ps less than before.
 The path shows why: the input budget launches at the reference register, the top register nearest
-the mean at every corner as the SDC's helper chooses it, and that is now
+the mean at every corner as the SDC's procedure chooses it, and that is now
 ``u_reset_tree.leaf_n[5]_reg``, clocked at 659.9 ps (late, derated) behind a repair buffer, where
 full-4's was ``u_hist_error.response_data[24]_reg`` at 631.6 ps; tile 0's pin is clocked 5 ps
 later than in full-4. The tiles' own offset does not enter this path. The setup misses at

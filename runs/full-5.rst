@@ -94,11 +94,11 @@ the first is done. The check failed, as it must, and ``make signoff`` ended with
 again with the same command (03:41 to 04:05, every flow and sign-off stage up to date, the checks
 run again), it failed the same way. Run alone (``make check_scan_cluster``, 04:05 to 04:09, on the
 same databases), the build finished and the check passed. That run used the scan check's build
-helper with one change that is now committed: a hierarchical build that fails on such a crash is
+script (scripts/verilator.py) with one change that is now committed: a hierarchical build that fails on such a crash is
 run once more with its objects kept. In this run the build did not crash, so the second attempt
-was not used. Run by hand with a stand-in for Verilator that prints the crash once, the helper ran
+was not used. Run by hand with a stand-in for Verilator that prints the crash once, the script ran
 the build a second time and the bench ran; without blocks the same crash failed the check. Then
-``make -k -j 4 checks`` ran again on full-5's databases with the helper of commit cef7456 (04:10 to
+``make -k -j 4 checks`` ran again on full-5's databases with the script of commit cef7456 (04:10 to
 04:32, rc=0): the cluster's scan build crashed again (two bus errors in its first log), was run a
 second time, and the check passed (10 chains, 28,521 flops), with every other check as below.
 

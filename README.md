@@ -197,7 +197,7 @@ Weaknesses found and not yet addressed:
   with its objects kept (a second crash, or a crash of a build without blocks, still fails). With
   it, `make -k -j 4 checks` on full-5's databases (04:10 to 04:32, rc=0) met the crash again, ran
   the build a second time, and every check passed, the cluster's scan shift included. The race
-  itself is Verilator's and is not removed, and no full `make signoff` has yet run with the helper.
+  itself is Verilator's and is not removed, and no full `make signoff` has yet run with this change.
 - Cluster run `test=timed` reaches three of the histograms' critical cycles through the ring and
   the local bus, with starts and eye clears only. A count write or a bin read in those cycles, the
   last cycle of the reset clear and the eye's swap cycle are still reached only by
