@@ -39,6 +39,18 @@ proc swap {inst master} {
   replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
 }
 
+# A swap must speed a cell up on a path short of setup and slow it down on one short of hold:
+# SLVT is faster than LVT, so an SLVT cell is no candidate for the swap to L.
+set flavour_speed {R 0 L 1 SL 2}
+proc speeds_right {inst flavour other} {
+  global flavour_speed
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> current]} {
+    return 0
+  }
+  set step [expr {[dict get $flavour_speed $flavour] - [dict get $flavour_speed $current]}]
+  return [expr {$other eq "min" ? $step > 0 : $step < 0}]
+}
+
 # largest-delay cell of a path with a usable twin
 proc candidate {end flavour other other_target skip} {
   global block
@@ -52,7 +64,8 @@ proc candidate {end flavour other other_target skip} {
       set inst [$block findInst [get_full_name [$pin instance]]]
       set delay [expr {$arrival - $last}]
       if {$inst ne "NULL" && $inst ni $skip && ![regexp {^(SDF|DFF|ICG|DLL|DHL)} [[$inst getMaster] getName]]
-          && [twin $inst $flavour] ne "" && [output_slack $inst $other] >= $other_target && $delay > $best_delay} {
+          && [twin $inst $flavour] ne "" && [speeds_right $inst $flavour $other]
+          && [output_slack $inst $other] >= $other_target && $delay > $best_delay} {
         set best $inst
         set best_delay $delay
       }

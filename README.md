@@ -107,6 +107,11 @@ Closed:
   repair at global route had placed on estimates. Run full-1 had missed by 6.0 ps (setup at SS, bus
   into tile 0) and 6.5 ps (hold at FF, DSP inputs of tiles 15 and 14). The margin at FF with the mean
   measured again is still thin.
+- The tile's threshold swap on the extraction (`flow/flavour.tcl`) could turn an SLVT cell on a
+  path short of setup into LVT, which is slower. It now takes only cells that the swap speeds up
+  (short of setup) or slows down (short of hold). Run full-5's tile had made no such swap (14 LVT
+  to RVT, 7 RVT to LVT), and the stage run again with the change on full-5's `6_1_fill.odb` gave
+  the same 21 swaps and a byte-identical DEF and netlist.
 - Specification, interface, constraints, design review and the integration manual (doc/), with every
   review row naming the run or check that covers it.
 - RTL of both levels at full size, frozen at commit 757b5a7; runs/README.rst lists the last changes and
@@ -210,8 +215,6 @@ Weaknesses found and not yet addressed:
   afresh, so only the stage reports and the decisions taken on them are affected. In release 1.0 the
   hold stage's own report read setup -29.0 ps at SS after legalisation, where the final report
   read +3.2 ps.
-- The tile's threshold swap on the extraction (`flow/flavour.tcl`) turns an SLVT cell on a path short of
-  setup into LVT, which is slower; only hold is checked before a swap is kept.
 - The trim at the end of the tile's final stage routes the whole tile again rather than only the
   changed nets, so its result depends on the thread count (pinned at 4), and one version lost 34 ps
   of setup on a bus input whose wire came out longer.
