@@ -145,7 +145,8 @@ global_connect
 
 set changed [legalise_and_route 6_3_hold]
 estimate_parasitics -global_routing
-spef_without $build/5_3_fill.spef $changed $build/eco_unchanged.spef
+set dropped [spef_without $build/5_3_fill.spef $changed $build/eco_unchanged.spef]
+puts "6_3_hold: [llength $changed] changed nets, $dropped of them dropped from the extraction for the estimate"
 foreach corner $liberty_corners {
   read_spef -corner $corner $build/eco_unchanged.spef
 }

@@ -1,15 +1,18 @@
 # SPEF copy without the named nets
+# The extraction escapes brackets and the hierarchy's dots in its name map
+# (u_bank\.sram_address\[0\]), and the database's names may escape brackets too, so both are
+# compared with their escapes taken out.
 proc spef_without {spef names copy} {
   set skip [dict create]
   foreach name $names {
-    dict set skip $name 1
+    dict set skip [string map {\\ {}} $name] 1
   }
   set ids [dict create]
   set input [open $spef]
   set output [open $copy w]
   set dropping 0
   while {[gets $input line] >= 0} {
-    if {[regexp {^(\*\d+) (\S+)$} $line -> id name] && [dict exists $skip $name]} {
+    if {[regexp {^(\*\d+) (\S+)$} $line -> id name] && [dict exists $skip [string map {\\ {}} $name]]} {
       dict set ids $id 1
     } elseif {[regexp {^\*D_NET (\*\d+) } $line -> id]} {
       set dropping [dict exists $ids $id]
