@@ -82,6 +82,7 @@ flat-full-5      92ddd1a  both levels  flat timing     +5.9                 +1.9
 clock-trial-1    9497d0b  cdr_cluster  global route    -8.1 (GR)   -14.9    -23.7 (GR)  0                  1,286 (top)  cluster-clock-2.rst
 clock-trial-4    9497d0b  cdr_cluster  global route    -7.3 (GR)   -21.0    +8.0 (GR)   0                  1,287 (top)  cluster-clock-2.rst
 cts-off-1        9497d0b  cdr_cluster  clock tree      -22.3       -29.5    +0.9                                        cluster-clock-2.rst
+clock-trial-5    f916665  cdr_cluster  final report    -19.2       -66.4    +6.4                  0        1,298 (top)  cluster-clock-3.rst
 ===============  =======  ===========  ==============  ==========  =======  ==========  ========  =======  ===========  =======================
 
 RTL freeze

@@ -180,19 +180,20 @@ Open:
   extraction of full-4 no interface path gets a reconvergence credit, and the worst ones (a port
   bus input of tile 0 at -5.9 ps at SS before the flavour stage, tile 15's monitor outputs at 0.0 ps
   at FF before the hold stage) lose 42.3 and 32.3 ps to the derate on their separate clock paths.
-  The interface report now gives each part of the clock paths at SS and FF: the tap's chain of
-  BUFx4 cells scales by 1.74 from FF to SS, the trunk by 1.46, so the tiles' offset from the top's
-  mean cannot be set at both corners (runs/cluster-clock-2.rst). Two options of the tree stage
-  answer this and are committed off: the monitor capture clocked from tile 15's trunk branch, and a
-  tap chain of trunk buffers with a trunk stage's wire (ratio 1.52). Together, at global route on
-  full-4's placement, hold at FF passed with no negative endpoint (full-4: -25.8 ps, ports wired
-  straight to tile pins), the tiles sat -0.4/+6.2 ps from the top's mean (full-4: -28.2/+0.2 ps)
-  and 44 fewer buffers were placed, but setup read -7.3 ps (full-4: -3.2 ps) on histogram and SRAM
-  paths, and the bus inputs' setup into tile 0 fell from +44.3 to +21.2 ps as the port budgets'
-  reference register changed. They wait for a full run through both sign-offs, with the balance
-  targets set again. The port registers' balance in the tree stage foretells each choice without
-  the new wire and missed by about 50 ps on the two it moved (the ends of scan chain 8, timed only
-  in `shift`).
+  Two options of the tree stage, committed off, were taken through the whole cluster flow in trial
+  5 (runs/cluster-clock-3.rst): the monitor capture clocked from tile 15's trunk branch, and a tap
+  chain of trunk buffers with a trunk stage's wire. At global route they had looked better
+  (runs/cluster-clock-2.rst), but on the routed extraction the tap chain gains nothing: full-5's
+  chain, made SLVT by the flavour stage, already scales by 1.59 from FF to SS against the new
+  chain's 1.58, the top's path by 1.526 in both against the tile's 1.50, and the tiles sit
+  -45.9/-25.3 ps from the top's mean against -46.5/-24.5 ps, within about 5 ps of scaling at FF.
+  The branch took tile 15's monitor hold at FF from +10.8 to +42.1 ps but moved the crossing
+  onto the histograms' registers and SRAMs, where 150 hold cells (79 in full-5) left setup at
+  -19.2 ps on an eye SRAM's address. Both stay off. The tree stage balances the tiles on an
+  estimate that puts the trunk 27% slower at SS than its extraction, so the routed offset is set
+  by the balance targets' allowance, not by the estimate. The port registers' balance in the tree
+  stage foretells each choice without the new wire and missed by about 50 ps on the two it moved
+  (the ends of scan chain 8, timed only in `shift`).
 
 Weaknesses found and not yet addressed:
 - The cluster's scan-shift check builds the tile as a Verilator hierarchical block, and under
@@ -209,12 +210,12 @@ Weaknesses found and not yet addressed:
   `make test_hist_error` and `make test_hist_eye`, on `cdr_hist_error` and `cdr_hist_eye` alone,
   without the top's local bus and the ring. Their bins, `ERROR_SAMPLES` and `EYE_OVERRUN` reach
   2**32 - 1 only from values loaded a few counts below it.
-- The hold stage names changed nets for re-estimation by their database names, and the extraction
-  file escapes bus brackets, so changed nets with brackets keep their old extracted parasitics in the
-  stage reports (STA-1651 warnings in the hold stage). The final reports and the sign-off extract
-  afresh, so only the stage reports and the decisions taken on them are affected. In release 1.0 the
-  hold stage's own report read setup -29.0 ps at SS after legalisation, where the final report
-  read +3.2 ps.
+- The hold stage's own report after legalisation times the changed nets on global-route
+  estimates, which stay far from the extraction: in trial 5 it read setup -11.6 ps and hold
+  -31.0 ps where the final report read -19.2 and +6.4 ps. Until commit 0e432c7 it also kept the
+  old extracted parasitics of changed nets whose names hold brackets (STA-1651 warnings, 282 in
+  full-5's hold stage, none in trial 5's). No decision is taken on that report; the final report
+  and the sign-off extract afresh.
 - The trim at the end of the tile's final stage routes the whole tile again rather than only the
   changed nets, so its result depends on the thread count (pinned at 4), and one version lost 34 ps
   of setup on a bus input whose wire came out longer.
