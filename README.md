@@ -190,7 +190,7 @@ Open:
   The branch took tile 15's monitor hold at FF from +10.8 to +42.1 ps but moved the crossing
   onto the histograms' registers and SRAMs, where 150 hold cells (79 in full-5) left setup at
   -19.2 ps on an eye SRAM's address. Both stay off. The tree stage balances the tiles on an
-  estimate that puts the trunk 27% slower at SS than its extraction, so the routed offset is set
+  estimate on which the trunk takes 37% longer at SS than on its extraction, so the routed offset is set
   by the balance targets' allowance, not by the estimate. The port registers' balance in the tree
   stage foretells each choice without the new wire and missed by about 50 ps on the two it moved
   (the ends of scan chain 8, timed only in `shift`).
