@@ -11,10 +11,11 @@ The ports and registers are defined in the Kilkeel-CDR interface, and the constr
 exceptions in the Kilkeel-CDR constraints. Every figure names the run that made it, and the runs are
 listed in Runs. The layout figures are those of run full-4, which built both levels from an empty
 build folder, with the cluster's clock structure built in the tree stage and the cluster routed
-once. Run full-5, the current hand-off, made them again with one ``make -j 2 signoff`` at one
-commit, and every sign-off figure came out equal to full-4's. Figures that name an earlier run keep that run's value here.
+once. Runs full-5 and full-6 made them again, each with one ``make -j 2 signoff`` at one
+commit, and every sign-off figure came out equal to full-4's; full-6 (commit f916665) is the
+current hand-off. Figures that name an earlier run keep that run's value here.
 
-The cluster is not signed off. Its sign-off in runs full-4 and full-5 gives SIGNOFF OPEN, with every check
+The cluster is not signed off. Its sign-off in runs full-4, full-5 and full-6 gives SIGNOFF OPEN, with every check
 passed except the port-buffer item, which is held open as a fault of the check. The project's flat
 timing of both levels passes, but with 1.9 ps of hold to spare at FF, and the Liberty
 views carry no on-chip variation. These are described under Sign-off and Open items.
@@ -391,8 +392,8 @@ Sign-off
 
 Both levels went through sign-off in run full-4 (``make -j 2 signoff`` from an empty build folder,
 with the cluster's flow changed during the run; runs/full-4.rst gives the commits), and again in run
-full-5 (one ``make -j 2 signoff`` from an empty build folder at commit 92ddd1a), with the same
-figures. The tile's final
+full-5 and full-6 (each one ``make -j 2 signoff`` from an empty build folder, at commits 92ddd1a
+and f916665), with the same figures. The tile's final
 stage ends with the delay-cell trim (``flow/trim_hold.tcl``), which pads 256 DSP inputs to a port
 margin of 24 ps at FF, takes out 46 surplus delay cells, and routes and extracts the tile again. The
 cluster's flow stages read views of the tile written before the trim (``make LEVEL=cdr_tile

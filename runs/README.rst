@@ -83,6 +83,13 @@ clock-trial-1    9497d0b  cdr_cluster  global route    -8.1 (GR)   -14.9    -23.
 clock-trial-4    9497d0b  cdr_cluster  global route    -7.3 (GR)   -21.0    +8.0 (GR)   0                  1,287 (top)  cluster-clock-2.rst
 cts-off-1        9497d0b  cdr_cluster  clock tree      -22.3       -29.5    +0.9                                        cluster-clock-2.rst
 clock-trial-5    f916665  cdr_cluster  final report    -19.2       -66.4    +6.4                  0        1,298 (top)  cluster-clock-3.rst
+tile-full-6      f916665  cdr_tile     sign-off        +25.9       0        +9.0        0         0        2,373        full-6.rst
+cts-full-6       f916665  cdr_cluster  clock tree      -22.3       -29.5    +0.9                                        full-6.rst
+gr-full-6        f916665  cdr_cluster  global route    -3.2 (GR)   -10.1    -25.8 (GR)  0                               full-6.rst
+route-full-6     f916665  cdr_cluster  detailed route                                             0                     full-6.rst
+hold-full-6      f916665  cdr_cluster  hold ECO        +5.9        0        +8.4                                        full-6.rst
+cluster-full-6   f916665  cdr_cluster  sign-off        +5.9        0        +8.5        0         0        1,297 (top)  full-6.rst
+flat-full-6      f916665  both levels  flat timing     +5.9                 +1.9 (FF)                                   full-6.rst
 ===============  =======  ===========  ==============  ==========  =======  ==========  ========  =======  ===========  =======================
 
 RTL freeze
