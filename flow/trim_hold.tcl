@@ -86,13 +86,10 @@ proc remove_delay_cell {inst margin} {
   return 0
 }
 
-# The check reads the 5% derate of the views, as sign-off does. Paths from input ports keep
+# The check and the final report below read the SDC's 5% derate, as the tile's sign-off does; the
+# views carry none, since write_timing_model ignores it. Paths from input ports keep
 # port_hold_extra more, because flat timing read a tile's inputs up to 20 ps worse at ff than the
 # tile alone (run flat-timing-1).
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
 set port_hold_extra 12
 set changed {}
 
@@ -228,8 +225,4 @@ write_spef $build/6_final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build/6_final.spef
 }
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late 1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late 1.0 -net_delay
 report_stage 6_final

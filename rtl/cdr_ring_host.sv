@@ -65,9 +65,13 @@ module cdr_ring_host (
   end
 
   // the response word is held by the core side while its acknowledge is high, and a core reset
-  // seen before the response has left turns it into a refusal
+  // seen before the response has left turns it into a refusal; the fields load on ring_rsp_valid's
+  // terms, so they are 0 in every cycle without it
   always_ff @(posedge clk_ring) begin
-    if (answer && core_reset_n) begin
+    if (!ring_reset_n) begin
+      ring_rsp_rdata <= 32'd0;
+      ring_rsp_error <= 1'b0;
+    end else if (answer && core_reset_n) begin
       ring_rsp_rdata <= response_rdata;
       ring_rsp_error <= response_error;
     end else begin
