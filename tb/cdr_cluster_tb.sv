@@ -188,7 +188,6 @@ module cdr_cluster_tb;
   always @(posedge clk_core) edge_count <= edge_count + 1;
 
   real ring_posedge_time = 0.0;
-  longint host_reset_edge = 0;
 
   always @(posedge clk_ring) begin
     ring_edges <= ring_edges + 1;
@@ -196,7 +195,6 @@ module cdr_cluster_tb;
     ring_take <= ring_req_valid && ring_req_ready === 1'b1;
     ring_take_write <= ring_req_write;
     ring_take_in_reset <= (!rst_core_n || !rst_ring_n) && !test_mode;
-    if (!rst_ring_n && !test_mode) host_reset_edge <= ring_edges + 1;
     ring_posedge_time = $realtime;
   end
 
@@ -541,13 +539,15 @@ module cdr_cluster_tb;
       outstanding = 0;
       ring_reset_pending = 0;
     end
+  end
 
-    // the response fields carry nothing between responses once the host is out of reset
-    if (ring_rsp_valid === 1'b0 && ring_edges > host_reset_edge + 3
+  // response fields without ring_rsp_valid, in every cycle from the second clk_ring edge of the
+  // power-up reset
+  always @(negedge clk_ring)
+    if (ring_edges >= 2 && ring_rsp_valid !== 1'b1
         && (ring_rsp_error !== 1'b0 || ring_rsp_rdata !== 32'd0))
       mismatch($sformatf("ring_rsp_error %b, ring_rsp_rdata %h without ring_rsp_valid",
                          ring_rsp_error, ring_rsp_rdata));
-  end
 
   // a take at the last edge counts as in flight before the monitor has seen it
   task automatic note_core_reset();
@@ -1284,6 +1284,48 @@ module cdr_cluster_tb;
     if (error !== 1'b1) mismatch($sformatf("read of %h not refused", address));
   endtask
 
+  // a host reset pulse of 2 ns, with or without the core reset, at a given time after the take
+  task automatic read_with_reset_pulse(input logic [15:0] address, input real delay,
+                                       input bit core, input logic [31:0] expected);
+    bit answered = 0;
+    if (!at_ring_negedge()) @(negedge clk_ring);
+    while (ring_req_ready !== 1'b1) @(negedge clk_ring);
+    ring_req_valid = 1;
+    ring_req_write = 0;
+    ring_req_addr = address;
+    fork
+      begin
+        #(RING_PERIOD / 2.0 + delay);
+        rst_ring_n = 0;
+        if (core) begin
+          rst_core_n = 0;
+          note_core_reset();
+          for (int lane = 0; lane < LANES; lane++) set_pi_mode(lane, PI_NONE, 0);
+        end
+        note_ring_reset();
+        #2.0;
+        rst_ring_n = 1;
+        if (core) rst_core_n = 1;
+      end
+      begin
+        @(negedge clk_ring);
+        idle_request();
+        if (!ring_take) mismatch($sformatf("request to %h not taken at a ready cycle", address));
+        repeat (12) begin
+          if (ring_rsp_valid === 1'b1 && !answered) begin
+            answered = 1;
+            if ((ring_rsp_error !== 1'b0 && !core)
+                || (ring_rsp_error === 1'b0 && ring_rsp_rdata !== expected))
+              mismatch($sformatf("read of %h with a reset pulse %0.2f ns after the take gives %0b/%h",
+                                 address, delay, ring_rsp_error, ring_rsp_rdata));
+          end
+          @(negedge clk_ring);
+        end
+      end
+    join
+    if (core) zero_codes_after(edge_count + 24);
+  endtask
+
   // clk_ring edges from the end of a host reset to ring_req_ready
   task automatic ready_after_release(input bit by_test_mode, output int edges);
     wait_ring(2);
@@ -1345,6 +1387,12 @@ module cdr_cluster_tb;
       expect_refused(16'h3000);
       expect_register(addresses[k % 2], values[k % 2]);
     end
+
+    // host reset pulse, alone and with the core reset, at each nanosecond of a read
+    read_register(tile_address(8, LOCK), rdata);
+    for (int k = 0; k < 144; k++)
+      read_with_reset_pulse(tile_address(8, LOCK), real'(k / 2) + 0.25, k % 2, rdata);
+    expect_register(tile_address(8, LOCK), rdata);
 
     // with test_mode at 1 the host synchronizer releases its output at once, two clk_ring edges
     // sooner than a release of rst_ring_n passes its two stages
