@@ -138,11 +138,13 @@ phase accumulator                   0
 ``pi_code``                         0
 lock detector and lock bit          0
 ring and monitor valid bits         0
+lock vector (``mon_out_lock``)      0
 pass-through bus                    not reset
 ==================================  ===================================
 
 Datapath registers other than these are not reset and may hold any value. They never reach an output
-until a valid vector has passed.
+until a valid vector has passed. The other fields of ``ring_out_*`` and ``mon_out_*`` are not reset
+either and are free while the reset is asserted.
 
 Pass-through bus
 ----------------
@@ -162,7 +164,7 @@ If ``hop`` is 0, the tile serves the packet and sets ``done``. For a read, ``dat
 that the register holds in the cycle in which the tile serves the packet. For a write, ``data`` passes
 unchanged, and the register takes the written value one edge after the edge that registers the served
 packet in ``ring_out_*``. An unmapped index, or a write to a read-only register, sets ``done`` and
-``error`` and changes nothing.
+``error``, passes ``data`` unchanged and changes nothing.
 
 Packets with ``done`` high, and packets with ``valid`` low, pass unchanged. ``sequence`` always passes
 unchanged.
@@ -172,8 +174,9 @@ Monitor chain
 
 A tile with ``CONTROL.enable`` and ``CONTROL.monitor`` both 1 drives its own monitor word onto
 ``mon_out_*``, in place of the word on ``mon_in_*``. Every other tile passes ``mon_in_*`` on one cycle
-later. The northmost such tile therefore wins. The word is the selected symbol's sample, decision,
-saturated 8-bit error (``e`` limited to -128 to +127) and the valid bit of its vector.
+later. The northmost such tile therefore wins. The top drives 0 into tile 0's ``mon_in_*``, so no
+word is counted while no tile monitors. The word is the selected symbol's sample, decision, saturated
+8-bit error (``e`` limited to -128 to +127) and the valid bit of its vector.
 
 The input register of a vector is edge 0. The tile's own word leaves ``mon_out_*`` at edge 2, and
 every tile to the north adds one cycle. The monitor valid is 0 whenever the tile's lane is disabled.
@@ -216,18 +219,19 @@ Lock detector
 The detector counts cycles with a valid vote sum. Of those, a cycle is noisy when ``|S|`` exceeds the
 quiet threshold. After every 1024 valid cycles the lock bit becomes 1 if the noisy count of that window
 is at most the noisy limit, and 0 otherwise, and both counts restart. The lock bit changes at the
-edge after the one that counts the 1024th valid vote sum of a window. The windows restart when the lane
-is enabled.
+edge that counts the 1024th valid vote sum of a window, which is edge 7 of its vector. The windows
+restart when the lane is enabled.
 
 Host interface
 --------------
 
 The host interface runs on ``clk_ring``. A request is taken in a cycle in which ``ring_req_valid`` and
 ``ring_req_ready`` are both high. Exactly one access is in flight, so ``ring_req_ready`` is low from
-the next cycle until the cycle after ``ring_rsp_valid``. Every taken request gets exactly one response,
-except one abandoned by a reset of ``clk_ring`` alone. A response carries ``ring_rsp_error`` 1 when the
-access was refused, and then changes nothing. Outside ``ring_rsp_valid``, ``ring_rsp_rdata`` and
-``ring_rsp_error`` are 0.
+the next cycle and, without a reset, high again in the third ``clk_ring`` cycle after the cycle of
+``ring_rsp_valid``. Every taken request gets exactly one response, except one abandoned by a reset of
+``clk_ring`` alone. An access has taken effect when its response appears. A response carries
+``ring_rsp_error`` 1 when the access was refused, and then changes nothing. Outside
+``ring_rsp_valid``, ``ring_rsp_rdata`` and ``ring_rsp_error`` are 0.
 
 Address map
 ~~~~~~~~~~~
@@ -255,7 +259,7 @@ addr    name                kind  reset   fields
                                           [2] eye ready, [3] any error engine stopped with samples,
                                           [4] histogram clear in progress
 0x1010  ``EYE_CONTROL``     RW    0       [0] run
-0x1011  ``EYE_COUNT``       RW    0       samples per window (0 and 1 both mean one)
+0x1011  ``EYE_COUNT``       RW    0       [31:0] samples per window (0 and 1 both mean one)
 0x1012  ``EYE_STATUS``      RO    0       [0] ready, [1] active bank, [2] clearing, [3] active full
 0x1013  ``EYE_COMMAND``     WO            [0] write 1 to clear the inactive bank
 0x1014  ``EYE_OVERRUN``     RW    0       samples skipped while the active bank was full,
@@ -263,7 +267,7 @@ addr    name                kind  reset   fields
 0x1015  ``EYE_SAMPLES``     RO    0       samples in the active bank
 0x1020  ``ERROR_CONTROL``   RW    0       written [3:0] start, [7:4] stop and [11:8] clear engine
                                           n, read [3:0] running and [7:4] clearing
-0x1021  ``ERROR_COUNT``     RW    0       samples per run of each engine, 0 for no limit
+0x1021  ``ERROR_COUNT``     RW    0       [31:0] samples per run of each engine, 0 for no limit
 0x1022  ``ERROR_SAMPLES0``  RO    0       samples of engine 0 in its current or last run
 0x1023  ``ERROR_SAMPLES1``  RO    0
 0x1024  ``ERROR_SAMPLES2``  RO    0
@@ -294,9 +298,10 @@ word is counted until the active bank holds ``EYE_COUNT`` samples. The bank is t
 full when ``EYE_COUNT`` is lowered to ``EYE_SAMPLES`` or below. The banks swap, only while ``run`` is set,
 at the first cycle after a slot in which the active bank is full and the inactive bank has been cleared
 since it was last active. A swap sets ``ready`` (the full bank is now inactive and can be read), resets
-``EYE_SAMPLES`` and marks the new inactive bank as not cleared. While the active bank is full, every
-word that a slot would have taken increments ``EYE_OVERRUN``, the word of the slot at whose end the
-banks swap included.
+``EYE_SAMPLES`` and marks the new inactive bank as not cleared. The word that fills the bank is
+counted, and the banks can swap at the end of that same slot, so no word is lost there. While ``run``
+is set and the active bank is full, the word of every slot that begins with the bank already full is
+skipped and increments ``EYE_OVERRUN``, the slot at whose end the banks swap included.
 
 A clear command writes zeros to the 256 bins of the inactive bank, one per cycle, and then marks it
 cleared and drops ``ready``. A clear command during a clear is refused.
@@ -383,8 +388,11 @@ reset asserted                effect
                               histograms and the bus keep running.
 ``rst_core_n`` alone          tiles, ring master, status and histograms reset. A taken access that
                               has not been answered gets a response with ``ring_rsp_error`` within
-                              two ``clk_ring`` cycles. ``ring_req_ready`` stays low until the core
-                              side and every tile are out of reset. The bus keeps running.
+                              two ``clk_ring`` cycles. Because the ring side registers the core
+                              reset once before acting, an access whose acknowledge has already
+                              crossed gets its own result, not an error, at the first ``clk_ring``
+                              edge after ``rst_core_n`` falls. ``ring_req_ready`` stays low until
+                              the core side and every tile are out of reset. The bus keeps running.
 both                          both of the above
 ============================  ====================================================================
 

@@ -171,8 +171,8 @@ The error of symbol ``k`` is the sample minus the level of its decision (registe
 computed in 9 bits as ``e = sample - level[index(decision)]``. Both operands are 8-bit two's
 complement, so ``e`` lies in -255 to +255 and never wraps. For example, a sample of -20 against a level
 of +112 gives -132, which 8 bits would have turned into +124. The detectors take the sign from bit 8 of
-``e``. The error sent on the monitor chain to the histograms is ``e`` saturated to -128 to +127, so the
-two end bins collect the overflow.
+``e``. The monitor segment forms the error that it sends to the histograms in the same way from its own
+registers (section Registers, ring and monitor).
 
 Detectors
 ~~~~~~~~~
@@ -286,11 +286,11 @@ at 0 in every cycle the increment is ``F >>> 11``, so the phase is stationary ex
 in 0 to 2047. This range, and not one centred on 0, is the lock point of a lane without frequency
 offset.
 
-A lane that tracks a frequency offset holds ``F`` where the mean increment equals the offset. As ``F``
-moves across multiples of 2048 with the votes, the floor of the frequency term takes 1/2 phase unit per
-cycle off on average, and the integrator absorbs that bias by settling about 1024 higher than 2048
-times the offset. For ``kp`` below 4 the floor of ``P`` biases the increment negative on zero-mean
-votes in the same way, and it is absorbed in the same way.
+A lane that tracks a frequency offset holds ``F`` where the mean increment equals the offset. In
+steady state the mean of ``S`` is 0, so for ``kp`` of 4 or more the mean of ``F >>> 11`` equals the
+offset, and ``F`` lies between 2048 times the offset and 2048 above it. For ``kp`` below 4 the floor of
+``P`` biases the increment negative on zero-mean votes, and the integrator absorbs that bias by
+settling higher.
 
 Lane enable and clock gate
 --------------------------
@@ -328,11 +328,11 @@ Lock detector
 The lock detector counts the cycles with a valid vote sum at edge 5 and, of those, the noisy cycles,
 in which ``|S|`` exceeds the quiet threshold. Its window rule and thresholds are given in the
 Kilkeel-CDR interface, section Lock detector. The valid bit and the noisy flag of each vote sum are
-registered once more before they are counted, and the lock bit is written at the edge after the one
-that counts the 1024th valid vote sum of a window. The lock bit and both counts are cleared while the
-lane is disabled, so a lane that is enabled again reports unlocked until its first full window of 1024
-valid cycles. Because the lock bit falls to 0 on disable, disabling a locked lane sets its
-``LOSS_OF_LOCK`` flag at the top.
+registered once more before they are counted, and the lock bit is written at the edge that counts
+the 1024th valid vote sum of a window, which is edge 7 of its vector. The lock bit, both counts and
+the registered valid flag are cleared while the lane is disabled, so a lane that is enabled again
+reports unlocked until its first full window of 1024 valid cycles. Because the lock bit falls to 0
+on disable, disabling a locked lane sets its ``LOSS_OF_LOCK`` flag at the top.
 
 Registers, ring and monitor
 ---------------------------
@@ -349,10 +349,12 @@ serve decode to the configuration registers was the placed tile's worst path, at
 tile-place-1).
 
 The monitor segment selects one symbol of the vector at the input register (``CONTROL.monitor``
-symbol), registers its sample and decision at edge 1, and drives the word with its saturated 8-bit
-error onto ``mon_out_*`` at edge 2. The valid bit of the word and the lock bit are qualified by the
-lane enable on the free clock. The chain, the lock vector and their timing are in the Kilkeel-CDR
-interface, section Monitor chain.
+symbol) and registers its sample and decision at edge 1. At edge 2 it drives the word onto
+``mon_out_*`` with the error of that registered sample and decision, formed as in the error slicer
+against ``LEVELS`` as it stands in the cycle before edge 2 and saturated to -128 to +127, so that
+the two end bins of an error histogram collect the overflow. The valid bit of the word and the lock
+bit are qualified by the lane enable on the free clock. The chain, the lock vector and their timing
+are in the Kilkeel-CDR interface, section Monitor chain.
 
 Pass-through bus
 ----------------
