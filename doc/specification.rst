@@ -479,10 +479,12 @@ The ring side drops its request and holds ``ring_req_ready`` low. The core side 
 when it sees the request fall, and a packet still on the ring is discarded when it returns. The
 synchronizer outputs assert without a clock, so the ring side registers each of them once before its
 logic acts on them, and drops ``ring_req_ready`` from them directly. A response can therefore still
-leave at the first ``clk_ring`` edge after ``rst_ring_n`` falls, and none leaves later. An abandoned
-access may already have been performed, so after a ring reset the host repeats any write that it
-needs. After its reset the ring side raises ``ring_req_ready`` only once it sees the acknowledge low.
-Tiles, histograms and the bus keep running.
+leave at the first ``clk_ring`` edge after ``rst_ring_n`` falls, and none leaves later. The
+registered ring reset clears ``ring_rsp_valid``, ``ring_rsp_rdata`` and ``ring_rsp_error`` together,
+so the response fields are 0 in every cycle without a response, from the second ``clk_ring`` edge
+after power-up. An abandoned access may already have been performed, so after a ring reset the host
+repeats any write that it needs. After its reset the ring side raises ``ring_req_ready`` only once
+it sees the acknowledge low. Tiles, histograms and the bus keep running.
 
 Scan and clock gating
 ---------------------
