@@ -173,6 +173,53 @@ foreach inst [lrange $chain 0 [expr {$count - 1}]] {
 }
 puts "chain: $count of [llength $chain] buffers to $trial"
 
+# delay chain length
+# The tree stage sizes the chain on estimates, and in run full-7 the extraction wanted two buffers
+# fewer (bus inputs of tile 0 at -24.3 ps with every buffer SLVT). Buffers are taken out from the
+# tap's end by the same rule, and the net that then reaches the tap is routed again in the hold
+# stage.
+set tap_iterm [[$block findInst clk_core_tap] findITerm A]
+set tap_net [$tap_iterm getNet]
+$tap_net setDoNotTouch 0
+set best_cut 0
+for {set cut 1} {$cut <= [llength $chain]} {incr cut} {
+  set net [[[lindex $chain [expr {$cut - 1}]] findITerm A] getNet]
+  $net setDoNotTouch 0
+  $tap_iterm disconnect
+  $tap_iterm connect $net
+  lassign [interface_slack] slack setup hold
+  puts [format "chain without %d buffers: setup %.1f ps at SS, hold %.1f ps at FF" $cut $setup $hold]
+  if {$slack > $best_slack + 0.5} {
+    set best_cut $cut
+    set best_slack $slack
+  }
+  $tap_iterm disconnect
+  $tap_iterm connect $tap_net
+  $net setDoNotTouch 1
+}
+set reroute {}
+if {$best_cut > 0} {
+  set net [[[lindex $chain [expr {$best_cut - 1}]] findITerm A] getNet]
+  $tap_iterm disconnect
+  foreach inst [lrange $chain 0 [expr {$best_cut - 1}]] {
+    set output_net [[$inst findITerm Y] getNet]
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    if {$output_net ne $tap_net} {
+      odb::dbNet_destroy $output_net
+    }
+  }
+  odb::dbNet_destroy $tap_net
+  $tap_iterm connect $net
+  lappend reroute [$net getName]
+} else {
+  $tap_net setDoNotTouch 1
+}
+puts "chain: $best_cut of [llength $chain] buffers taken out"
+set reroute_file [open $build/6_2_flavour_reroute.txt w]
+puts $reroute_file [join $reroute \n]
+close $reroute_file
+
 # setup by flavour
 # Logic cells on paths that miss setup at SS go to SLVT. Registers and clock cells keep theirs.
 proc swappable {inst} {

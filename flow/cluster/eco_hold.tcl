@@ -143,7 +143,9 @@ puts [format "hold: %d delay cells; setup %.1f ps at SS, hold %.1f ps at FF, %.1
 set_dont_use $dont_use_cells
 global_connect
 
-set changed [legalise_and_route 6_3_hold]
+# the delay chain's net that the flavour stage left to be routed again
+set reroute [split [string trim [read [open $build/6_2_flavour_reroute.txt]]] \n]
+set changed [legalise_and_route 6_3_hold $reroute]
 estimate_parasitics -global_routing
 set dropped [spef_without $build/5_3_fill.spef $changed $build/eco_unchanged.spef]
 puts "6_3_hold: [llength $changed] changed nets, $dropped of them dropped from the extraction for the estimate"

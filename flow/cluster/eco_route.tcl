@@ -108,9 +108,12 @@ proc legalise_and_route {stage {extra_nets {}}} {
   # Reconnect a pin of each extra net, because the incremental router takes up only those.
   foreach name $extra_nets {
     set net [$block findNet $name]
+    set dont_touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
     set iterm [lindex [$net getITerms] 0]
     $iterm disconnect
     $iterm connect $net
+    $net setDoNotTouch $dont_touch
   }
   global_route -end_incremental -critical_nets_percentage 0 -congestion_report_file $build/reports/${stage}_congestion.rpt
   return $changed
