@@ -184,6 +184,7 @@ $tap_net setDoNotTouch 0
 set best_cut 0
 for {set cut 1} {$cut <= [llength $chain]} {incr cut} {
   set net [[[lindex $chain [expr {$cut - 1}]] findITerm A] getNet]
+  set dont_touch [$net isDoNotTouch]
   $net setDoNotTouch 0
   $tap_iterm disconnect
   $tap_iterm connect $net
@@ -195,22 +196,26 @@ for {set cut 1} {$cut <= [llength $chain]} {incr cut} {
   }
   $tap_iterm disconnect
   $tap_iterm connect $tap_net
-  $net setDoNotTouch 1
+  $net setDoNotTouch $dont_touch
 }
 set reroute {}
 if {$best_cut > 0} {
   set net [[[lindex $chain [expr {$best_cut - 1}]] findITerm A] getNet]
-  $tap_iterm disconnect
-  foreach inst [lrange $chain 0 [expr {$best_cut - 1}]] {
-    set output_net [[$inst findITerm Y] getNet]
+  set removed [lrange $chain 0 [expr {$best_cut - 1}]]
+  set dont_touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach inst $removed {
+    [[$inst findITerm Y] getNet] setDoNotTouch 0
     $inst setDoNotTouch 0
-    odb::dbInst_destroy $inst
-    if {$output_net ne $tap_net} {
-      odb::dbNet_destroy $output_net
-    }
   }
-  odb::dbNet_destroy $tap_net
+  $tap_iterm disconnect
+  foreach inst $removed {
+    set output_net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+  }
   $tap_iterm connect $net
+  $net setDoNotTouch $dont_touch
   lappend reroute [$net getName]
 } else {
   $tap_net setDoNotTouch 1
