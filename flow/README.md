@@ -151,10 +151,13 @@ database). Three stages then work on the routed database:
 | `cluster_final` | `final_report.tcl` | `6_final.spef`, `reports/6_final_*.txt` |
 
 `cluster_eco_flavour` swaps threshold flavours of the trunk, the tap's chain and the cells of
-failing setup paths on the routed extraction; a swap changes no wire. `cluster_eco_hold` first
-repairs slew and capacitance on the same extraction with a 10% margin, since a routed net can come
-out longer than its estimate, then puts hold cells in front of the inputs short of the margin at
-any corner, and routes only the changed nets again. A stage that extracts does so after writing its
+failing setup paths on the routed extraction; a swap changes no wire. It also takes buffers out of
+the tap's chain, from the tap's end, where the extraction wants the chain shorter than the tree
+stage's estimate made it, and names the net that then reaches the tap in
+`6_2_flavour_reroute.txt`. `cluster_eco_hold` first repairs slew and capacitance on the same
+extraction with a 10% margin, since a routed net can come out longer than its estimate, then puts
+hold cells in front of the inputs short of the margin at any corner, and routes only the changed
+nets again, that named net included. A stage that extracts does so after writing its
 database, since extraction drops the router's patch wires from the database in memory.
 
 ## Hand-off
