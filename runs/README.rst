@@ -95,8 +95,8 @@ flat-full-6      f916665  both levels  flat timing     +5.9                 +1.9
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit 757b5a7. Its last changes each answered a placed timing
-report:
+The RTL of both levels is frozen at commit 757b5a7. Its last changes before that each answered a
+placed timing report, and the one change since answered a failing bench run:
 
 ==========  ==================================================  ===============================
 commit      change                                              report
@@ -107,6 +107,8 @@ d2df2c5     the error engines' count compare is made on the     cluster-place-1,
             next values and registered                          SRAM address pins
 757b5a7     each downward ring stage takes its reset from a     cluster-place-2, -74.6 ps from
             register beside it                                  the core reset
+ab4dafe     the ring host clears ``ring_rsp_rdata`` and         cluster ``test=host_reset``, 55
+            ``ring_rsp_error`` with its registered ring reset   mismatches (run full-7)
 ==========  ==================================================  ===============================
 
 Line and branch coverage of both benches is judged in CI (``signoff run --only coverage``). A later
