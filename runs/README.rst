@@ -90,6 +90,15 @@ route-full-6     f916665  cdr_cluster  detailed route                           
 hold-full-6      f916665  cdr_cluster  hold ECO        +5.9        0        +8.4                                        full-6.rst
 cluster-full-6   f916665  cdr_cluster  sign-off        +5.9        0        +8.5        0         0        1,297 (top)  full-6.rst
 flat-full-6      f916665  both levels  flat timing     +5.9                 +1.9 (FF)                                   full-6.rst
+tile-full-7      ab4dafe  cdr_tile     sign-off        +25.9       0        +9.0        0         0        2,373        full-7.rst
+cts-full-7       ab4dafe  cdr_cluster  clock tree      -43.9       -57.2    +8.1                                        full-7.rst
+gr-full-7        ab4dafe  cdr_cluster  global route    -4.2 (GR)   -8.8     +5.5 (GR)   0                               full-7.rst
+route-full-7     ab4dafe  cdr_cluster  detailed route                                             0                     full-7.rst
+flavour-full-7   ab4dafe  cdr_cluster  flavours        -24.3                -15.0                                       full-7.rst
+chain-full-7     9050842  cdr_cluster  flavours        +5.8        0        -5.1                                        full-7.rst
+hold-full-7      9050842  cdr_cluster  hold ECO        +2.0        0        +9.9                  0                     full-7.rst
+cluster-full-7   9050842  cdr_cluster  sign-off        +2.0        0        +2.9        0         0        1,296 (top)  full-7.rst
+flat-full-7      9050842  both levels  flat timing     +2.0                 -10.2 (FF)                                  full-7.rst
 ===============  =======  ===========  ==============  ==========  =======  ==========  ========  =======  ===========  =======================
 
 RTL freeze
