@@ -158,7 +158,7 @@ $(FLOW_VIEWS)/$(TOP)_ss.lib $(FLOW_VIEWS)/$(TOP).lef: $(FLOW_VIEWS)/written_ss ;
 $(FLOW_VIEWS)/$(TOP)_tt.lib: $(FLOW_VIEWS)/written_tt ;
 $(FLOW_VIEWS)/$(TOP)_ff.lib: $(FLOW_VIEWS)/written_ff ;
 
-# views with the tile's own derate, not yet read by the cluster or the sign-off
+# views with the tile's own derate, which the cluster's stages on the extraction read (not its sign-off)
 # write_timing_model writes nominal delays, so each port's shift under the 5% derate is measured in
 # the tile and added to its view. The FF view carries the early edge of each output, the others the late.
 VIEWS_OCV := $(BUILD_DIR)/views_ocv

@@ -329,7 +329,8 @@ its own derate to the block's cells sees the block's boundary paths without the 
 block. In that run the tile's boundary paths read 18.7 ps (setup at SS) and 14.9 ps (hold at FF)
 better through the views than in flat timing of the same netlists. ``make views_ocv`` writes views
 that add each port's shift under the tile's derate (``build/cdr_tile/views_ocv``), which read these
-paths within 5 to 6 ps of flat timing. They are not yet in the hand-off. ``make -j 2 signoff`` also
+paths within 5 to 6 ps of flat timing. The cluster's flavour and hold stages time the tiles
+through them; they are not in the hand-off. ``make -j 2 signoff`` also
 builds the hand-off views, once the sign-off runs of both levels have ended.
 
 Placement scripts and slice map

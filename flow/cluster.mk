@@ -8,6 +8,8 @@ CLUSTER_ENV = THREADS=$(CLUSTER_THREADS) LEVEL=cdr_cluster TOP=$(CLUSTER_TOP) BU
   SDC_FILE=$(CLUSTER_SDC) TILE_VIEW_SOURCE=$(TILE_VIEW_SOURCE) TILE_VIEWS=$(TILE_FLOW_VIEWS) TMPDIR=/tmp
 # sessions that time the finished cluster read the tile's final views
 CLUSTER_FINAL_ENV = $(CLUSTER_ENV) TILE_VIEWS=$(TILE_VIEWS)
+# the stages on the extraction read the final views with the tile's own derate
+CLUSTER_ECO_ENV = $(CLUSTER_ENV) TILE_VIEWS=$(TILE_ECO_VIEWS)
 CLUSTER_TIME = /usr/bin/time -f '%e s, %M kB' -o $(CLUSTER_BUILD)/logs/$(basename $(notdir $@)).time
 CLUSTER_OPENROAD_COMMAND = openroad -no_init -no_splash -exit -threads $(CLUSTER_THREADS)
 CLUSTER_OPENROAD = $(CLUSTER_ENV) $(CLUSTER_TIME) $(CLUSTER_OPENROAD_COMMAND)
@@ -18,6 +20,12 @@ CLUSTER_SETTINGS = flow/asap7.tcl flow/load.tcl flow/cluster/load.tcl flow/setti
 # views, hand-off constraints, sign-off and checks read the final ones (TILE_VIEWS). With TILE_VIEWS
 # set to the stand-in views of make cluster_views, both read those.
 TILE_FLOW_VIEWS ?= $(if $(filter $(TILE_BUILD)/views,$(TILE_VIEWS)),$(TILE_BUILD)/views_flow,$(TILE_VIEWS))
+# The stages on the extraction (flavour, hold and final report) choose the tap's delay chain,
+# flavours and hold cells on paths into and out of the tiles, so they read the final views with
+# the tile's own derate added (make views_ocv), which flat timing applies inside the tile and
+# write_timing_model leaves out. With TILE_VIEWS set to the stand-in views, they read those.
+TILE_ECO_VIEWS ?= $(if $(filter $(TILE_BUILD)/views,$(TILE_VIEWS)),$(TILE_BUILD)/views_ocv,$(TILE_VIEWS))
+CLUSTER_ECO_VIEWS = $(addprefix $(abspath $(TILE_ECO_VIEWS))/,cdr_tile_ss.lib cdr_tile_tt.lib cdr_tile_ff.lib)
 # The tile's views are named by absolute path so that they match none of the tile flow's
 # rules and are never rebuilt from here.
 CLUSTER_VIEWS = $(addprefix $(abspath $(TILE_FLOW_VIEWS))/,cdr_tile.lef cdr_tile_ss.lib cdr_tile_ff.lib)
@@ -144,23 +152,25 @@ cluster_interface_report:
 
 # threshold flavour swaps
 cluster_eco_flavour: $(CLUSTER_BUILD)/6_2_flavour.odb
-$(CLUSTER_BUILD)/6_2_flavour.odb: $(CLUSTER_BUILD)/5_3_fill.odb $(CLUSTER_BUILD)/5_3_fill.spef \
-  flow/cluster/eco_flavour.tcl flow/cluster/eco_route.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
-	$(CLUSTER_OPENROAD) flow/cluster/eco_flavour.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_flavour.log
+# The chain step times the tile inputs wired straight to ports flat once, in sta, with the tile's
+# final netlist and extraction.
+$(CLUSTER_BUILD)/6_2_flavour.odb: $(CLUSTER_BUILD)/5_3_fill.odb $(CLUSTER_BUILD)/5_3_fill.spef $(CLUSTER_ECO_VIEWS) \
+  $(abspath $(TILE_BUILD))/6_final.v $(abspath $(TILE_BUILD))/6_final.spef \
+  flow/cluster/eco_flavour.tcl flow/cluster/flat_interface.tcl flow/cluster/eco_route.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
+	$(CLUSTER_ECO_ENV) $(CLUSTER_TIME) $(CLUSTER_OPENROAD_COMMAND) flow/cluster/eco_flavour.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_flavour.log
 
-# hold repair on the extraction
-# The stage times TT as well, so it reads the tile's TT view from before the trim, which only this
-# stage takes in.
+# hold repair on the extraction, which times TT as well
 cluster_eco_hold: $(CLUSTER_BUILD)/6_final.odb
 $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.v &: $(CLUSTER_BUILD)/6_2_flavour.odb $(CLUSTER_BUILD)/5_3_fill.spef \
-  $(abspath $(TILE_FLOW_VIEWS))/cdr_tile_tt.lib flow/cluster/eco_hold.tcl flow/cluster/eco_route.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
-	$(CLUSTER_ENV) THREADS=$(CLUSTER_ROUTE_THREADS) /usr/bin/time -f '%e s, %M kB' -o $(CLUSTER_BUILD)/logs/6_hold.time \
+  $(CLUSTER_ECO_VIEWS) flow/cluster/eco_hold.tcl flow/cluster/eco_route.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
+	$(CLUSTER_ECO_ENV) THREADS=$(CLUSTER_ROUTE_THREADS) /usr/bin/time -f '%e s, %M kB' -o $(CLUSTER_BUILD)/logs/6_hold.time \
 	  openroad -no_init -no_splash -exit -threads $(CLUSTER_ROUTE_THREADS) flow/cluster/eco_hold.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_hold.log
 
 # parasitics and final reports
 cluster_final: $(CLUSTER_BUILD)/6_final.spef
-$(CLUSTER_BUILD)/6_final.spef: $(CLUSTER_BUILD)/6_final.odb flow/cluster/final_report.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
-	$(CLUSTER_OPENROAD) flow/cluster/final_report.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_final.log
+$(CLUSTER_BUILD)/6_final.spef: $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_ECO_VIEWS) flow/cluster/final_report.tcl $(CLUSTER_STAGE_SCRIPTS) \
+  $(CLUSTER_CONSTRAINTS) $(CLUSTER_SETTINGS)
+	$(CLUSTER_ECO_ENV) $(CLUSTER_TIME) $(CLUSTER_OPENROAD_COMMAND) flow/cluster/final_report.tcl 2>&1 | tee $(CLUSTER_BUILD)/logs/6_final.log
 
 # layout stream
 CLUSTER_PLATFORM = $(FLOW_HOME)/platforms/asap7

@@ -4,7 +4,8 @@ CLUSTER_SIGNOFF_THREADS ?= 14
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same runs
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff_tile_views signoff_tile_flow signoff_tile signoff_cluster_flow signoff_cluster_products \
+.PHONY: signoff signoff_tile_views signoff_tile_flow signoff_tile signoff_tile_eco_views signoff_cluster_route \
+  signoff_cluster_flow signoff_cluster_products \
   signoff_cluster signoff_handoff signoff_checks signoff_verdicts
 
 signoff: signoff_tile signoff_cluster signoff_handoff signoff_checks signoff_verdicts
@@ -30,12 +31,20 @@ signoff_tile: signoff_tile_flow
 $(TILE_SIGNOFF_REPORT): $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds $(SIGNOFF_SOURCES)
 	-$(SIGNOFF) run signoff/cdr_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-# The cluster's flow stages need only the tile's views from before its trim, so under make -j 2 they
-# run beside the tile's trim, layout stream and sign-off. The cluster's layout stream and its own
-# views take in the tile's final products. The supply points come first, because the tile's
-# sign-off reads them too and would otherwise be taken as stale and run again.
-signoff_cluster_flow: signoff_tile_views
-	$(MAKE) cluster_bump_sources cluster_final
+# The cluster's flow stages up to routing need only the tile's views from before its trim, so under
+# make -j 2 they run beside the tile's trim, layout stream and sign-off. The stages on the
+# extraction read the final views with the tile's own derate, which wait for the tile's flow. The
+# cluster's layout stream and its own views take in the tile's final products. The supply points
+# come first, because the tile's sign-off reads them too and would otherwise be taken as stale and
+# run again.
+signoff_cluster_route: signoff_tile_views
+	$(MAKE) cluster_bump_sources cluster_route
+
+signoff_tile_eco_views: signoff_tile_flow
+	$(MAKE) LEVEL=cdr_tile views_ocv
+
+signoff_cluster_flow: signoff_cluster_route signoff_tile_eco_views
+	$(MAKE) cluster_final
 
 signoff_cluster_products: signoff_cluster_flow signoff_tile_flow
 	$(MAKE) cluster_gds cluster_top_views cluster_routed_image

@@ -6,8 +6,6 @@ source flow/cluster/stage_report.tcl
 source flow/cluster/eco_route.tcl
 read_db $build/6_2_flavour.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source flow/cluster/flow_exceptions.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
@@ -25,6 +23,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 open_eco
 read_extraction placement
+# The SDC comes after the extraction, because each port budget refers to the register nearest
+# the mean clock arrival, and the sign-off picks that register on its extraction. The tile's
+# paths are timed through its final views with its own derate added (make views_ocv), as flat
+# timing derates the cells inside the tile.
+read_sdc $::env(SDC_FILE)
+source flow/cluster/flow_exceptions.tcl
 
 # design rules on the extraction
 # The tree and global-route stages repair slew on estimates, and a routed net can come out longer

@@ -14,8 +14,6 @@ if {![file exists $build/$db_name]} {
 }
 read_db $build/$db_name
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source flow/cluster/flow_exceptions.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -35,6 +33,10 @@ if {$spef ne ""} {
   estimate_parasitics -placement
   set source "placement estimate"
 }
+# after the parasitics, because each port budget refers to the register nearest the mean clock
+# arrival on them
+read_sdc $::env(SDC_FILE)
+source flow/cluster/flow_exceptions.tcl
 
 set tile_pins [get_pins g_lane*/*]
 if {[llength $tile_pins] == 0} {

@@ -4,6 +4,9 @@ set liberty_corners $corner
 source flow/cluster/load.tcl
 read_db $build/6_final.odb
 set ::clock_tree_built 1
+# The extraction comes before the SDC, because each port budget refers to the register nearest
+# the mean extracted clock arrival.
+read_spef $build/6_final.spef
 # Drop the SDC's driving cells, which write_timing_model would count into every arc, because
 # the level above drives every port with its own cells. set_drive cannot undo a driving cell,
 # so the command is disabled while the SDC is read.
@@ -12,7 +15,6 @@ proc ::set_driving_cell {args} {}
 read_sdc constraints/cdr_cluster_func.sdc
 rename ::set_driving_cell {}
 rename ::set_driving_cell_kept ::set_driving_cell
-read_spef $build/6_final.spef
 
 file mkdir $build/views
 if {$corner eq "ss"} {

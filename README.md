@@ -253,7 +253,8 @@ Verilog, KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-s
                                    # and its hand-off views
     make LEVEL=cdr_tile flow_views # views of the tile before the trim, which the cluster's
                                    # flow stages read
-    make views_ocv                 # tile views with the tile's own derate (not yet used)
+    make views_ocv                 # tile views with the tile's own derate, which the
+                                   # cluster's flavour and hold stages read
     make cluster                   # cluster flow through detailed placement
     make cluster_eco_hold          # cluster to its final database: clock structure in the tree
                                    # stage, one route, then cluster_eco_flavour and

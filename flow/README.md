@@ -27,7 +27,7 @@ a fresh checkout beside a kept build folder redoes nothing that its content leav
 | `gds` | `stream_gds.py` | `6_final.gds` |
 | `views` | `views.tcl` | `views/cdr_tile.lef`, `views/cdr_tile_ss.lib`, `views/cdr_tile_tt.lib`, `views/cdr_tile_ff.lib` |
 | `flow_views` | `views.tcl` | `views_flow/cdr_tile.lef`, `views_flow/cdr_tile_ss.lib`, `views_flow/cdr_tile_ff.lib` of `6_2_flavour.odb`, read by the cluster's flow stages |
-| `views_ocv` | `views_ocv.tcl`, `liberty_ocv.py` | `views_ocv/cdr_tile_ss.lib`, `_tt.lib`, `_ff.lib` with each port's shift under the derate, not yet read by the cluster |
+| `views_ocv` | `views_ocv.tcl`, `liberty_ocv.py` | `views_ocv/cdr_tile_ss.lib`, `_tt.lib`, `_ff.lib` with each port's shift under the derate, of `6_final.odb`, read by the cluster's stages on the extraction |
 | `routed_image` | `routed_image.py` | `reports/6_final.png` |
 | `ci` | `checks.tcl` | `logs/ci_checks.log` |
 | `ci_faults` | `checks_faults.tcl` | `faults/*.log` |
@@ -124,8 +124,9 @@ the thread count, which is pinned at 4 for this step.
 The cluster's flow stages read the views of `6_2_flavour` (`make LEVEL=cdr_tile flow_views`),
 because its database takes in the tile's views from its scan stage on and a new view reruns the
 cluster's whole flow, while the trim changes only hold-side arcs of the inputs. Each file is
-replaced only when its content changes. The cluster's own views, its hand-off constraints, its
-sign-off and the checks read the final views.
+replaced only when its content changes. The cluster's stages on the routed database read the
+final views with the tile's own derate (`make views_ocv`), and the cluster's own views, its
+hand-off constraints, its sign-off and the checks read the final views.
 
 `stream_gds.py` reads the DEF with the platform's KLayout technology and layer map, names every
 LEF in full and replaces the LEF abstracts by the kit's cell layouts. It fails on a cell without
@@ -150,10 +151,15 @@ database). Three stages then work on the routed database:
 | `cluster_eco_hold` | `eco_hold.tcl`, `eco_route.tcl` | `6_final.odb`, `.def`, `.v` |
 | `cluster_final` | `final_report.tcl` | `6_final.spef`, `reports/6_final_*.txt` |
 
+These stages time the tiles through the final views with the tile's own derate, and read the
+SDC after the extraction, because each port budget refers to the register nearest the mean
+extracted clock arrival, as in the sign-off's resolved constraints.
 `cluster_eco_flavour` swaps threshold flavours of the trunk, the tap's chain and the cells of
-failing setup paths on the routed extraction; a swap changes no wire. It also takes buffers out of
-the tap's chain, from the tap's end, where the extraction wants the chain shorter than the tree
-stage's estimate made it, and names the net that then reaches the tap in
+failing setup paths on the routed extraction; a swap changes no wire. It chooses the tap chain's
+length, taking buffers out from the tap's end, and then the flavours of the buffers left, by the
+smaller of setup at SS on paths to and from tile pins and hold at FF on the tile inputs wired
+straight to a port, which get no hold cell; each side keeps twice the budgets' reference
+register's offset from the mean as a margin. It names the net that then reaches the tap in
 `6_2_flavour_reroute.txt`. `cluster_eco_hold` first repairs slew and capacitance on the same
 extraction with a 10% margin, since a routed net can come out longer than its estimate, then puts
 hold cells in front of the inputs short of the margin at any corner, and routes only the changed
