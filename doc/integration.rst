@@ -9,14 +9,17 @@ its own supply mesh on M8 and M9, and takes its supply from bump sites on M9.
 
 The ports and registers are defined in the Kilkeel-CDR interface, and the constraints and their
 exceptions in the Kilkeel-CDR constraints. Every figure names the run that made it, and the runs are
-listed in Runs. The current hand-off is that of run full-7, which built both levels from an empty
-build folder after the ring host's change, with the flavour stage's shorter tap chain (commit
-9050842). Figures that name an earlier run keep that run's value here.
+listed in Runs. The current hand-off is that of run full-8 (commit ad0c7c7), which took run
+full-7's build up again at the cluster's flavour stage, after the cluster's stages on the routed
+database began to read the tile interface as flat timing does. The tile and the cluster's stages
+up to routing are those of run full-7, which built both levels from an empty build folder after
+the ring host's change (commit 9050842). Figures that name an earlier run keep that run's value
+here.
 
-The cluster is not signed off. Its sign-off in run full-7 gives SIGNOFF OPEN, with every check
+The cluster is not signed off. Its sign-off in run full-8 gives SIGNOFF OPEN, with every check
 passed except the port-buffer item, which is held open as a fault of the check. The project's flat
-timing of both levels misses hold at FF by 10.2 ps on tile 15's DSP inputs, and the Liberty views
-carry no on-chip variation. These are described under Sign-off and Open items.
+timing of both levels passes, and the Liberty views carry no on-chip variation. These are
+described under Sign-off and Open items.
 
 Outline and placement
 ---------------------
@@ -252,7 +255,7 @@ of it. The analysis runs at 0.70 V.
 drop                       limit    ``VDD``          ``VSS``          run
 =========================  =======  ===============  ===============  =================
 tile                       0.8%     0.51% (3.6 mV)   0.55% (3.8 mV)   full-2
-cluster                    2.2%     0.94% (6.6 mV)   1.03% (7.2 mV)   full-7
+cluster                    2.2%     0.94% (6.6 mV)   1.03% (7.2 mV)   full-8
 =========================  =======  ===============  ===============  =================
 
 Power is read at TT with the activity of each level's sustained workload bench run
@@ -262,7 +265,7 @@ Power is read at TT with the activity of each level's sustained workload bench r
 figure                                             value             run
 =================================================  ================  ===============
 tile                                               11.15 mW          full-4
-cluster, with 16 tiles and each SRAM at 2.5 mW     214.0 mW          full-7
+cluster, with 16 tiles and each SRAM at 2.5 mW     214.0 mW          full-8
 =================================================  ================  ===============
 
 The 2.5 mW for each SRAM is the specification's assumption for the IR analysis, set in the sign-off
@@ -391,28 +394,30 @@ Sign-off
 
 Both levels went through sign-off in runs full-4 to full-6, and again in run full-7 (``make -j 2
 signoff`` from an empty build folder, with the cluster's flow taken up again from its flavour stage
-at commit 9050842; runs/full-7.rst gives the commits). The tile's final
+at commit 9050842; runs/full-7.rst gives the commits). Run full-8 ran the cluster's sign-off again
+after its stages from the flavour stage on were rebuilt at commit ad0c7c7. The tile's final
 stage ends with the delay-cell trim (``flow/trim_hold.tcl``), which pads 256 DSP inputs to a port
 margin of 24 ps at FF, takes out 46 surplus delay cells, and routes and extracts the tile again. The
 cluster's flow stages read views of the tile written before the trim (``make LEVEL=cdr_tile
 flow_views``), because the trim changes only the hold arcs of the inputs and a new view would rebuild
-the cluster from its scan stage. The cluster's sign-off, its own views and its hand-off constraints
-read the trimmed tile's final views.
+the cluster from its scan stage. The cluster's stages on the routed database read the trimmed
+tile's final views with the tile's own derate, and the cluster's sign-off, its own views and its
+hand-off constraints read the final views.
 
-The tile's sign-off gives SIGNOFF PASS with 27 checks, the record being written by the same run. The
-cluster's gives SIGNOFF OPEN, with only the port-buffer item open. The tile's figures equal those of
-runs full-2 to full-6.
+The tile's sign-off (run full-7) gives SIGNOFF PASS with 27 checks, the record being written by the
+same run. The cluster's (run full-8) gives SIGNOFF OPEN, with only the port-buffer item open. The
+tile's figures equal those of runs full-2 to full-6.
 
 ==============================  =====================  ================================
-figure, run full-7              tile                   cluster
+figure, runs full-7 and full-8  tile (full-7)          cluster (full-8)
 ==============================  =====================  ================================
-setup at SS                     +25.9 ps               +2.0 ps
-hold at FF                      +9.0 ps                +2.9 ps
-hold at TT                      +18.9 ps               +17.2 ps
+setup at SS                     +25.9 ps               +0.9 ps
+hold at FF                      +9.0 ps                +9.9 ps
+hold at TT                      +18.9 ps               +17.6 ps
 hold at SS                      +33.0 ps               +26.1 ps
-cell area                       2,373.3 um2            1,296.3 um2, top cells
+cell area                       2,373.3 um2            1,296.5 um2, top cells
 utilization                     58.54%                 73.8%, with taps and SRAMs
-SLVT share                      1.51%                  4.26%, top cells
+SLVT share                      1.51%                  4.23%, top cells
 ==============================  =====================  ================================
 
 Flat timing (``make check_flat_timing``) times the cluster's netlist with the tile's netlist and
@@ -421,21 +426,24 @@ cluster's sign-off resolved them, and once against the mean arrival measured aga
 netlist, which counts the tiles' registers too.
 
 =========================================  =============  =============
-flat timing, run full-7                    setup at SS    hold at FF
+flat timing, run full-8                    setup at SS    hold at FF
 =========================================  =============  =============
-budgets as the sign-off resolved them      +2.0 ps        -10.2 ps
-mean measured again in the flat netlist    +2.0 ps        +0.8 ps
+budgets as the sign-off resolved them      +0.9 ps        +6.1 ps
+mean measured again in the flat netlist    +0.9 ps        +2.0 ps
 =========================================  =============  =============
 
 The least setup at SS is inside the top, on an eye SRAM's address. The least hold at FF is on the
-DSP inputs of tile 15 (``dsp_sample[7724]``), with either set of budgets. The DSP and bus inputs
-reach the tiles with no cell of the block's, so their hold rests on the tile's own margin and on
-the trunk. In run full-7 the flavour stage took two buffers out of the tap's delay chain to meet
-setup on tile 0's bus inputs, which clocks the tiles 9.3 ps after the top registers' mean at FF,
-and tile 15 is 9.2 ps later than the tiles' mean. The trim's port margin of 24 ps is twice the
-tile's internal hold margin, because flat timing read the tile's inputs up to 20 ps worse at FF than
-the tile alone (run tile-trim-1). A chip that times the block flat sees hold on these inputs miss at
-FF with the block's own budgets.
+DSP inputs of tile 15 (``dsp_sample[7724]``), with either set of budgets; through tile 0's bus
+inputs it is +6.5 ps. The DSP and bus inputs reach the tiles with no cell of the block's, so their
+hold rests on the tile's own margin and on the clock: the tap's delay chain delays the top's
+registers, and with them the reference of every port budget, against the tiles. The cluster's
+flavour stage chooses the chain's length and flavours on these inputs, timed through the views
+with the tile's derate and less the difference to flat timing that it measures on them (3.6 to
+4.9 ps of hold at FF in run full-8); in run full-8 it kept four of five buffers. The trim's port
+margin of 24 ps is twice the tile's internal hold margin, because flat timing read the tile's
+inputs up to 20 ps worse at FF than the tile alone (run tile-trim-1). A chip that times the block
+through its views, without the tile's derate, reads these inputs a few picoseconds better than
+flat timing does.
 
 Open items
 ----------
@@ -443,11 +451,9 @@ Open items
 =============================================  ==============================================  ==================
 item                                           figure                                          run
 =============================================  ==============================================  ==================
-cluster sign-off                               SIGNOFF OPEN, every check passed but the        full-7
+cluster sign-off                               SIGNOFF OPEN, every check passed but the        full-8
                                                port-buffer item
-flat timing, hold at FF                        -10.2 ps on tile 15's DSP inputs with the       full-7
-                                               sign-off's budgets
-sign-off's port-buffer item                    10,914 ports wired straight to tile pins count  full-7
+sign-off's port-buffer item                    10,914 ports wired straight to tile pins count  full-8
                                                as unbuffered, a fault of the check. Every
                                                such pin meets the tile's own port buffer,
                                                which ``scripts/check_tile_port_buffers.py``

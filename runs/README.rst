@@ -99,6 +99,10 @@ chain-full-7     9050842  cdr_cluster  flavours        +5.8        0        -5.1
 hold-full-7      9050842  cdr_cluster  hold ECO        +2.0        0        +9.9                  0                     full-7.rst
 cluster-full-7   9050842  cdr_cluster  sign-off        +2.0        0        +2.9        0         0        1,296 (top)  full-7.rst
 flat-full-7      9050842  both levels  flat timing     +2.0                 -10.2 (FF)                                  full-7.rst
+chain-full-8     ad0c7c7  cdr_cluster  flavours        +5.8        0        -11.6                                       full-8.rst
+hold-full-8      ad0c7c7  cdr_cluster  hold ECO        +0.9        0        +9.9                  0                     full-8.rst
+cluster-full-8   ad0c7c7  cdr_cluster  sign-off        +0.9        0        +9.9        0         0        1,296 (top)  full-8.rst
+flat-full-8      ad0c7c7  both levels  flat timing     +0.9                 +6.1 (FF)                                   full-8.rst
 ===============  =======  ===========  ==============  ==========  =======  ==========  ========  =======  ===========  =======================
 
 RTL freeze

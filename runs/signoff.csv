@@ -2,19 +2,19 @@ name,figure,value
 cdr_cluster,bench_bus_latency_cycles,16
 cdr_cluster,bench_loop_latency_cycles,7
 cdr_cluster,bench_symbols_per_cycle,1024
-cdr_cluster,cell_area_um2,1296.26
+cdr_cluster,cell_area_um2,1296.5
 cdr_cluster,core_area_um2,94444.8
 cdr_cluster,die_area_um2,97509.8
 cdr_cluster,excepted_endpoints,378
 cdr_cluster,exceptions,10
-cdr_cluster,hold_slack_ns,0.00295
+cdr_cluster,hold_slack_ns,0.009944
 cdr_cluster,max_delays_ns,1
 cdr_cluster,period_ns,1
 cdr_cluster,power_mw,214.038
-cdr_cluster,setup_slack_ns,0.002002
+cdr_cluster,setup_slack_ns,0.000899
 cdr_cluster,synth_cells,6248
 cdr_cluster,timed_endpoints,36905
-cdr_cluster,wire_length_um,192721
+cdr_cluster,wire_length_um,192723
 cdr_tile,bench_bus_latency_cycles,1
 cdr_tile,bench_loop_latency_cycles,7
 cdr_tile,bench_symbols_per_cycle,64

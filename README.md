@@ -12,28 +12,31 @@ status collection, and the eye and error histogram engines of one monitored lane
 
 The routed tile at 58.5% utilization, from its GDS (run full-4, the same picture as full-2's).
 
-**Run full-7 is the current state of both levels** (runs/full-7.rst): one
-`make -j 2 signoff SIGNOFF_FLAGS=--record` on a fresh clone of main with an empty build folder and
-the lock compared, stopped once in the cluster's flow and taken up again at its flavour stage at
-commit 9050842. The tile is signed off: SIGNOFF PASS, 27 checks, with full-6's figures. The cluster
-gives SIGNOFF OPEN with 28 checks passed and only the port-buffer item open as a fault of the check
-('tool:' row). Every project check passed inside the run but flat timing, whose hold at FF with the
-sign-off's budgets misses by 10.2 ps on tile 15's DSP inputs (row in signoff/pending). Release 1.0
-is the commit tagged `v1.0` (runs/release-1.0.rst).
+**Run full-8 is the current state of both levels** (runs/full-8.rst): one
+`make -j 2 signoff SIGNOFF_FLAGS=--record` on a fresh clone of main at commit ad0c7c7 with the lock
+compared, in a copy of run full-7's build folder, so that it rebuilt the cluster from its flavour
+stage on; the tile and the cluster's stages up to routing are those of run full-7
+(runs/full-7.rst), built from an empty build folder. The tile is signed off: SIGNOFF PASS, 27
+checks, with full-6's figures. The cluster gives SIGNOFF OPEN with 28 checks passed and only the
+port-buffer item open as a fault of the check ('tool:' row). Every project check passed inside the
+run, flat timing across both levels included (setup +0.9 ps at SS, hold +6.1 ps at FF with the
+sign-off's budgets). Release 1.0 is the commit tagged `v1.0` (runs/release-1.0.rst).
 
 ## Targets and results
 
-Figures come from run full-7 (runs/full-7.rst): one `make -j 2 signoff SIGNOFF_FLAGS=--record`
-from an empty build folder, both levels, both sign-offs and the project's checks after them. Its
-stages from the cluster's flavour stage on ran at commit 9050842; the earlier ones had the same
-inputs at ab4dafe. Later commits change records and documents only.
+Tile figures come from run full-7 (runs/full-7.rst): one `make -j 2 signoff SIGNOFF_FLAGS=--record`
+from an empty build folder, both levels, both sign-offs and the project's checks after them, at
+commit 9050842 (the tile's stages had the same inputs at ab4dafe). Cluster figures and the checks
+that read the cluster come from run full-8 (runs/full-8.rst), the same command at commit ad0c7c7
+taken up from full-7's build folder at the cluster's flavour stage. Later commits change records
+and documents only.
 
 | target | specification's limit | measured | commit | run |
 |---|---|---|---|---|
 | tile symbols per cycle | 64 | 64 | 9050842 | full-7, tile sign-off, bench `test=workload` |
-| cluster symbols per cycle | 1024 | 1024 | 9050842 | full-7, cluster sign-off, bench `test=workload` |
-| loop latency, sample register to code register | at most 8 cycles | 7 | 9050842 | full-7, both sign-offs, bench `test=workload` |
-| pass-through bus latency | 1 per tile, 16 in all | 1 and 16 | 9050842 | full-7, both sign-offs, bench `test=workload` |
+| cluster symbols per cycle | 1024 | 1024 | ad0c7c7 | full-8, cluster sign-off, bench `test=workload` |
+| loop latency, sample register to code register | at most 8 cycles | 7 | 9050842, ad0c7c7 | full-7 (tile) and full-8 (cluster) sign-offs, bench `test=workload` |
+| pass-through bus latency | 1 per tile, 16 in all | 1 and 16 | 9050842, ad0c7c7 | full-7 (tile) and full-8 (cluster) sign-offs, bench `test=workload` |
 | detectors per tile | 32 to 64, nearest 24,000 cells | 64 (18,324 cells at synthesis) | 9050842 | full-7, tile sign-off |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed with the lock compared, the record written by the same run | 9050842 | full-7 |
 | tile utilization, routed cells and taps over the core | 58%, within one point | 58.54% | 9050842 | full-7, tile sign-off |
@@ -41,22 +44,22 @@ inputs at ab4dafe. Later commits change records and documents only.
 | tile setup at SS and hold at FF, func and shift, routed | not negative | +25.9 ps and +9.0 ps | 9050842 | full-7 |
 | tile power, bench workload | | 11.15 mW | 9050842 | full-7 |
 | tile static IR drop | 0.8% | 0.55% | 9050842 | full-7 |
-| scripted registers from their sites | at most 1 um | none beyond 1 um (1,623 registers) | 9050842 | full-7, scripts/check_slice_sites.py |
-| cluster sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed with the lock compared, the record written by the same run; only the port-buffer item open ('tool:' row) | 9050842 | full-7 |
-| cluster setup and hold, func and shift, SS, TT and FF, routed | not negative | setup +2.0 ps at SS; hold +2.9 ps at FF, +17.2 ps at TT, +26.1 ps at SS | 9050842 | full-7 |
-| cluster slew and capacitance, every corner | 320 ps, 23.04 fF | 0 pins over; worst 283 ps and 12.1 fF | 9050842 | full-7 |
-| cluster port skew, port registers from the mean | at most 50 ps | func: clk_ring 5.1 ps, no clk_core port register at the top (the scan ports are false in func); shift: clk_core 61.5 ps against its 500 ps | 9050842 | full-7 |
-| cluster register clock-pin slew at TT | at most 60 ps | 42.4 ps, none of 991 pins over | 9050842 | full-7 |
-| cluster routing, LVS and drc | sign-off drc, lvs, routing | PASS (0 of 26,227 nets open, 0 violations), PASS (7 of 7), PASS (258 rules) | 9050842 | full-7 |
-| skew between tiles at their port registers | at most 20 ps | tile pins 11.2 ps apart at SS and 14.9 ps at FF, no tile beyond 20 ps of the mean | 9050842 | full-7, scripts/check_tile_skew.py |
-| flat timing across both levels | setup and hold not negative at SS and FF | budgets as the sign-off resolved them: setup +2.0 ps at SS, hold -10.2 ps at FF (missed, signoff/pending); mean measured again in the flat netlist: setup +2.0 ps at SS, hold +0.8 ps at FF (DSP input of tile 15) | 9050842 | full-7, scripts/check_flat_timing.tcl |
-| cluster outline | at most 100,000 um2 | 63.504 x 1,535.49 um, 97,510 um2 | 9050842 | full-7, cluster sign-off |
-| channels between tiles | at most 10 um | 2.43 um, every cluster database from the floorplan to the routed one | 9050842 | full-7, scripts/check_tile_channels.py |
-| SLVT share | at most 25% of cells | 1.51% routed tile; 4.26% routed top | 9050842 | full-7, scripts/check_vt_share.py |
-| cluster static IR drop, from the bump sites | 2.2% | 0.94% VDD, 1.03% VSS | 9050842 | full-7 |
-| cluster power, bench workload, 16 tiles at their own runs' power | | 214.0 mW | 9050842 | full-7 |
-| bench coverage, tile and cluster | 90% of lines and branches | tile 100% and 100%; cluster 99.1% and 98.9% | 9050842 | full-7, both sign-offs |
-| mutants caught, tile and cluster | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 at each level | 9050842 | full-7, both sign-offs |
+| scripted registers from their sites | at most 1 um | none beyond 1 um (1,623 registers) | ad0c7c7 | full-8, scripts/check_slice_sites.py |
+| cluster sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed with the lock compared, the record written by the same run; only the port-buffer item open ('tool:' row) | ad0c7c7 | full-8 |
+| cluster setup and hold, func and shift, SS, TT and FF, routed | not negative | setup +0.9 ps at SS; hold +9.9 ps at FF, +17.6 ps at TT, +26.1 ps at SS | ad0c7c7 | full-8 |
+| cluster slew and capacitance, every corner | 320 ps, 23.04 fF | 0 pins over; worst 283 ps and 12.1 fF | ad0c7c7 | full-8 |
+| cluster port skew, port registers from the mean | at most 50 ps | func: clk_ring 5.1 ps, no clk_core port register at the top (the scan ports are false in func); shift: clk_core 61.5 ps against its 500 ps | ad0c7c7 | full-8 |
+| cluster register clock-pin slew at TT | at most 60 ps | 42.4 ps, none of 991 pins over | ad0c7c7 | full-8 |
+| cluster routing, LVS and drc | sign-off drc, lvs, routing | PASS (0 of 26,230 nets open, 0 violations), PASS (7 of 7), PASS (258 rules) | ad0c7c7 | full-8 |
+| skew between tiles at their port registers | at most 20 ps | tile pins 11.2 ps apart at SS and 14.9 ps at FF, no tile beyond 20 ps of the mean | ad0c7c7 | full-8, scripts/check_tile_skew.py |
+| flat timing across both levels | setup and hold not negative at SS and FF | budgets as the sign-off resolved them: setup +0.9 ps at SS (eye SRAM address, inside the top), hold +6.1 ps at FF (DSP input of tile 15); mean measured again in the flat netlist: setup +0.9 ps at SS, hold +2.0 ps at FF | ad0c7c7 | full-8, scripts/check_flat_timing.tcl |
+| cluster outline | at most 100,000 um2 | 63.504 x 1,535.49 um, 97,510 um2 | ad0c7c7 | full-8, cluster sign-off |
+| channels between tiles | at most 10 um | 2.43 um, every cluster database from the floorplan to the routed one | ad0c7c7 | full-8, scripts/check_tile_channels.py |
+| SLVT share | at most 25% of cells | 1.51% routed tile; 4.23% routed top | ad0c7c7 | full-8, scripts/check_vt_share.py |
+| cluster static IR drop, from the bump sites | 2.2% | 0.94% VDD, 1.03% VSS | ad0c7c7 | full-8 |
+| cluster power, bench workload, 16 tiles at their own runs' power | | 214.0 mW | ad0c7c7 | full-8 |
+| bench coverage, tile and cluster | 90% of lines and branches | tile 100% and 100%; cluster 99.1% and 98.9% | 9050842, ad0c7c7 | full-7 (tile) and full-8 (cluster) sign-offs |
+| mutants caught, tile and cluster | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 at each level | 9050842, ad0c7c7 | full-7 (tile) and full-8 (cluster) sign-offs |
 
 Timing and power that rest on the SRAM's typical-only view are estimates. Earlier runs are in the
 table of runs/README.rst.
@@ -66,7 +69,7 @@ table of runs/README.rst.
 ![routed cluster](runs/cdr_cluster_routed.png)
 ![north end of the routed cluster](runs/cdr_cluster_routed_north.png)
 
-The routed cluster of run full-7, from its GDS,
+The routed cluster of run full-8, from its GDS (at this scale byte-identical to full-7's pictures),
 turned on its side with the north end at the left: the column of 16 tiles below, the strip along the
 top. The second picture is the north end: four tiles, the SRAM stack (white, pins only, since the
 SRAM has no layout), and the host ports' region below it, crossed by M7 (teal).
@@ -80,12 +83,24 @@ Signed off:
   reads the SDC's 5% derate (setup +25.0 ps, hold +10.2 ps in the flow's own report).
 
 Not signed off:
-- The cluster: SIGNOFF OPEN in run full-7 with every check but the port-buffer item passing
+- The cluster: SIGNOFF OPEN in run full-8 with every check but the port-buffer item passing
   (timing at every corner and mode, clocks, electrical limits, routing, LVS, drc, IR drop, power,
-  bench, coverage, mutants, equivalence, levels, goals, lock, record). The project's flat timing
-  of both levels misses hold at FF by 10.2 ps with the sign-off's budgets (below).
+  bench, coverage, mutants, equivalence, levels, goals, lock, record), and with every project
+  check passing, flat timing of both levels included.
 
 Closed:
+- Flat timing across both levels with the sign-off's budgets (scripts/check_flat_timing.tcl): in
+  run full-8 setup +0.9 ps at SS (an eye SRAM's address, inside the top) and hold +6.1 ps at FF
+  (tile 15's DSP inputs); with the mean measured again in the flat netlist, +0.9 and +2.0 ps. Run
+  full-7 had missed hold at FF by 10.2 ps. The cluster's stages on the routed database (flavour,
+  hold, final report) and its own views now read the SDC after the parasitics, since each port
+  budget counts from the register nearest the mean clock arrival and, read before them, the SDC
+  had picked a register 33 ps late at FF; they time the tiles through the final views with the
+  tile's own derate (`make views_ocv`); and the flavour stage's chain step weighs setup at SS on
+  tile paths against hold at FF on the tile inputs wired straight to ports, each side less a
+  margin for the budgets' reference and for the difference to flat timing, which the stage
+  measures itself in sta (`flow/cluster/flat_interface.tcl`). It kept four of the chain's five
+  buffers (commit ad0c7c7, runs/full-8.rst).
 - The ring host clears `ring_rsp_rdata` and `ring_rsp_error` with its registered ring reset, as it
   clears `ring_rsp_valid`. The cluster bench checks both fields in every `clk_ring` cycle without
   the strobe from the second edge of the power-up reset, and run `test=host_reset` sweeps a 2 ns
@@ -95,7 +110,9 @@ Closed:
   main rebuilds both levels with the cluster's stages on the routed database, signs both off as
   above, builds the hand-off and runs every project check (runs full-6 and full-7). Run full-7 was
   stopped once in the cluster's flow for the flavour stage's chain step and taken up again from
-  that stage, and ended with rc=2 because the flat timing check failed.
+  that stage, and ended with rc=2 because the flat timing check failed. Run full-8 took the same
+  command up from a copy of full-7's build folder at the cluster's flavour stage; every check
+  passed and it ended with rc=2 only because the cluster's verdict is SIGNOFF OPEN.
 - The cluster's tree stage repeats exactly: run twice on run full-4's placement at 6 threads, it gave
   byte-identical DEF and stage reports (run cts-repeat-2 in runs/full-4.rst). It holds the clock
   tree's buffers and inverters locked during `optimize_mirroring` (commits 7441992, bfdc538), since in
@@ -154,37 +171,23 @@ Closed:
   runs/cluster-eco-2.rst, runs/full-1.rst).
 - `make handoff`: routed databases, GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and
   mode SDCs of both levels with a manifest, built whole in release 1.0 and again in runs full-1,
-  full-2, full-4, full-5, full-6 and full-7, and described in the Kilkeel-CDR integration manual.
-- The project's own checks on full-7's databases, run four at a time inside `make signoff`, each refusing
-  a bad input, pass but flat timing (below): scan shift through all 10 chains (28,521 flops) and the
-  tile's 8, four-state reset, SLVT share 4.26% and 1.51%, slice sites, channels, skew between tiles
+  full-2, full-4, full-5, full-6, full-7 and full-8, and described in the Kilkeel-CDR integration manual.
+- The project's own checks on full-8's databases, run four at a time inside `make signoff`, each refusing
+  a bad input, all pass: flat timing (above), scan shift through all 10 chains (28,521 flops) and the
+  tile's 8, four-state reset, SLVT share 4.23% and 1.51%, slice sites, channels, skew between tiles
   (tile pins 11.2 ps apart at SS and 14.9 ps at FF, no tile beyond 20 ps of the mean), the tiles'
   buffers behind the cluster's straight ports and the ground of the func-mode scan exception
   (scripts/check_scan_ports.tcl).
 
 Open:
-- Flat timing across both levels (scripts/check_flat_timing.tcl, run full-7): setup +2.0 ps at SS,
-  and hold -10.2 ps at FF on tile 15's DSP inputs, with the port budgets as the cluster's sign-off
-  resolved them; with the mean measured again in the flat netlist, setup +2.0 ps at SS, hold +0.8 ps at FF (DSP input of tile 15). Runs full-4 to full-6
-  had passed (+2.2 and +5.0 ps). The tree stage balances the top's delay chain on estimates, and on
-  full-7's extraction the chain held the top registers so late that tile 0's bus inputs missed
-  setup by 24.3 ps. The flavour stage now also takes chain buffers out from the tap's end, by the
-  rule it uses for the chain's flavours (the smaller of setup and hold on paths to and from tile
-  pins, read on the tiles' views), and took two out. That clocks the tiles 1.0 ps after the top
-  registers' mean at SS and 9.3 ps at FF, where they had been 45.9 and 25.3 ps before it, and the
-  views carry no derate inside the tile, so the rule read +16.9 ps of hold into the tiles where flat
-  timing reads -10.2 ps. One buffer fewer out leaves tile 0's bus inputs 3.2 ps short of setup, so
-  the tiles' pins (14.9 ps apart at FF, tile 15 the latest) must come closer, or the rule must read
-  the DSP inputs flat. The trim at the end of the tile's final stage pads the DSP inputs to a 24 ps
-  port margin at FF (`flow/trim_hold.tcl`, runs/tile-trim-1.rst).
 - The cluster's port-buffer item counts the 10,914 cluster ports wired straight to tile pins as
   unbuffered, since it sees the tile through its Liberty view. It was tried again in runs
-  cluster-final-6, full-1, full-2, full-4, full-5, full-6 and full-7 (signoff 1.6d, 12 of 13 electrical items passed), and still
+  cluster-final-6, full-1, full-2, full-4, full-5, full-6, full-7 and full-8 (signoff 1.6d, 12 of 13 electrical items passed), and still
   counts them, so it stays open as a fault of the check ('tool:' row in signoff/pending), and
   scripts/check_tile_port_buffers.py stands in for it (PASS: every such pin meets only the tile's own
   port buffer).
 - Clock structure: the trunk's spacing rule, the leaf groups and the tap chain's balance are
-  built in the tree stage, the flavour stage may shorten the tap chain (two buffers in full-7), and
+  built in the tree stage, the flavour stage may shorten the tap chain (one buffer in full-8), and
   the cluster is routed once (runs full-4 to full-7). On the routed
   extraction of full-4 no interface path gets a reconvergence credit, and the worst ones (a port
   bus input of tile 0 at -5.9 ps at SS before the flavour stage, tile 15's monitor outputs at 0.0 ps
@@ -205,6 +208,20 @@ Open:
   (the ends of scan chain 8, timed only in `shift`).
 
 Weaknesses found and not yet addressed:
+- The cluster's stages up to global route, and the tile's flow stages, still read their SDC before
+  any parasitics, so their port budgets count from a register picked on unloaded wires (33 ps
+  late at FF in the cluster's case in full-7). The cluster's stages on the routed database decide
+  the interface again and read it as the sign-off does, but the earlier repairs, and the tile's
+  trim of its DSP inputs to their port margin, work against those budgets. Mending them rebuilds
+  both levels from placement, about five and a half hours, and was not done.
+- The views with the tile's derate carry one delay table for each output: the SS and TT views the
+  late edge, the FF view the early edge. The hold stage times hold at SS and TT as well, so there
+  it reads hold from tile outputs on the late edge, a few picoseconds optimistic; hold at FF, which
+  binds, reads the early edge.
+- The chain step's flat margin is measured once, before the chain changes, on the ground that the
+  difference lies inside the tiles and at their pins; it is not measured again after the choice.
+  The flat timing check at the end of `make signoff` reads the result (full-8: +6.1 ps at FF,
+  where the step foresaw +5.1 ps).
 - The cluster's scan-shift check builds the tile as a Verilator hierarchical block, and under
   `make -k -j 4 checks` that build crashed twice in run full-5 (a bus error in the compiler on a
   precompiled header that a second make process was rebuilding), so `make signoff` ended with
